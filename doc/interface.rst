@@ -1,0 +1,454 @@
+Sokcho-DM interface
+===================
+
+Sokcho-DM sits between the compositor and the panel color-management block.
+It takes R'G'B' pixels in 12-bit PQ over an AXI4-Stream video input, maps them
+and sends L'M'S' in 12-bit PQ over an AXI4-Stream video output. A register
+port on its own clock sets the frame geometry, the target display range and
+the gains, and reads back the statistics and the tone curve. This document
+gives everything that can be seen at the ports and registers. The internal
+design is in the plan.
+
+Ports
+-----
+
+``LANES`` is 2 in this design. A lane carries one pixel a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pclk``
+     - in
+     - 1
+     - Pixel clock, 1.125 GHz (0.889 ns).
+   * - ``prst_n``
+     - in
+     - 1
+     - Reset of the pixel clock domain, active low. Asserted and released
+       asynchronously to ``pclk``.
+   * - ``cfg_clk``
+     - in
+     - 1
+     - Register clock, 200 MHz, asynchronous to ``pclk``.
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - Reset of the register clock domain, active low, asynchronous.
+   * - ``s_axis_tdata``
+     - in
+     - 36 x LANES
+     - Input pixels. Pixel 0 in bits [35:0], pixel 1 in [71:36]. Each pixel
+       holds R' in [11:0], G' in [23:12] and B' in [35:24].
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - Input beat valid.
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - Start of frame, on the first beat of a frame.
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - End of line, on the last beat of each line.
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - Low while the pixel clock domain is in reset, high otherwise.
+   * - ``m_axis_tdata``
+     - out
+     - 36 x LANES
+     - Output pixels, same packing as the input, with L' in [11:0], M' in
+       [23:12] and S' in [35:24]. Zero while ``m_axis_tvalid`` is low.
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - Output beat valid.
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - Start of frame, copied from the input beat.
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - End of line, copied from the input beat.
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - Read only to set the ``OUTPUT_STALL`` status bit.
+   * - ``cfg_req``
+     - in
+     - 1
+     - Register transfer request.
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read.
+   * - ``cfg_addr``
+     - in
+     - 12
+     - Register word address.
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``cfg_ack``
+     - out
+     - 1
+     - Transfer done, high for one ``cfg_clk`` cycle.
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``cfg_ack`` is high, zero otherwise.
+   * - ``stat_irq``
+     - out
+     - 1
+     - Statistics interrupt, a level on ``cfg_clk``. Equal to
+       ``STATUS.STAT_READY``, delayed by the synchronizer.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in``
+     - in
+     - 17
+     - Scan chain inputs. Bits 15:0 feed the pixel clock chains, bit 16 the
+       register clock chain.
+   * - ``scan_out``
+     - out
+     - 17
+     - Scan chain outputs.
+
+Pixel input and output
+----------------------
+
+Both pixel interfaces follow AXI4-Stream video. A beat carries ``LANES``
+pixels in raster order. The first beat of a frame has ``tuser`` high, and the
+last beat of each line has ``tlast`` high. The input is ready at every cycle
+once the pixel clock domain is out of reset, and the block never stalls.
+Every accepted input beat gives exactly one output beat, with the same
+``tuser`` and ``tlast``, a fixed number of cycles later. The latency from the
+input port register to the output port register is 15 cycles, so an input
+beat sampled at a rising edge of ``pclk`` appears at the output 15 edges
+later. Gaps between input beats (``s_axis_tvalid`` low) are allowed in any
+cycle and give the same gaps at the output.
+
+``m_axis_tready`` is not used for flow control. When it is low in a cycle in
+which ``m_axis_tvalid`` is high, the ``OUTPUT_STALL`` status bit is set and
+the beat is sent anyway.
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+The frame width and height are programmed in ``GEOMETRY``. The width is a
+multiple of 32 pixels, from 128 to 7680, and the height is a multiple of 8
+lines, from 8 to 4320. The block follows the programmed geometry, not
+``tlast``: a line always has ``width / LANES`` beats, and a frame always has
+``height`` lines. The input's ``tuser`` and ``tlast`` are checked against the
+geometry and copied to the output unchanged.
+
+A beat is *in a frame* from a beat with ``tuser`` high up to the last beat of
+the programmed height (the *frame end*). Beats after frame end and before the
+next ``tuser``, and all beats after a pixel clock reset before the first
+``tuser``, are *outside a frame*. They are mapped like other pixels but with
+no local detail (the blurred value equals I), and they add nothing to the
+statistics or the block sums.
+
+.. list-table:: Geometry errors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Status bit
+     - Set when
+   * - ``EOL_EARLY``
+     - A beat in a frame has ``tlast`` high but is not the last beat of its
+       line.
+   * - ``EOL_MISSING``
+     - The last beat of a line in a frame has ``tlast`` low.
+   * - ``SOF_EARLY``
+     - A beat with ``tuser`` high arrives before frame end. The frame is
+       dropped (no statistics, no fit) and a new frame starts at that beat.
+   * - ``OUTSIDE_BEAT``
+     - A beat outside a frame arrives (``tuser`` low after frame end, or any
+       beat after a pixel clock reset before the first ``tuser``).
+
+Vertical blanking
+~~~~~~~~~~~~~~~~~
+
+The tone fit runs after frame end and needs at most 4,096 cycles. The first
+beat of the next frame must therefore come at least 4,200 cycles after the
+last beat of the previous frame. With less, the fit may still be running when
+the next frame starts: it is then abandoned, the previous curve stays in use
+and ``FIT_OVERRUN`` is set. There is no horizontal blanking requirement.
+
+Register port
+-------------
+
+The register port is a request and acknowledge handshake on ``cfg_clk``. The
+host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and
+holds all four stable until it sees ``cfg_ack`` high. ``cfg_ack`` is high
+for exactly one cycle, and for a read ``cfg_rdata`` holds the data in that
+cycle. In the cycle after ``cfg_ack`` the host either drops ``cfg_req`` or
+presents the next transfer with ``cfg_req`` still high. A transfer takes
+about four ``cfg_clk`` cycles, because it crosses into the pixel clock domain
+and back.
+
+Addresses are word addresses. A read of an address that is not listed
+returns zero, and a write to it is ignored. Both are acknowledged.
+
+No ``cfg_ack`` is given while either clock domain is in reset. A request
+that is held during a reset of either domain is acknowledged once both
+domains are out of reset (see Resets).
+
+Register map
+~~~~~~~~~~~~
+
+Access types: RO read only, RW read and write, W1C write 1 to clear, WC any
+write clears. Registers marked *shadow* take effect only through a commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 20 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5344_4D01
+     - Block identifier and version.
+   * - 0x001
+     - ``STATUS``
+     - W1C, RO
+     - 0
+     - Status bits, see below.
+   * - 0x002
+     - ``COMMIT``
+     - RW
+     - 0
+     - [0] ``PENDING``. Write 1 to commit the shadow registers, write 0 to
+       withdraw a commit that has not been taken. Reads 1 until the commit
+       is taken.
+   * - 0x003
+     - ``MISSED_FRAMES``
+     - RO, WC
+     - 0
+     - [15:0] frame ends that found ``STAT_READY`` set, saturating at
+       65535.
+   * - 0x010
+     - ``GEOMETRY``
+     - RW shadow
+     - 0x021C_00F0
+     - [7:0] width in 32-pixel words, 4 to 240. [25:16] height in 8-line
+       block rows, 1 to 540. A written value outside the range is stored as
+       the nearest limit.
+   * - 0x011
+     - ``TARGET_RANGE``
+     - RW shadow
+     - 0x0FFF_0000
+     - [11:0] target minimum, [27:16] target maximum, as PQ codes. A
+       maximum below the minimum is taken as equal to it.
+   * - 0x012
+     - ``DETAIL_GAIN``
+     - RW shadow
+     - 0x0000_0040
+     - [7:0] detail gain, unsigned with 6 fraction bits (0x40 is 1.0).
+   * - 0x020 to 0x02F
+     - ``SAT_GAIN[i]``
+     - RW shadow
+     - 0x0000_0400
+     - [11:0] saturation gain for I[11:8] = i, unsigned with 10 fraction
+       bits (0x400 is 1.0).
+   * - 0x040
+     - ``STAT_MIN``
+     - RO
+     - 0
+     - [11:0] minimum I of the latched frame.
+   * - 0x041
+     - ``STAT_MAX``
+     - RO
+     - 0
+     - [11:0] maximum I of the latched frame.
+   * - 0x042
+     - ``STAT_SUM_LO``
+     - RO
+     - 0
+     - [31:0] low word of the sum of I over the latched frame.
+   * - 0x043
+     - ``STAT_SUM_HI``
+     - RO
+     - 0
+     - [4:0] high bits of the 37-bit sum.
+   * - 0x100 to 0x13F
+     - ``CURVE[k]``
+     - RO
+     - 0
+     - [11:0] base and [27:16] slope of tone curve entry k, as used by the
+       latched frame.
+
+Unlisted bits read as zero.
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - ``STAT_READY``
+     - W1C
+     - Statistics and curve of a frame are latched. Drives ``stat_irq``.
+   * - 1
+     - ``FIT_OVERRUN``
+     - W1C
+     - A fit was abandoned because the next frame started.
+   * - 2
+     - ``EOL_EARLY``
+     - W1C
+     - See Geometry errors.
+   * - 3
+     - ``EOL_MISSING``
+     - W1C
+     - See Geometry errors.
+   * - 4
+     - ``SOF_EARLY``
+     - W1C
+     - See Geometry errors.
+   * - 5
+     - ``OUTSIDE_BEAT``
+     - W1C
+     - See Geometry errors.
+   * - 6
+     - ``OUTPUT_STALL``
+     - W1C
+     - ``m_axis_tready`` was low with ``m_axis_tvalid`` high.
+   * - 7
+     - ``WRITE_LOCKED``
+     - W1C
+     - A shadow register write was ignored because a commit was busy.
+   * - 8
+     - ``COMMIT_BUSY``
+     - RO
+     - A commit is pending or its frame is still loading the active
+       registers.
+
+Commit
+~~~~~~
+
+Host writes to shadow registers change nothing that is in use. To apply
+them, the host writes 1 to ``COMMIT``, which sets ``PENDING``. The pending
+commit is taken by the next beat with ``tuser`` high, in the cycle in which
+that beat enters the input port register, and ``PENDING`` then reads 0. That
+frame is the first to use the new values, in all its pixels, its statistics
+and the fit made from them. Each active register loads from its shadow when
+the frame's first beat reaches the pipeline stage that uses it, so one frame
+never sees part of an update.
+
+``COMMIT_BUSY`` is set from the commit write until the last active register
+has loaded, at most 16 cycles after the commit is taken. While it is set,
+writes to shadow registers are ignored and set ``WRITE_LOCKED``. Writing 0 to
+``COMMIT`` while ``PENDING`` is set withdraws the commit and clears
+``COMMIT_BUSY``. Writing 1 while the commit is already pending has no
+further effect.
+
+Statistics and readback
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block measures the minimum, maximum and sum of I over all pixels of each
+frame. At frame end, if ``STAT_READY`` is clear, it latches these and a copy
+of the tone curve used for that frame into ``STAT_*`` and ``CURVE[k]``, and
+sets ``STAT_READY``. If ``STAT_READY`` is still set, the latched values are
+kept and ``MISSED_FRAMES`` counts up. The host reads the values and then
+clears ``STAT_READY``, which also lowers ``stat_irq``. So a host that reads
+slowly always gets the values of one frame, and learns from
+``MISSED_FRAMES`` how many frames it skipped.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Commit write in the cycle in which a ``tuser`` beat enters the input
+       register
+     - The commit is pending for the following frame.
+   * - Withdraw (write 0 to ``COMMIT``) in that cycle
+     - Too late: the commit is taken by this frame.
+   * - Shadow write while ``COMMIT_BUSY`` is set
+     - Ignored, ``WRITE_LOCKED`` set.
+   * - Read of ``STAT_*`` or ``CURVE[k]`` in the cycle of a frame-end latch
+     - Returns the value from before the latch. A latch happens only while
+       ``STAT_READY`` is clear.
+   * - Write 1 to ``STAT_READY`` in the cycle of a frame end that finds it
+       set
+     - ``MISSED_FRAMES`` counts up and ``STAT_READY`` is cleared; the next
+       frame end latches.
+   * - Fit still running when the next frame's first beat reaches the tone
+       stage
+     - The fit is abandoned, the old curve stays, ``FIT_OVERRUN`` is set.
+       The interface requires enough blanking to avoid this.
+   * - Two status events in one cycle, or an event with a W1C write of
+       the same bit
+     - The event wins: the bit is set.
+   * - ``MISSED_FRAMES`` write in the cycle of a count
+     - The counter is cleared; that count is lost.
+   * - Register transfer and a reset of either domain
+     - See Resets.
+
+Resets
+------
+
+Each reset is synchronized into its own domain before it acts, so a reset
+pulse shorter than two cycles of its clock may be missed altogether.
+
+A reset of the pixel clock domain (``prst_n``) sets every register of the
+register map to its reset value, clears ``STAT_READY`` and the statistics,
+makes the tone curve the identity, stops a running fit and drops all beats
+in the pipeline: ``m_axis_tvalid`` is low from the reset until the first
+beat accepted after it has passed through. ``s_axis_tready`` is low while
+the domain is in reset and rises when it is out. The first accepted beat is
+outside a frame unless it has ``tuser`` high.
+
+A reset of the register clock domain (``cfg_rst_n``) resets only the
+register port and ``stat_irq``. The registers, the pixel path and the
+statistics carry on. ``stat_irq`` is low during the reset and follows
+``STAT_READY`` again after it.
+
+The two halves of the register handshake are reset together by either
+reset. No transfer is acknowledged while either domain is in reset.
+
+- A request held by the host while the pixel clock domain is reset is
+  carried out once, after both domains are out of reset, on the reset
+  register values. A write is never lost and never applied twice.
+- A request in flight when the register clock domain is reset is dropped and
+  not acknowledged. It is carried out at most once: if it had already
+  reached the pixel clock domain it has taken effect, otherwise not. The
+  host repeats it after the reset.
+- A reset pulse seen by one domain only is stretched until both halves of
+  the handshake have entered reset, so the other half is reset as well.
+
+A request raised in the first ``cfg_clk`` cycle after either reset ends is
+held by the host until its ``cfg_ack``, which comes once both domains are
+out of reset.
+
+Scan
+----
+
+In shift mode ``scan_en`` is high and both clocks run at 10 ns. There are 16
+chains on ``pclk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on
+``cfg_clk`` (``scan_in[16]`` to ``scan_out[16]``), of about 800 flops each.
+The scan flops have an inverting output, so a chain may invert its data.
+Clock gates are transparent while ``scan_en`` is high.

@@ -1,0 +1,520 @@
+Sokcho-DM design plan
+=====================
+
+Sokcho-DM is the PQ display mapping engine of the 8K TV SoC. It takes two
+R'G'B' pixels a cycle from the compositor, converts them to ICtCp, maps I
+with a per-frame tone curve plus local detail, trims the saturation and sends
+L'M'S' to the panel color-management block. It is one flat ASAP7 block on a
+1.125 GHz pixel clock with a fixed latency of 15 cycles, about 50,000 placed
+cells and five SRAMs. The ports and registers are specified in the interface
+document, and this plan is the specification of everything behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Job
+   * - Pixel lane (x LANES)
+     - PQ decode, RGB to LMS, PQ encode, L'M'S' to ICtCp, tone and detail,
+       saturation trim, ICtCp to L'M'S'. A fixed pipeline, no stall, no
+       bypass.
+   * - Frame position
+     - Follows the programmed geometry beat by beat, checks ``tuser`` and
+       ``tlast``, and gives each beat its column, line and block row.
+   * - Frame statistics
+     - Minimum, maximum and 37-bit sum of I over both lanes, taken at
+       stage 9.
+   * - Tone fit
+     - A sequential engine with one multiplier and one restoring divider.
+       After frame end it turns the statistics and the target range into 64
+       curve entries in the back bank.
+   * - Tone curve banks
+     - Two banks of 64 x 24 flops, swapped when a frame's first beat reaches
+       stage 10, read by every lane through a 64-to-1 multiplexer.
+   * - Local detail
+     - Block sums, block means, the 5 x 4 blur and linear upsampling, with
+       the five SRAMs. Gives Ib to stage 10.
+   * - Register file
+     - Shadow and active registers, commit, status, statistics and curve
+       readback, all on ``pclk``.
+   * - Register port
+     - The ``cfg_clk`` side of the port, the toggle handshake and the reset
+       handshake between the domains, and ``stat_irq``.
+
+Formats and rounding
+--------------------
+
+Every narrowing rounds half up and then saturates. For a value ``x`` with
+``n`` fraction bits to be dropped this is ``(x + 2**(n-1)) >> n`` with an
+arithmetic shift, so negative halves round towards plus infinity. The result
+is then clamped to the range of the narrower format. The reference model
+(``model/``) is the bit-exact definition of the arithmetic below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Format
+     - Meaning
+   * - R', G', B', L', M', S'
+     - u12
+     - PQ codes, 0 to 4095.
+   * - R, G, B, L, M, S
+     - u24
+     - Linear light, 2**24 - 1 is 10,000 cd/m2.
+   * - I, Ib, I'
+     - u12
+     - Intensity.
+   * - Ct, Cp
+     - s12
+     - Chroma, -2048 to 2047.
+   * - Block sum
+     - u18
+     - Sum of I over 8 x 8 pixels.
+   * - Block mean
+     - u16
+     - Block sum / 64 with 4 fraction bits.
+
+Pixel lane arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+PQ decode, for each of R', G' and B' (code ``c``)::
+
+    (base, rise) = DECODE[c >> 5]
+    linear = min(base + ((rise * (c & 31) + 16) >> 5), 2**24 - 1)
+
+RGB to LMS, with the BT.2100 coefficients over 4096::
+
+    L = sat24((1688 R + 2146 G +  262 B + 2048) >> 12)
+    M = sat24(( 683 R + 2951 G +  462 B + 2048) >> 12)
+    S = sat24((  99 R +  309 G + 3688 B + 2048) >> 12)
+
+PQ encode, for each of L, M and S (value ``v``). A zero gives code 0.
+Otherwise ``e`` is the position of the leading one (0 to 23), the 23 bits
+below it are the mantissa, its top 4 bits the index and the next 8 bits the
+fraction::
+
+    (base, rise) = ENCODE[e * 16 + index]          # in 1/16 code
+    code = min((base * 256 + rise * fraction + 2048) >> 12, 4095)
+
+L'M'S' to ICtCp::
+
+    I  = sat_u12(( 2048 L' +  2048 M'          + 2048) >> 12)
+    Ct = sat_s12(( 6610 L' - 13613 M' + 7003 S' + 2048) >> 12)
+    Cp = sat_s12((17933 L' - 17390 M' -  543 S' + 2048) >> 12)
+
+Tone and detail, with the curve entry ``(base, slope)`` at index
+``Ib >> 6``::
+
+    curve  = base + ((slope * (Ib & 63) + 32) >> 6)          # up to 13 bits
+    detail = (DETAIL_GAIN * (I - Ib) + 32) >> 6              # signed
+    I'     = sat_u12(curve + detail)
+
+Saturation trim, with ``g = SAT_GAIN[I >> 8]`` taken from I before tone
+mapping::
+
+    Ct' = sat_s12((g * Ct + 512) >> 10)
+    Cp' = sat_s12((g * Cp + 512) >> 10)
+
+ICtCp to L'M'S', the inverse of the matrix above rounded to integers over
+4096::
+
+    L' = sat_u12((4096 I' +   35 Ct' +  455 Cp' + 2048) >> 12)
+    M' = sat_u12((4096 I' -   35 Ct' -  455 Cp' + 2048) >> 12)
+    S' = sat_u12((4096 I' + 2294 Ct' - 1313 Cp' + 2048) >> 12)
+
+PQ tables
+~~~~~~~~~
+
+Both tables are constants made from the ST 2084 curve by
+``model/pq_tables.py``, which also writes them as ``rtl/pq_decode_rom.v`` and
+``rtl/pq_encode_rom.v``. Its ``--measure`` option prints the error of each
+candidate spacing against the exact curve, in PQ codes after a round trip
+through the table:
+
+.. list-table:: Decode, uniform knots
+   :header-rows: 1
+
+   * - Spacing
+     - Entries
+     - Max error, codes 512 and up
+     - Max error, codes below 512
+   * - 16
+     - 256
+     - 0.24
+     - 1.92
+   * - 32
+     - 128
+     - 0.62
+     - 2.92
+   * - 64
+     - 64
+     - 2.08
+     - 7.03
+
+.. list-table:: Encode, segments of an octave of linear light
+   :header-rows: 1
+
+   * - Segments per octave
+     - Entries
+     - Max error
+   * - 4
+     - 96
+     - 3.54
+   * - 8
+     - 192
+     - 1.47
+   * - 16
+     - 384
+     - 0.77
+
+We use knots every 32 codes for decode and 16 segments an octave for encode.
+The decode error below code 512 is mostly the 24-bit linear format itself:
+codes below 19 all decode to zero, and a spacing of 16 would halve the error
+only there, at twice the table. The encode error of 0.77 includes the final
+rounding to a whole code, so the interpolation itself adds about 0.3 code.
+The decode table holds a 24-bit base and a 21-bit rise per segment, the
+encode table a 16-bit base and a 9-bit rise, both in 1/16 code. The encode
+table is segmented by the leading one because the curve is close to
+logarithmic, so each segment covers a similar number of output codes.
+
+Pipeline
+--------
+
+Stage 0 is the input port register and stage 15 the output port register, so
+the latency is 15 cycles. Stage k is the logic that ends at the stage-k
+registers, whose names contain ``_sNN_``. The cut is at equal logic depth:
+each stage gets 550 to 650 ps of logic at the slow corner, which is the
+889 ps period less 27 ps of uncertainty, about 24 ps of setup, about 90 ps
+of clock to output and the 5% derate. The depth below is counted in gate
+levels of two-input-equivalent cells and is an estimate, to be replaced by
+the per-stage slack table of the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 55 15
+
+   * - Stage
+     - Unit
+     - Logic
+     - Levels (est.)
+   * - 0
+     - input register
+     - none (input budget)
+     - 0
+   * - 1
+     - PQ decode
+     - table read (7-bit index), Booth recode of the 5-bit fraction
+     - 12
+   * - 2
+     - PQ decode
+     - partial products and base in one tree, 24-bit add, round, saturate
+     - 14
+   * - 3
+     - RGB to LMS
+     - nine constant products as signed-digit rows, one compressor tree
+       per output
+     - 12
+   * - 4
+     - RGB to LMS
+     - 38-bit parallel-prefix add, round, saturate
+     - 12
+   * - 5
+     - PQ encode
+     - leading-one position, normalize
+     - 12
+   * - 6
+     - PQ encode
+     - table read (9-bit index), recode of the fraction
+     - 12
+   * - 7
+     - PQ encode
+     - products and base, add, round, saturate to 12 bits
+     - 14
+   * - 8
+     - L'M'S' to ICtCp
+     - compressor tree of three constant products per output
+     - 11
+   * - 9
+     - L'M'S' to ICtCp
+     - add, round, saturate; Ib from the blur
+     - 12
+   * - 10
+     - tone
+     - I - Ib, curve read (64 to 1), saturation gain read (16 to 1)
+     - 12
+   * - 11
+     - tone
+     - four products as carry-save rows
+     - 13
+   * - 12
+     - tone
+     - adds, round, saturate of curve, detail, Ct' and Cp'
+     - 12
+   * - 13
+     - tone
+     - I' = curve plus detail, saturate; first rows of the inverse matrix
+     - 12
+   * - 14
+     - ICtCp to L'M'S'
+     - compressor tree
+     - 11
+   * - 15
+     - ICtCp to L'M'S'
+     - add, round, saturate into the output register
+     - 12
+
+The sidebands (valid, start of frame, end of line) travel with the data in
+every stage. Only the valid bits have a reset. The reserve up to the bound of
+28 cycles is used only to split a stage that placed timing shows cannot fit.
+
+Frame position
+--------------
+
+A position counter follows the beats at stage 8 and gives each beat its word
+``w`` (32 pixels), its phase ``p`` within the word (``0`` to
+``32 / LANES - 1``), its line ``y`` and its block row ``R = y >> 3``, and
+whether it is in a frame. A beat with ``tuser`` starts a frame at
+``(0, 0)``. The counter then steps through the programmed geometry whatever
+``tlast`` says, and the beat at the last column of line ``height - 1`` is
+frame end. The geometry and error rules are in the interface document. The
+active ``GEOMETRY`` loads when a committed frame's first beat reaches this
+stage.
+
+Local detail
+------------
+
+Block sums
+~~~~~~~~~~
+
+The I values of a word's 32 pixels (stage 9) are added into four 8-pixel
+partial sums, one for each block of the word. At the last phase of the word
+the block sums SRAM is updated: on the first line of a block row the word is
+written with the partial sums alone, on lines 1 to 6 the word read at phase
+0 is added and written back. On line 7 the completed sums become means::
+
+    mean = (sum + 2) >> 2          # sum / 64 with 4 fraction bits, 16 bits
+
+and the four means of the word are written to the mean SRAM that holds the
+oldest block row (ring slot ``R mod 4``). The block sums word is not written
+on line 7.
+
+Blur and upsampling
+~~~~~~~~~~~~~~~~~~~
+
+For a pixel in block row ``R >= 1`` the blur uses the four block rows
+``R-1`` to ``R-4``. A row below 0 is replaced by row 0, the nearest row
+written in this frame. In block row 0 no row is written yet and Ib equals I.
+With ``nb = width / 8`` block columns and ``clamp(j) = min(max(j, 0), nb-1)``
+(edges replicated)::
+
+    col[j] = sum over k = 1..4 of mean[max(R - k, 0)][j]                 # u18
+    S[j]   = col[j-2] + 2 col[j-1] + 2 col[j] + 2 col[j+1] + col[j+2]    # u21, clamped j
+    o = x & 7, j = x >> 3
+    if o >= 4:  j0 = j,     wn = 2 o - 7
+    else:       j0 = j - 1, wn = 2 o + 9
+    Ib = ((16 - wn) S[clamp(j0)] + wn S[clamp(j0 + 1)] + 4096) >> 13
+
+The weights put each block mean at the block centre (column ``8 j + 4``) and
+interpolate linearly between centres at the pixel centre ``x + 0.5``. The
+blur weights are [1 2 2 2 1] over the columns and equal over the four rows,
+32 in total, so ``S`` carries the mean with 9 extra bits and Ib is rounded
+once at the end. A pixel outside a frame has Ib = I.
+
+SRAM words
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Word ``w``
+   * - block sums, fakeram_256x128
+     - bits [18 i + 17 : 18 i] hold the sum of block ``4 w + i``, i = 0..3;
+       bits [127:72] are zero. Words 0 to 239.
+   * - mean row slot 0 to 3, fakeram_256x64
+     - bits [16 i + 15 : 16 i] hold the mean of block ``4 w + i``. Words 0 to
+       239.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Every access of a macro is started by a beat at one pipeline stage (stage 9),
+at a fixed phase of its word, with ``P = 32 / LANES`` beats a word. Since at
+most one beat is in a stage in any cycle, two accesses of one macro never
+fall into one cycle, with or without gaps in the input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Macro
+     - Phase
+     - Access
+   * - block sums
+     - 0
+     - read word ``w`` (lines 1 to 7)
+   * - block sums
+     - P - 1
+     - write word ``w`` (lines 0 to 6)
+   * - mean slots
+     - 0
+     - read word ``w + 2`` of every slot that holds a row written in this
+       frame, if ``w + 2 < width / 32``
+   * - mean slots
+     - P / 4
+     - in the last word of a line, read word 0 for the next line
+   * - mean slots
+     - P / 2
+     - in the last word of a line, read word 1 for the next line
+   * - mean slot ``R mod 4``
+     - P - 1
+     - write word ``w`` (line 7)
+
+A read returns its word in the next cycle, where it is captured at once,
+because the macro's output is unknown after a cycle without ``ce_in``. The
+reads ahead keep the three words that the blur of word ``w`` needs (``w-1``
+to ``w+1``) in registers before its first beat reaches stage 8. A word is
+always read before it is written in the same block row, because the read of
+word ``w + 2`` (or of words 0 and 1 for the next line) comes before the write
+of that word, and the block sums read at phase 0 comes before the write at
+phase P - 1. The reads for the next line are only made when the next line is
+in this frame and in a block row of 1 or more, and only from slots that hold
+a row of this frame, so no word is read that was not written in the current
+frame. The minimum width of four words keeps the writes of words 0 and 1 on
+line 7 ahead of their reads for the next line.
+
+Tone fit
+--------
+
+At frame end the statistics ``a`` (minimum), ``sum`` and ``c`` (maximum),
+the frame's pixel count ``n = width x height`` and the fit's copy of the
+target range ``lo`` and ``hi`` (``hi`` raised to ``lo`` if below it) are
+taken, and the engine computes::
+
+    b  = clamp((sum + n / 2) / n, a, c)                      # mean, integer division
+    A  = clamp(a, lo, hi)
+    B  = clamp(b, lo, hi)
+    C  = clamp(c, lo, hi)
+    g1 = ((B - A) << 12) / (b - a)   if b > a else 0         # integer division
+    g2 = ((C - B) << 12) / (c - b)   if c > b else 0
+
+    f(x) = max(lo, min(x, A))                 for x <= a
+         = A + ((g1 (x - a) + 2048) >> 12)    for a < x <= b
+         = B + ((g2 (x - b) + 2048) >> 12)    for b < x <= c
+         = min(hi, max(x, C))                 for x > c
+
+    base[k]  = f(64 k)
+    slope[k] = f(64 k + 64) - f(64 k)         for k = 0..63
+
+The curve keeps the source range where it fits the target range and
+compresses the part that does not, on each side of the mean. ``f`` never
+falls, so each slope lies in 0 to 4095. The divider is restoring, one
+quotient bit a cycle: 12 cycles for the mean and 24 for each gain. The
+multiplier takes one product a cycle, and the 65 values of ``f`` are
+written pairwise into the back bank. The whole fit takes under 400 cycles,
+well inside the 4,096 that the interface allows. The fit's copy of the
+target range loads when a committed frame's first beat reaches stage 9, so
+a frame is fitted with its own range.
+
+The banks swap when the first beat of the next frame enters stage 9, so its stage-10 logic is the first to use the new curve, if
+the fit has ended by then. A fit still running then is abandoned, the old
+curve stays and ``FIT_OVERRUN`` is set. After a reset both banks hold the
+identity curve (``base[k] = 64 k``, ``slope[k] = 64``) and no fit runs, so
+the first frame is no overrun.
+
+Register file and commit
+------------------------
+
+All registers of the register map live in the pixel clock domain. A host
+write goes to the shadow copy. The commit flag is sampled in the cycle in
+which a ``tuser`` beat enters stage 0 and then travels down the pipeline with
+that beat. Each active set loads from its shadow at the clock edge that
+moves the flagged beat into the registers of the stage whose logic reads it
+next, so that beat's logic is the first to see it: ``GEOMETRY`` as the beat
+enters stage 8 (the position counter works on the beat entering stage 8),
+and the fit's target range, ``SAT_GAIN`` and ``DETAIL_GAIN`` as it enters
+stage 9 (they are read by the stage-10 logic). The curve banks swap at the
+same edge for any first beat of a frame. ``COMMIT_BUSY`` covers the flag from
+the commit write until the flagged beat has entered stage 9, and shadow
+writes are refused for that time.
+
+Frame end latches the statistics and a copy of the active curve into the
+readback registers, only while ``STAT_READY`` is clear.
+
+Clocks, resets and scan
+-----------------------
+
+Register port
+~~~~~~~~~~~~~
+
+The ``cfg_clk`` side latches a request and its address and data, and flips a
+request toggle. The toggle passes a two-flop synchronizer into the pixel
+clock domain, which carries out the access when the toggle differs from its
+last-seen copy, holds the read data and flips the acknowledge toggle. That
+passes a two-flop synchronizer back, and the ``cfg_clk`` side then registers
+the read data, which has been stable since before the toggle, and pulses
+``cfg_ack``.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+Each reset port passes a two-flop synchronizer in its own domain and is then
+used as a synchronous reset through a pipelined tree. Each domain also has a
+hold flag, set by its own reset and cleared only after its reset has ended
+and the other domain has confirmed, through a synchronizer, that its half of
+the handshake is in reset. A half is in reset while its own reset, its own
+hold flag or the other domain's hold flag (synchronized) is active. So a
+reset pulse that only one domain sees still resets both halves, and neither
+half leaves reset before the other has entered it. The pixel clock half
+leaves reset before the register clock half, because the latter waits for
+the pixel clock hold flag to clear. A request that the ``cfg_clk`` side holds
+during a pixel clock reset keeps its latch and is sent with a fresh toggle
+after the release. A register clock reset clears the latch.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with the
+test enable tied to ``scan_en``. They gate the shadow registers (host write),
+the active registers (commit load), each curve bank (fit write), the
+readback registers (frame-end latch), the fit engine (fit running), and the
+request latch on ``cfg_clk``.
+
+Scan
+~~~~
+
+Mux-D scan flops, 16 chains on ``pclk`` and 1 on ``cfg_clk``, of about 800
+flops each, balanced, stitched by location after the first global placement.
+No chain mixes the clocks, and none ends on a synchronizer's first stage.
+``scan_en`` reaches the flops through a buffer tree and every clock gate's
+test enable.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle whose area is the standard-cell area with scan
+flops plus the SRAM area, over 0.53. Pixels flow from west to east in stage
+columns, lane 0 in the south and lane 1 in the north of each column. The
+block sums SRAM sits in the north-west corner, flush with the north edge and
+mirrored so that its pins face east into a 10 um pin channel. The four mean
+SRAMs sit in one row flush with the north edge as two facing pairs that
+share a 10 um pin channel, the middle two back to back, about 87 um wide,
+above the columns of stages 8 to 11. The blur and block sums logic sits in a
+strip under that row. Pixel inputs are on the west edge below the block sums
+SRAM, outputs on the east edge, and the register port, interrupt, resets,
+scan and ``cfg_clk`` on the south edge, with ``pclk`` at its centre.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. M8 and M9 belong to the SoC grid. The M5 straps cross
+the SRAMs' M4 supply pins. The SoC's M8 straps are assumed at a pitch of
+24 um for each net, and the IR drop is judged with the crossings of those
+straps with our M7 straps as the only feed points. SRAMs count 2 mW each.
