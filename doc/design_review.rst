@@ -1,0 +1,147 @@
+Sokcho-DM design review
+=======================
+
+The plan was reviewed before any design work by reading it against the
+requirements. Each finding below comes with the case that showed it, and
+the plan was changed as the fix column says. The last column names the test
+or run that shows the fix holding. A row whose test has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The two halves of the register handshake were reset only by their own
+       domain. After an odd number of transfers a register clock reset
+       alone clears the request toggle while the pixel side keeps its copy,
+       so the last write is repeated, and the stale acknowledge is taken as
+       the answer to the next request. A pixel clock reset alone repeats the
+       last write into freshly reset registers.
+     - Each reset reaches both halves through a synchronizer. No request is
+       sent and no acknowledge given while either domain is in reset. A
+       request held at a pixel clock reset is sent again afterwards, one in
+       flight at a register clock reset is dropped.
+     - Bench runs ``reset_pixel`` and ``reset_config``: each reset alone in
+       mid-traffic after an odd and an even number of transfers, and an
+       access in the first cycle after each reset.
+   * - DR-2
+     - serious
+     - Active registers loaded from the shadows at every start of frame, so
+       a host rewriting the 16 saturation gains across a frame start gave
+       one frame half old and half new gains, and each stage loading on its
+       own start-of-frame cycle could split an update across two frames.
+     - A commit sets a pending flag that is sampled with the start-of-frame
+       beat at stage 0 and travels with it. Every active set loads only on
+       that flagged beat. A commit in the sampling cycle counts for the next
+       frame.
+     - Bench run ``regport``: multi-word updates whose commit lands before,
+       in and after the sampling cycle; each frame matches the model with
+       all-old or all-new settings.
+   * - DR-3
+     - serious
+     - The four 256x64 SRAMs with three 10 um channels needed 96.9 um
+       against 72.1 um of room above stages 8 to 11, and their 42 um height
+       left 9.5 um of the north half for lane 1 and the blur.
+     - A larger core from the measured areas. The mean SRAMs form two facing
+       pairs that share their pin channels (about 87 um), the block sums
+       SRAM moves to the north-west corner, and the blur strip runs under
+       the row.
+     - Floorplan target check on the first placement, with its layout
+       picture and congestion map. Not run yet.
+   * - DR-4
+     - serious
+     - Choosing LANES by the placed count nearest 50,000 could pick one lane
+       after an ordinary miss in the estimate, which halved throughput
+       against a goal of two pixels a cycle.
+     - The throughput goal is per lane, so either setting runs at full rate.
+       The first synthesis records the counts of both settings and the
+       choice.
+     - First synthesis run record; bench run ``workload`` prints the pixels
+       per cycle and the lanes.
+   * - DR-5
+     - serious
+     - Stages cut at unit boundaries left light stages (a round and
+       saturate alone, an output register fed only by buffers) 300 to
+       600 ps above the worst, against a spread of 120 ps.
+     - Stages cut at equal logic depth, no round and saturate alone, the
+       output register loaded by the last add, first cut at a latency of
+       15.
+     - Per-stage slack table of the first placement. Not run yet.
+   * - DR-6
+     - minor
+     - The statistics (a sum over two words) and the curve readback were
+       latched again at every frame end, so a slow host mixed two frames.
+     - Readback latches only while the statistics-ready status is clear.
+       The host clears it after reading, and a frame end that finds it set
+       counts a missed frame.
+     - Bench run ``readback``: a slow host reads across a frame end and gets
+       one frame's values and a missed-frame count.
+   * - DR-7
+     - minor
+     - An average cell of 0.13 um2 left too little for the scan flops
+       (12,800 at 0.365 um2), so the core was 2,000 um2 short.
+     - Per-cell areas in the outline formula.
+     - First synthesis: measured cell area and the outline derived from it.
+       Not run yet.
+   * - DR-8
+     - minor
+     - The fit needs up to 4,096 cycles, but back-to-back test frames left 2,
+       so the second frame never saw a fitted curve, and the overrun bit was
+       set at the first start of frame after every reset.
+     - A minimum vertical blanking of 4,200 cycles. The workload puts it
+       between its frames, and pixels per cycle is counted over each
+       frame's beats. Overrun only when a fit is running at the swap.
+     - Bench runs ``workload`` (second frame through the fitted curve) and
+       ``overrun`` (short blanking keeps the old curve and sets the bit).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - serious
+     - A pixel clock reset pulse of 3 ns falls between two register clock
+       edges. The pixel half of the handshake resets, the register half does
+       not, so a write in flight is acknowledged but lost, or with the port
+       idle the last access runs twice.
+     - Each domain keeps a hold flag that stretches its reset until the
+       other half has confirmed through a synchronizer that it is in reset
+       too.
+     - Bench run ``reset_pixel``: the 3 ns pulse with a write in flight and
+       with the port idle.
+   * - R2-2
+     - serious
+     - Shadow writes that the host makes after a commit but before the next
+       start of frame leak into the committed update, so the frame shows a
+       mixture of two updates.
+     - From the commit until the last active set has loaded, shadow writes
+       are refused and set ``WRITE_LOCKED``. A commit not yet taken can be
+       withdrawn.
+     - Bench run ``regport``: writes while the commit is busy, and a
+       withdraw.
+   * - R2-3
+     - serious
+     - A pixel clock reset released with part of a line left makes the
+       partial line count as the first line of a block row, and the next
+       line reads block sums left from before the reset.
+     - Beats after a reset are outside a frame until the next start of
+       frame: Ib equals I, and block sums, means, statistics and fit stay
+       idle. All position counters start at that start of frame.
+     - Bench run ``reset_pixel``: release in mid-line, then a clean frame.
