@@ -1,0 +1,41 @@
+# Synthesis of sokcho_dm with gatesyn
+# Words: output folder, LANES, thread count, SDC, then the RTL files.
+
+lassign $argv out_dir lanes threads sdc_file
+set rtl_files [lrange $argv 4 end]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+set_thread_count $threads
+
+# LVT base at SS, macros last
+foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# Every flop must map to DFFHQNx1..x3, whose scan twin is SDFHx1..x3.
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
+
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
+read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+read_rtl -top sokcho_dm -parameter LANES=$lanes {*}$rtl_files
+
+# Registers follow the RTL so that sign-off's register-by-register check can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize
+
+report_results > $out_dir/synth_results.txt
+report_cell_usage > $out_dir/synth_cells.txt
+report_design_area > $out_dir/synth_area.txt
+report_estimate > $out_dir/synth_estimate.txt
+write_netlist $out_dir/sokcho_dm.v
