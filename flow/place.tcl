@@ -1,0 +1,59 @@
+# Placement with timing repair
+
+set build $::env(BUILD_DIR)
+
+read_db $build/5_scan_stitch.odb
+source [file dirname [info script]]/libraries.tcl
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7
+
+# Port buffers and electrical repair, in LVT
+# The stitch left the scan_in nets unbuffered, and scan_en reaches every scan flop and clock gate; repair_design gives both their trees.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair, first in LVT alone, then with SLVT on the paths that still fail.
+# With SLVT free from the start, repair resized the whole design and took 38% SLVT, over the 35% cap.
+estimate_parasitics -placement
+repair_timing -setup -skip_vt_swap
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -few_cells
+set_dont_use *_ASAP7_75t_SL
+
+detailed_placement
+
+# Logic out of the pin channels
+# The legalizer does not see soft blockages, so logic leaves the channels under hard
+# copies of them, while the buffers, inverters and tie cells of the SRAM pins stay put.
+set block [ord::get_db_block]
+set hard {}
+set held {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+}
+detailed_placement
+foreach blockage $hard { odb::dbBlockage_destroy $blockage }
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Checkpoint
+write_db $build/6_place.odb
+write_def $build/6_place.def

@@ -1,0 +1,224 @@
+# Floorplan and scan targets on the placed database (CHECK_DB, FLOORPLAN_DEF)
+
+read_db $::env(CHECK_DB)
+source [file dirname [info script]]/../flow/libraries.tcl
+read_sdc $::env(SDC_FUNC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} { expr {double($value) / $::dbu} }
+
+set failures 0
+proc check {ok text} {
+    puts [format "%-4s %s" [expr {$ok ? "ok" : "MISS"}] $text]
+    if {!$ok} { incr ::failures }
+}
+
+# Utilization at the floorplan
+# The floorplan checkpoint holds every flop as its scan twin, so its cells are those of the outline formula.
+set cell_area 0.0
+set macro_area 0.0
+set in_components 0
+set file [open $::env(FLOORPLAN_DEF)]
+while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+    if {[string match "END COMPONENTS*" $line]} break
+    if {!$in_components || ![regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} continue
+    set master [$db findMaster $name]
+    if {$master eq "NULL" || [$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+close $file
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+check [expr {abs($utilization - 53.0) <= 1.0}] [format "utilization at the floorplan %.1f%% (target 53%%, rows rounded)" $utilization]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+check [expr {abs($ratio - 2.0) <= 0.02}] [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $ratio]
+
+# Macros
+set sum_rams {}
+set mean_rams {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 { lappend sum_rams $inst }
+        fakeram_256x64 { lappend mean_rams $inst }
+    }
+}
+check [expr {[llength $sum_rams] == 1 && [llength $mean_rams] == 4}] "one 256x128 and four 256x64"
+set tolerance [expr {round(0.05 * $dbu)}]
+proc near {a b} { expr {abs($a - $b) <= $::tolerance} }
+
+set sum_ram [lindex $sum_rams 0]
+set box [$sum_ram getBBox]
+check [expr {[near [$box xMin] [$core xMin]] && [near [$box yMax] [$core yMax]]}] \
+    "256x128 in the north-west corner at ([um [$box xMin]], [um [$box yMin]])"
+check [expr {[$sum_ram getOrient] eq "MY"}] "256x128 mirrored (MY), pins facing east: [$sum_ram getOrient]"
+set sum_ram_box $box
+
+set mean_rams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $mean_rams]
+set orients [lmap inst $mean_rams { $inst getOrient }]
+check [expr {$orients eq {MY R0 MY R0}}] "256x64 row faces in pairs, west to east MY R0 MY R0: $orients"
+set flush 1
+foreach inst $mean_rams {
+    if {![near [[$inst getBBox] yMax] [$core yMax]]} { set flush 0 }
+}
+check $flush "256x64 row flush with the north edge"
+set boxes [lmap inst $mean_rams { $inst getBBox }]
+set gaps {}
+for {set i 1} {$i < 4} {incr i} {
+    lappend gaps [um [expr {[[lindex $boxes $i] xMin] - [[lindex $boxes [expr {$i - 1}]] xMax]}]]
+}
+check [expr {abs([lindex $gaps 0] - 10.0) < 0.1 && abs([lindex $gaps 1]) < 0.01 && abs([lindex $gaps 2] - 10.0) < 0.1}] \
+    "256x64 gaps: 10 um pin channel, back to back, 10 um pin channel: [lmap gap $gaps {format %.3f $gap}]"
+set start [um [expr {[[lindex $boxes 0] xMin] - [$core xMin]}]]
+set east [um [expr {[$core xMax] - [[lindex $boxes 3] xMax]}]]
+check [expr {$east < 0.01 || $east >= 14.0}] [format "256x64 row from %.1f%% of the width, %.2f um from the east edge (flush or 14 um)" \
+    [expr {100.0 * $start / [um [$core dx]]}] $east]
+
+# Pin channels and keep-outs
+# Each channel is the 10 um beside a macro's pin edge. Only buffers, inverters and the tie cells of the SRAM pins may stand in it.
+set channels {}
+lappend channels [list [$sum_ram_box xMax] [$sum_ram_box yMin] [expr {[$sum_ram_box xMax] + round(10 * $dbu)}] [$sum_ram_box yMax]]
+foreach pair {0 2} {
+    set west [lindex $boxes $pair]
+    set eastbox [lindex $boxes [expr {$pair + 1}]]
+    lappend channels [list [$west xMax] [$west yMin] [$eastbox xMin] [$west yMax]]
+}
+foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set b [$blockage getBBox]
+        if {[$b xMin] <= $x1 + $tolerance && [$b xMax] >= $x2 - $tolerance && [$b yMin] <= $y1 + $tolerance && [$b yMax] >= $y2 - $tolerance} {
+            set covered 1
+        }
+    }
+    set intruders {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE|TAPCELL)} [$master getName]]} continue
+        set b [$inst getBBox]
+        if {[$b xMin] < $x2 && [$b xMax] > $x1 && [$b yMin] < $y2 && [$b yMax] > $y1} { lappend intruders [$inst getName] }
+    }
+    set where [format "x %.2f to %.2f um" [um $x1] [um $x2]]
+    check $covered "placement blockage over the pin channel at $where"
+    check [expr {[llength $intruders] == 0}] "no logic in the pin channel at $where ([llength $intruders] cells[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}])"
+}
+
+# Pin sides
+proc side {bterm} {
+    set box [$bterm getBBox]
+    set die $::die
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want [expr {[string match s_axis_* $name] ? "west" : [string match m_axis_* $name] ? "east" : "south"}]
+    set got [side $bterm]
+    if {$got ne $want} { lappend misplaced "$name on $got" ; continue }
+    if {$want eq "west" && [[$bterm getBBox] yMax] > [$sum_ram_box yMin]} { lappend misplaced "$name beside the 256x128" }
+}
+check [expr {[llength $misplaced] == 0}] "pixel inputs west below the 256x128, outputs east, the rest south ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}])"
+set clock_box [[$block findBTerm pclk] getBBox]
+set offset [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
+check [expr {[side [$block findBTerm pclk]] eq "south" && abs($offset) <= 2.0}] [format "pclk at the centre of the south edge (%.2f um off)" $offset]
+
+# Scan chains
+# Each SI pin is traced back through buffers and inverters to a flop or a port, and each chain is then followed from scan_in[i] to scan_out[i].
+set pclk_flops [dict create]
+foreach cell [all_registers -clock pclk -cells] { dict set pclk_flops [[sta::sta_to_db_inst $cell] getName] 1 }
+set cfg_flops [dict create]
+foreach cell [all_registers -clock cfg_clk -cells] { dict set cfg_flops [[sta::sta_to_db_inst $cell] getName] 1 }
+proc source_of {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { return [$inst getName] }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return ""
+}
+set next [dict create]
+set flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    incr flops
+    set from [source_of [[$inst findITerm SI] getNet]]
+    if {$from ne ""} { dict set next $from [$inst getName] }
+}
+set stitched 0
+set lengths {}
+for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
+    set name "scan_in\[$i\]"
+    set length 0
+    set clocks {}
+    set last ""
+    while {[dict exists $next $name] && $length <= $flops} {
+        set name [dict get $next $name]
+        incr length
+        if {[dict exists $pclk_flops $name]} { lappend clocks pclk }
+        if {[dict exists $cfg_flops $name]} { lappend clocks cfg_clk }
+        set last $name
+    }
+    set ends_out [expr {$last ne "" && [source_of [[$block findBTerm "scan_out\[$i\]"] getNet]] eq $last}]
+    set clocks [lsort -unique $clocks]
+    incr stitched $length
+    lappend lengths [list $i $length $clocks]
+    check [expr {$length > 0 && $ends_out && [llength $clocks] == 1 && ![string match *stage1_q* $last]}] \
+        "chain $i: $length flops on [join $clocks {, }], [expr {$ends_out ? "ends on scan_out\[$i\]" : "does not reach scan_out\[$i\]"}][expr {[string match *stage1_q* $last] ? ", ends on a synchronizer first stage" : ""}]"
+}
+set pclk_lengths [lmap item $lengths { if {[lindex $item 2] eq "pclk"} { lindex $item 1 } else continue }]
+set cfg_count [llength [lmap item $lengths { if {[lindex $item 2] eq "cfg_clk"} { lindex $item 1 } else continue }]]
+check [expr {[llength $pclk_lengths] == 16 && $cfg_count == 1}] "16 chains on pclk and 1 on cfg_clk: [llength $pclk_lengths] and $cfg_count"
+if {[llength $pclk_lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$pclk_lengths] - [tcl::mathfunc::min {*}$pclk_lengths]}]
+    check [expr {$spread <= 1}] "pclk chains balanced: [tcl::mathfunc::min {*}$pclk_lengths] to [tcl::mathfunc::max {*}$pclk_lengths] flops"
+}
+check [expr {$stitched == $flops}] "every scan flop on a chain: $stitched of $flops"
+set plain [llength [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]]
+check [expr {$plain == 0}] "no flop without scan: $plain"
+
+# Signal routing layers in the flow's settings
+set flow_dir [file dirname [info script]]/../flow
+set layers_ok 1
+set found 0
+foreach script [glob $flow_dir/*.tcl] {
+    set text [read [set handle [open $script]]]
+    close $handle
+    foreach {match low high} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+M(\d)-M(\d)} $text] {
+        incr found
+        if {$low < 1 || $high > 7} { set layers_ok 0 }
+        puts "     [file tail $script]: signal routing M$low-M$high"
+    }
+}
+check [expr {$found > 0 && $layers_ok}] "signal routing within M1-M7 in every setting ($found found)"
+
+puts ""
+if {$failures} {
+    puts "floorplan check: $failures misses"
+    exit 1
+}
+puts "floorplan check: passed"

@@ -1,0 +1,60 @@
+# Per-stage setup slack, SLVT share and utilization (STAGE_DB)
+
+read_db $::env(STAGE_DB)
+source [file dirname [info script]]/../flow/libraries.tcl
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Worst setup slack by stage
+# Stage k is the logic that ends at the registers named _sNN_ with NN = k.
+set worst {}
+set count {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "direction == input"] {
+    if {![regexp {_s(\d\d)_} [get_full_name $pin] -> stage]} continue
+    if {[get_property $pin is_register_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    set stage [scan $stage %d]
+    dict incr count $stage
+    if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
+        dict set worst $stage $slack
+    }
+}
+
+set block_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts ""
+puts "Stage  Endpoints  Worst setup slack (ps)  Behind the block's worst (ps)"
+foreach stage [lsort -integer [dict keys $worst]] {
+    set slack [dict get $worst $stage]
+    puts [format "%5d  %9d  %22.1f  %29.1f" $stage [dict get $count $stage] $slack [expr {$slack - $block_worst}]]
+}
+puts [format "block  %9s  %22.1f" "" $block_worst]
+
+# Cells by threshold and utilization
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts ""
+puts [format "Cells (taps aside)      %d" $cells]
+puts [format "SLVT share              %.1f%% (%d cells)" [expr {100.0 * $slvt / $cells}] $slvt]
+puts [format "Utilization             %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
