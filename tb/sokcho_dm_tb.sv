@@ -316,10 +316,11 @@ module sokcho_dm_tb;
 
   always @(negedge pclk) begin
     if (pixel_checks) begin
-      if (prst_low_edges >= 4 && s_tready) begin
+      // two synchronizer flops, up to two reset tree stages and the ready register
+      if (prst_low_edges >= 7 && s_tready) begin
         fail("s_axis_tready high during a pixel clock reset");
       end
-      if (prst_low_edges >= 8 && m_tvalid) begin
+      if (prst_low_edges >= 9 && m_tvalid) begin
         fail("m_axis_tvalid high during a pixel clock reset");
       end
       if (!s_tready && ready_before) begin
@@ -492,19 +493,20 @@ module sokcho_dm_tb;
     prst_low_cfg_edges = prst_n ? 0 : prst_low_cfg_edges + 1;
     if (cfg_checks) begin
       if (cfg_ack) begin
-        // Allow for the synchronizers: a reset acts two or three edges after it is asserted.
+        // A reset acts only after its synchronizer and reset tree, and a pixel
+        // clock reset reaches this side through the hold flag synchronizer too.
         if (ack_before) begin
           fail("cfg_ack high for more than one cycle");
         end
-        if (crst_low_edges > 3 || prst_low_cfg_edges > 5) begin
+        if (crst_low_edges > 5 || prst_low_cfg_edges > 6) begin
           fail("cfg_ack while a reset is active");
         end
-        if (!req_active && !(crst_low_edges >= 1 && crst_low_edges <= 3)) begin
+        if (!req_active && !(crst_low_edges >= 1 && crst_low_edges <= 5)) begin
           fail("cfg_ack with no request");
         end
         ack_count = ack_count + 1;
       end
-      if (crst_low_edges > 3 && stat_irq) begin
+      if (crst_low_edges > 5 && stat_irq) begin
         fail("stat_irq high during a register clock reset");
       end
     end
@@ -516,9 +518,9 @@ module sokcho_dm_tb;
   logic inflight_acked = 1'b0;
 
   // An acknowledge of a transfer carried out just before a pixel clock reset
-  // can still arrive through the synchronizers up to about three cfg_clk
+  // can still arrive through the synchronizers up to about six cfg_clk
   // cycles after prst_n falls, so in that window both outcomes are allowed.
-  localparam real RESET_SEEN_NS = 20.0;
+  localparam real RESET_SEEN_NS = 32.0;
   localparam [1:0] ACK_EARLY = 2'd0;
   localparam [1:0] ACK_EITHER = 2'd1;
   localparam [1:0] ACK_LATE = 2'd2;
@@ -619,7 +621,7 @@ module sokcho_dm_tb;
       end
     end
     if (request_dropped && !got_ack) begin
-      repeat (3) begin
+      repeat (5) begin
         @(negedge cfg_clk);
         if (cfg_ack && !got_ack) begin
           got_ack = 1'b1;

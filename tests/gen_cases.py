@@ -765,7 +765,7 @@ def reset_pixel():
         with case.sync():
             if (case.transfers + number) % 2:
                 case.read(dm.ADDR_ID)
-            case.write_prst(dm.ADDR_SAT_GAIN + 6, 0x100 + number, delay, 12000)
+            case.write_prst(dm.ADDR_SAT_GAIN + 6, 0x100 + number, delay, 12000 if number % 3 else 60000)
     for number, delay in enumerate(delays[:5]):
         with case.sync():
             case.write(dm.ADDR_SAT_GAIN + 8, 0x321 + number)
@@ -830,7 +830,7 @@ def reset_config():
                 case.read(dm.ADDR_SAT_GAIN + step)
                 case.read(dm.ADDR_ID)
             elif step % 3 == 1:
-                case.write_crst(dm.ADDR_SAT_GAIN + 15, 0x500 + step, 1500 + 4000 * (step // 3), 12000)
+                case.write_crst(dm.ADDR_SAT_GAIN + 15, 0x500 + step, 1500 + 4000 * (step // 3), 12000 if step < 7 else 45000)
             else:
                 case.read(dm.ADDR_ID)
                 case.read_crst(dm.ADDR_SAT_GAIN + step, 1500 + 4000 * (step // 3), 9000)
@@ -878,7 +878,7 @@ def reset_config():
         case.read(dm.ADDR_STATUS)
         read_stats(case)
         case.irq()
-        case.crst(delay_ps=500, low_ps=25000)
+        case.crst(delay_ps=500, low_ps=50000)
         case.read(dm.ADDR_STAT_SUM_LO)
         case.irq()
     case.frame(pictures[0])
