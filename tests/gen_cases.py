@@ -746,8 +746,7 @@ def reset_pixel():
     with case.sync(drain=False):
         if case.transfers % 2 == 1:
             case.read(dm.ADDR_ID)
-        case.prst(delay_ps=2500, low_ps=9000)
-        case.read(dm.ADDR_SAT_GAIN + 5)
+        case.write_prst(dm.ADDR_SAT_GAIN + 5, 0x5A5, 4000, 9000)
         case.read(dm.ADDR_SAT_GAIN + 4)
         case.read(dm.ADDR_STATUS)
         setup(case, 4, 2, 200, 2400, 0x40, gains)
