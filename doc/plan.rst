@@ -213,7 +213,7 @@ the per-stage slack table of the first placement.
      - 12
    * - 2
      - PQ decode
-     - partial products and base in one tree, 24-bit add, round, saturate
+     - partial products and the shifted base in one tree, 30-bit add, round, saturate
      - 14
    * - 3
      - RGB to LMS
@@ -242,7 +242,8 @@ the per-stage slack table of the first placement.
      - 11
    * - 9
      - L'M'S' to ICtCp
-     - add, round, saturate; Ib from the blur
+     - add, round, saturate (I is ``(L' + M' + 1) >> 1``); Ib from the
+       blur
      - 12
    * - 10
      - tone
@@ -258,16 +259,18 @@ the per-stage slack table of the first placement.
      - 12
    * - 13
      - tone
-     - I' = curve plus detail, saturate; first rows of the inverse matrix
+     - I' = curve plus detail, saturate; the chroma rows of the inverse
+       matrix (``c1 Ct' + c2 Cp'``) reduced to two
      - 12
    * - 14
      - ICtCp to L'M'S'
-     - compressor tree
+     - chroma add, round and shift (the I' coefficient is exactly 4096, so
+       I' joins after the shift)
      - 11
    * - 15
      - ICtCp to L'M'S'
-     - add, round, saturate into the output register
-     - 12
+     - I' plus the chroma term, saturate into the output register
+     - 8
 
 The sidebands (valid, start of frame, end of line) travel with the data in
 every stage. Only the valid bits have a reset. The reserve up to the bound of
@@ -347,7 +350,10 @@ Slot schedule
 Every access of a macro is started by a beat at one pipeline stage (stage 9),
 at a fixed phase of its word, with ``P = 32 / LANES`` beats a word. Since at
 most one beat is in a stage in any cycle, two accesses of one macro never
-fall into one cycle, with or without gaps in the input.
+fall into one cycle, with or without gaps in the input. The block sums SRAM
+sits in the far corner, so its address, controls and write data pass one
+more register and its read data one more capture register: all its accesses
+move by the same cycle, which keeps the rule.
 
 .. list-table::
    :header-rows: 1
