@@ -201,6 +201,9 @@ module sokcho_dm_tb;
 
   logic req_active = 1'b0;
   logic request_dropped = 1'b0;
+  logic drop_pending = 1'b0;
+  logic drop_acked = 1'b0;
+  integer crst_since_fall = 100;
 
   task automatic pulse_crst(input real delay_ns, input real low_ns);
     reset_busy = 1'b1;
@@ -208,8 +211,11 @@ module sokcho_dm_tb;
     cfg_rst_n = 1'b0;
     crst_pulses = crst_pulses + 1;
     // The host sits in the register clock domain, so it loses its request with the reset.
+    crst_since_fall = 0;
     if (req_active) begin
       request_dropped = 1'b1;
+      drop_pending = 1'b1;
+      drop_acked = 1'b0;
     end
     req_active = 1'b0;
     cfg_req = 1'b0;
@@ -484,27 +490,48 @@ module sokcho_dm_tb;
   integer crst_low_edges = 0;
   integer prst_low_cfg_edges = 0;
   logic ack_before = 1'b0;
-  logic ack_seen = 1'b0;
   logic [31:0] ack_data = '0;
   integer ack_count = 0;
+  realtime ack_time = 0.0;
+  integer ack_prst_pulses = 0;
+  logic ack_prst_low = 1'b0;
+  logic [191:0] drop_op = '0;
 
   always @(negedge cfg_clk) begin
     crst_low_edges = cfg_rst_n ? 0 : crst_low_edges + 1;
+    crst_since_fall = crst_since_fall + 1;
     prst_low_cfg_edges = prst_n ? 0 : prst_low_cfg_edges + 1;
     if (cfg_checks) begin
       if (cfg_ack) begin
         // A reset acts only after its synchronizer and reset tree, and a pixel
         // clock reset reaches this side through the hold flag synchronizer too.
+        // So a request dropped by the host at cfg_rst_n can still be
+        // acknowledged up to five edges later, even after a short pulse ends.
         if (ack_before) begin
           fail("cfg_ack high for more than one cycle");
         end
         if (crst_low_edges > 5 || prst_low_cfg_edges > 6) begin
           fail("cfg_ack while a reset is active");
         end
-        if (!req_active && !(crst_low_edges >= 1 && crst_low_edges <= 5)) begin
+        if (drop_pending && crst_since_fall <= 5) begin
+          drop_pending = 1'b0;
+          drop_acked = 1'b1;
+          if (drop_op[191:188] == H_READ && (cfg_rdata & drop_op[95:64]) != (drop_op[159:128] & drop_op[95:64])) begin
+            fail($sformatf("read of %03h dropped by a register clock reset returned %08h, expected %08h",
+                           drop_op[171:160], cfg_rdata, drop_op[159:128]));
+          end
+        end else if (!req_active) begin
           fail("cfg_ack with no request");
+        end else begin
+          ack_data = cfg_rdata;
+          ack_time = $realtime;
+          ack_prst_pulses = prst_pulses;
+          ack_prst_low = !prst_n;
+          ack_count = ack_count + 1;
         end
-        ack_count = ack_count + 1;
+      end
+      if (crst_since_fall > 5) begin
+        drop_pending = 1'b0;
       end
       if (crst_low_edges > 5 && stat_irq) begin
         fail("stat_irq high during a register clock reset");
@@ -569,10 +596,8 @@ module sokcho_dm_tb;
     logic [3:0] slot;
     logic got_ack;
     logic [31:0] data;
-    realtime ack_time;
     integer pulses;
-    integer pulses_at_ack;
-    logic low_at_ack;
+    integer acks;
     real delay_ns;
     real low_ns;
     integer deadline;
@@ -592,6 +617,11 @@ module sokcho_dm_tb;
     req_active = 1'b1;
     request_dropped = 1'b0;
     pulses = prst_pulses;
+    acks = ack_count;
+    if (flags[2]) begin
+      drop_op = op;
+      drop_acked = 1'b0;
+    end
     if (flags[0]) begin
       raise_cycle[slot] = cycle;
       ack_cycle[slot] = -1;
@@ -609,26 +639,9 @@ module sokcho_dm_tb;
     #0;
 
     // wait for the acknowledge, or for a register clock reset to drop the request
-    got_ack = 1'b0;
-    while (!got_ack && !request_dropped) begin
-      @(negedge cfg_clk);
-      if (cfg_ack && (req_active || request_dropped)) begin
-        got_ack = 1'b1;
-        data = cfg_rdata;
-        ack_time = $realtime;
-        pulses_at_ack = prst_pulses;
-        low_at_ack = !prst_n;
-      end
-    end
-    if (request_dropped && !got_ack) begin
-      repeat (5) begin
-        @(negedge cfg_clk);
-        if (cfg_ack && !got_ack) begin
-          got_ack = 1'b1;
-          data = cfg_rdata;
-        end
-      end
-    end
+    wait (ack_count != acks || request_dropped);
+    got_ack = ack_count != acks;
+    data = ack_data;
     if (got_ack) begin
       transfers = transfers + 1;
       if (flags[0]) begin
@@ -640,7 +653,7 @@ module sokcho_dm_tb;
       end
     end
     if (flags[1]) begin
-      if (pulses_at_ack == pulses || low_at_ack) begin
+      if (ack_prst_pulses == pulses || ack_prst_low) begin
         inflight_class = ACK_EARLY;
       end else if (ack_time < prst_fall_time + RESET_SEEN_NS) begin
         inflight_class = ACK_EITHER;
@@ -653,7 +666,7 @@ module sokcho_dm_tb;
     end
 
     if (op[191:188] == H_READ && got_ack) begin
-      check_read(op, data, inflight_class, inflight_acked);
+      check_read(op, data, inflight_class, inflight_acked || drop_acked);
     end
 
     // drop the request unless the next transfer follows at once
