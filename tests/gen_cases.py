@@ -1162,6 +1162,24 @@ def extremes():
         with case.sync():
             read_stats(case)
             case.read(dm.ADDR_STATUS)
+
+        # whole frames above and below the target range
+        with case.sync():
+            case.write(dm.ADDR_STATUS, dm.STAT_READY)
+            setup(case, width // 32, height // 8, 1000, 2000, 0x40, [0x400] * 16)
+        case.idle(4200)
+        case.frame(flat(width, height, pixel(4095, 4095, 4095)))
+        case.idle(4200)
+        case.frame(natural(width, height, rng, shift=900))
+        case.idle(4200)
+        case.frame(flat(width, height, pixel(300, 250, 200)))
+        case.idle(4200)
+        case.frame(natural(width, height, rng, shift=1300))
+        case.idle(30)
+        with case.sync():
+            read_stats(case)
+            for k in (0, 20, 40, 63):
+                case.read(dm.ADDR_CURVE + k)
     finally:
         dm.sat_u, dm.sat_s = original
     # RGB to LMS, I, Ct and Cp can't reach their limits from any input, so
