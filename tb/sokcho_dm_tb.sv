@@ -183,7 +183,6 @@ module sokcho_dm_tb;
   integer crst_pulses = 0;
   integer prst_fall_cycle = -100;
   realtime prst_fall_time = 0.0;
-  realtime prst_rise_time = 0.0;
   logic reset_busy = 1'b0;
 
   task automatic pulse_prst(input real delay_ns, input real low_ns);
@@ -195,7 +194,6 @@ module sokcho_dm_tb;
     prst_pulses = prst_pulses + 1;
     #(low_ns);
     prst_n = 1'b1;
-    prst_rise_time = $realtime;
     reset_busy = 1'b0;
   endtask
 
