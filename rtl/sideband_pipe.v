@@ -145,6 +145,10 @@ module sideband_pipe (
         end
     end
 
+    // a beat in stage 14 is dropped at reset like its valid bit, so the
+    // output data and flags stay zero while the output valid is low
+    wire output_load = valid_s14_q & ~rst;
+
     // start of frame and end of line
     always @(posedge clk) begin
         sof_s00_q <= beat_sof;
@@ -179,8 +183,8 @@ module sideband_pipe (
         eol_s14_q <= eol_s13_q;
 
         // the output flags are forced low between beats
-        sof_s15_q <= sof_s14_q & valid_s14_q;
-        eol_s15_q <= eol_s14_q & valid_s14_q;
+        sof_s15_q <= sof_s14_q & output_load;
+        eol_s15_q <= eol_s14_q & output_load;
     end
 
     assign valid_s07 = valid_s07_q;
@@ -190,7 +194,7 @@ module sideband_pipe (
     assign valid_s08 = valid_s08_q;
     assign sof_s08 = sof_s08_q;
     assign commit_s08 = commit_s08_q;
-    assign valid_s14 = valid_s14_q;
+    assign valid_s14 = output_load;
     assign valid_s15 = valid_s15_q;
     assign sof_s15 = sof_s15_q;
     assign eol_s15 = eol_s15_q;
