@@ -12,7 +12,9 @@ design is in the plan.
 Ports
 -----
 
-``LANES`` is 2 in this design. A lane carries one pixel a cycle.
+``LANES`` is 1 in this design, chosen at the first synthesis (see the plan).
+A lane carries one pixel a cycle, so the block takes 1.125 Gpixel/s, which
+carries 3840 x 2160 at 120 Hz.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,8 @@ Ports
    * - ``s_axis_tdata``
      - in
      - 36 x LANES
-     - Input pixels. Pixel 0 in bits [35:0], pixel 1 in [71:36]. Each pixel
+     - Input pixels. Pixel 0 in bits [35:0], pixel 1 (with two lanes) in
+       [71:36]. Each pixel
        holds R' in [11:0], G' in [23:12] and B' in [35:24].
    * - ``s_axis_tvalid``
      - in

@@ -1,12 +1,14 @@
 Sokcho-DM design plan
 =====================
 
-Sokcho-DM is the PQ display mapping engine of the 8K TV SoC. It takes two
-R'G'B' pixels a cycle from the compositor, converts them to ICtCp, maps I
-with a per-frame tone curve plus local detail, trims the saturation and sends
-L'M'S' to the panel color-management block. It is one flat ASAP7 block on a
-1.125 GHz pixel clock with a fixed latency of 15 cycles, about 50,000 placed
-cells and five SRAMs. The ports and registers are specified in the interface
+Sokcho-DM is the PQ display mapping engine of the 8K TV SoC. It takes
+R'G'B' pixels from the compositor, one a cycle on each of its ``LANES``
+lanes, converts them to ICtCp, maps I with a per-frame tone curve plus local
+detail, trims the saturation and sends L'M'S' to the panel color-management
+block. It is one flat ASAP7 block on a 1.125 GHz pixel clock with a fixed
+latency of 15 cycles, about 50,000 placed cells and five SRAMs. This build
+has one lane (see Lane count below), so it carries 1.125 Gpixel/s, enough
+for 3840 x 2160 at 120 Hz. The ports and registers are specified in the interface
 document, and this plan is the specification of everything behind them.
 
 Units
@@ -26,7 +28,7 @@ Units
      - Follows the programmed geometry beat by beat, checks ``tuser`` and
        ``tlast``, and gives each beat its column, line and block row.
    * - Frame statistics
-     - Minimum, maximum and 37-bit sum of I over both lanes, taken at
+     - Minimum, maximum and 37-bit sum of I over all lanes, taken at
        stage 9.
    * - Tone fit
      - A sequential engine with one multiplier and one restoring divider.
@@ -44,6 +46,43 @@ Units
    * - Register port
      - The ``cfg_clk`` side of the port, the toggle handshake and the reset
        handshake between the domains, and ``stat_irq``.
+
+Lane count
+----------
+
+``LANES`` is set from the first synthesis to the value whose placed cell
+count comes nearest 50,000. The throughput goal is one pixel a lane a cycle,
+so either value runs at full rate. Both were synthesized and placed from the
+same RTL (commit db247e8) with the project's flow at 0.889 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Synthesized cells
+     - Registers
+     - Cell area with SRAMs (um2)
+     - Placed cells, taps aside
+     - Placed WNS at SS (ps)
+   * - 1
+     - 40,921
+     - 8,563
+     - 9,977
+     - 42,885
+     - +56
+   * - 2
+     - 56,794
+     - 9,943
+     - 11,959
+     - 59,249
+     - +43
+
+One lane comes 7,115 cells from 50,000 and two lanes 9,249, so ``LANES`` is 1.
+The clock tree and hold buffers will add to both, which moves two lanes
+further away. The one-lane count is larger than the first estimate of 37,000
+because the two curve banks and the readback copy (4,608 flops) and the
+local detail do not shrink with the lanes. The runs folder keeps the record
+of both runs.
 
 Formats and rounding
 --------------------
@@ -506,7 +545,7 @@ Floorplan
 
 The core is a 2:1 rectangle whose area is the standard-cell area with scan
 flops plus the SRAM area, over 0.53. Pixels flow from west to east in stage
-columns, lane 0 in the south and lane 1 in the north of each column. The
+columns. The
 block sums SRAM sits in the north-west corner, flush with the north edge and
 mirrored so that its pins face east into a 10 um pin channel. The four mean
 SRAMs sit in one row flush with the north edge as two facing pairs that

@@ -9,7 +9,7 @@ time: the fit's deadline, the commit lock and the register port.
 
 import pq_tables
 
-LANES = 2
+LANES = 1
 LATENCY = 15
 FIT_SURE_CYCLES = 4096      # a fit has always ended this long after frame end
 FIT_NEVER_CYCLES = 64       # a fit never ends this soon after frame end

@@ -2,7 +2,7 @@
 // detail, statistics, tone fit and curve banks, the register file and the
 // register port, with the reset synchronizers of both clock domains.
 module sokcho_dm #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire                pclk,
     input  wire                prst_n,

@@ -2,7 +2,7 @@
 
 module sokcho_dm_tb;
 
-  localparam integer LANES = 2;
+  localparam integer LANES = 1;
   localparam integer WIDTH = 36 * LANES;
   localparam integer LATENCY = 15;
 
@@ -101,10 +101,10 @@ module sokcho_dm_tb;
   );
 
   // case files
-  logic [79:0] pixel_ops [0:65535];
+  logic [79:0] pixel_ops [0:131071];
   logic [191:0] host_ops [0:8191];
-  logic [75:0] expected [0:65535];
-  logic [95:0] alternatives [0:65535];
+  logic [75:0] expected [0:131071];
+  logic [95:0] alternatives [0:131071];
   logic [55:0] groups [0:255];
   string test = "workload";
 
@@ -247,7 +247,7 @@ module sokcho_dm_tb;
       end
       case (op[79:76])
         P_BEAT: begin
-          s_tdata = op[71:0];
+          s_tdata = op[WIDTH-1:0];
           s_tuser = op[73];
           s_tlast = op[74];
           s_tvalid = 1'b1;
@@ -367,7 +367,12 @@ module sokcho_dm_tb;
   integer ack_cycle [0:15];
 
   function automatic string lanes_text(input logic [WIDTH-1:0] word);
-    return $sformatf("%09h_%09h", word[71:36], word[35:0]);
+    string text;
+    text = $sformatf("%09h", word[35:0]);
+    for (int lane = 1; lane < LANES; lane++) begin
+      text = {$sformatf("%09h_", word[36 * lane +: 36]), text};
+    end
+    return text;
   endfunction
 
   task automatic resolve_group(input integer slot);
@@ -398,19 +403,19 @@ module sokcho_dm_tb;
 
   task automatic check_beat(input integer index, input integer in_cycle);
     logic [75:0] entry;
-    logic [71:0] old_data;
-    logic [71:0] new_data;
+    logic [WIDTH-1:0] old_data;
+    logic [WIDTH-1:0] new_data;
     logic has_alt;
     logic [55:0] group;
     logic match_old;
     logic match_new;
     entry = expected[index];
-    old_data = entry[71:0];
+    old_data = entry[WIDTH-1:0];
     while (alternatives[alt_next][95:72] < index) begin
       alt_next = alt_next + 1;
     end
     has_alt = alternatives[alt_next][95:72] == index;
-    new_data = has_alt ? alternatives[alt_next][71:0] : old_data;
+    new_data = has_alt ? alternatives[alt_next][WIDTH-1:0] : old_data;
     group = groups[group_next];
     if (!in_group && group[47:24] == index) begin
       in_group = 1'b1;

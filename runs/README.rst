@@ -1,0 +1,43 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and TNS
+are setup at the SS corner, hold at FF; a dash means the stage was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - LANES=2 trial
+     - db247e8
+     - placement
+     - +43.1
+     - 0
+     - -
+     - -
+     - -
+     - 59,249
+     - 8,773 + 4,213 SRAM
+     - Lane count from the first synthesis
+   * - LANES=1 trial
+     - db247e8
+     - placement
+     - +56.2
+     - 0
+     - -
+     - -
+     - -
+     - 42,885
+     - 6,649 + 4,213 SRAM
+     - Lane count from the first synthesis
