@@ -414,8 +414,13 @@ Where requests meet
 Resets
 ------
 
-Each reset is synchronized into its own domain before it acts, so a reset
-pulse shorter than two cycles of its clock may be missed altogether.
+Each reset is synchronized into its own domain before it acts, two to three
+cycles of its clock after the port falls, so a reset pulse shorter than two
+cycles of its clock may be missed altogether. A transfer that completes
+before the reset acts is acknowledged normally, even if ``cfg_ack`` comes
+after the port fell: up to about 5 ``cfg_clk`` cycles for ``cfg_rst_n``, and
+up to about 16 ns for ``prst_n``. A write acknowledged so around a pixel
+clock reset was carried out and then undone by the reset.
 
 A reset of the pixel clock domain (``prst_n``) sets every register of the
 register map to its reset value, clears ``STAT_READY`` and the statistics,

@@ -460,15 +460,20 @@ taken, and the engine computes::
 The curve keeps the source range where it fits the target range and
 compresses the part that does not, on each side of the mean. ``f`` never
 falls, so each slope lies in 0 to 4095. The divider is restoring, one
-quotient bit a cycle: 12 cycles for the mean and 24 for each gain. The
-multiplier takes one product a cycle, and the 65 values of ``f`` are
-written pairwise into the back bank. The whole fit takes under 400 cycles,
-well inside the 4,096 that the interface allows. The fit's copy of the
+quotient bit a cycle: 12 cycles for the mean and 13 for each gain (``B - A``
+is never above ``b - a``, so a gain is at most 4096). The multiplier takes
+one product a cycle, and the 65 values of ``f`` pass a six-stage pipeline
+into the back bank. The fit takes 117 cycles from the cycle in which the
+frame-end beat is in stage 9, so the new curve is ready when the next frame's
+first beat comes at least 118 cycles after the last beat, well inside the
+4,200 that the interface requires. A first beat in the frame-end cycle
+itself (no blanking at all) counts as an overrun. The fit's copy of the
 target range loads when a committed frame's first beat reaches stage 9, so
 a frame is fitted with its own range.
 
-The banks swap when the first beat of the next frame enters stage 9, so its stage-10 logic is the first to use the new curve, if
-the fit has ended by then. A fit still running then is abandoned, the old
+The banks swap when the first beat of the next frame enters stage 9, so its
+stage-10 logic is the first to use the new curve, if the fit has ended by
+then. A fit still running then is abandoned, the old
 curve stays and ``FIT_OVERRUN`` is set. After a reset both banks hold the
 identity curve (``base[k] = 64 k``, ``slope[k] = 64``) and no fit runs, so
 the first frame is no overrun.
@@ -490,7 +495,11 @@ the commit write until the flagged beat has entered stage 9, and shadow
 writes are refused for that time.
 
 Frame end latches the statistics and a copy of the active curve into the
-readback registers, only while ``STAT_READY`` is clear.
+readback registers, only while ``STAT_READY`` is clear. The curve is copied
+in the frame-end cycle, before a swap at that edge could change it, and the
+statistics one cycle later, when ``STAT_READY`` is set. The missed-frame
+decision uses ``STAT_READY`` as it is in the frame-end cycle. The commit flag
+travels only to stage 8, the last stage that loads from it directly.
 
 Clocks, resets and scan
 -----------------------
@@ -511,16 +520,28 @@ Reset handshake
 
 Each reset port passes a two-flop synchronizer in its own domain and is then
 used as a synchronous reset through a pipelined tree. Each domain also has a
-hold flag, set by its own reset and cleared only after its reset has ended
-and the other domain has confirmed, through a synchronizer, that its half of
-the handshake is in reset. A half is in reset while its own reset, its own
-hold flag or the other domain's hold flag (synchronized) is active. So a
-reset pulse that only one domain sees still resets both halves, and neither
-half leaves reset before the other has entered it. The pixel clock half
-leaves reset before the register clock half, because the latter waits for
-the pixel clock hold flag to clear. A request that the ``cfg_clk`` side holds
-during a pixel clock reset keeps its latch and is sent with a fresh toggle
-after the release. A register clock reset clears the latch.
+hold flag, set by its own reset. A half is in reset while its own reset, its
+own hold flag or the other domain's hold flag (synchronized) is active, so a
+reset pulse that only one domain sees still resets both halves.
+
+A hold ends in three steps. It first lasts at least one round trip through
+both synchronizers (24 pixel clock or 4 register clock cycles), so that a
+confirmation left from an earlier reset has drained. It then waits until the
+other half confirms, through a synchronizer, that it is in reset, and clears
+its own toggles. Last it waits until the other half has synchronized the
+cleared toggles (16 pixel clock or 3 register clock cycles) before it lets
+go. A plain confirmation without these waits is not safe: the other half
+could leave reset before the toggles were cleared, or act on a stale
+confirmation. Neither half sees a toggle move while it is out of reset.
+
+A request that the ``cfg_clk`` side holds during a pixel clock reset keeps
+its latch and is sent with a fresh toggle after the release. A register
+clock reset clears the latch. A transfer that the pixel clock side carried
+out before its own reset acted can still be acknowledged after ``prst_n``
+fell (by up to about 16 ns in simulation), because the acknowledge toggle and
+the hold flag cross in separate synchronizers. The reset then returns the
+register to its reset value. Both resets must be asserted together at power
+up.
 
 Clock gating
 ~~~~~~~~~~~~
