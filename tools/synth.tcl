@@ -32,7 +32,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The stages guide the equivalence check.
+synthesize -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt

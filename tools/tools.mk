@@ -1,15 +1,26 @@
-# Tool commands and how each stage runs: gatesyn synthesizes, laypnr places, OpenROAD draws
+# Tool commands and how each stage runs: gatesyn synthesizes, laypnr places and routes,
+# eqcheck proves, KLayout streams the GDS and OpenROAD draws
 
 PNR_THREADS := $(THREADS)
 
 SYNTH_CMD = gatesyn
 PNR_CMD = laypnr -exit -no_splash -threads $(PNR_THREADS)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+EQUIV_CMD = eqcheck
+STREAM_CMD = klayout -zz
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# $(call run_synth,OUT_DIR,LOG)
+# $(call run_synth,OUT_DIR,LOG): the netlist with its stages, then the reference for eqcheck
+# The reference leaves scan_out out, since eqcheck compares the functional mode only.
+LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
+SRAM_LIBERTY = $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
 run_synth = $(SYNTH_CMD) tools/synth.tcl $(1) $(LANES) $(THREADS) $(SDC_FUNC) $(RTL_FILES) > $(2) 2>&1 \
+	&& mkdir -p $(1)/reference \
+	&& $(SYNTH_CMD) ref --top sokcho_dm -G LANES=$(LANES) \
+	  --lib $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(addprefix --lib ,$(SRAM_LIBERTY)) \
+	  --remove-port scan_out --findings $(1)/reference/findings.txt -o $(1)/reference/sokcho_dm.v \
+	  $(RTL_FILES) >> $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
 # $(call run_pnr,SCRIPT,LOG): one flow or check script in a fresh session
@@ -17,3 +28,19 @@ run_pnr = $(PNR_CMD) $(1) > $(2) 2>&1 || { grep -E 'Error|ERROR|FAIL|MISS' $(2) 
 
 # $(call run_picture,SCRIPT,LOG)
 run_picture = $(PICTURE_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call run_eqcheck,DIR,LOG): absolute LOG, DIR/inputs holds the reference, the netlist and the stages
+# eqcheck refuses paths through links, so it runs in the real folder behind DIR.
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBERTY = $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+	$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(SRAM_LIBERTY)
+run_eqcheck = sed -e 's|@DIR@|inputs|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY)))|' \
+	tools/eqcheck_job.yaml.in > $(1)/job.yaml \
+	&& cd $(1) && cd "$$(pwd -P)" && /usr/bin/time -f "equivalence: %e s" -o $(2:.log=.time) \
+	$(EQUIV_CMD) --config job.yaml > $(2) 2>&1; \
+	status=$$?; grep -h "Verdict" $(2); cat $(2:.log=.time); exit $$status
+
+# $(call run_stream,DEF,GDS,LOG)
+run_stream = $(STREAM_CMD) -r flow/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
