@@ -1,8 +1,9 @@
-# Sokcho-DM build: synthesis, floorplan, scan, placement and their checks
+# Sokcho-DM build: synthesis to GDS, and the checks along the way
 
-LANES ?= 2
+LANES ?= 1
 THREADS ?= 8
 DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/sokcho_dm.toml
 BUILD := build
 LOGS := $(BUILD)/logs
 
@@ -15,10 +16,11 @@ export SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan-swap global-place scan-stitch place ci-flow check check-fails slack picture clean FORCE
+.PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route gds final \
+	eqcheck ci-flow ci-eqcheck ci-early check check-fails slack corners clock-check power-sources picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # Stages run again only when the content of their inputs changes. Each stage has a
 # .sha file holding a hash of its inputs and settings, rewritten only when it differs.
@@ -26,7 +28,7 @@ all: place
 inputs_hash = mkdir -p $(LOGS); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-LIBRARIES := flow/libraries.tcl
+SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl
 
 # Synthesis
 $(BUILD)/1_synth.sha: FORCE
@@ -42,7 +44,7 @@ synth: $(BUILD)/1_synth/sokcho_dm.v
 # Layout stages: $(call layout_stage,NUMBER_NAME,SCRIPT,PREVIOUS)
 define layout_stage
 $(BUILD)/$(1).sha: $(3) FORCE
-	@$$(call inputs_hash,$(3) flow/$(2).tcl $(LIBRARIES) $(SDC_FUNC) tools/tools.mk,LANES=$(LANES))
+	@$$(call inputs_hash,$(3) flow/$(2).tcl $(SHARED_SCRIPTS) $(SDC_FUNC) tools/tools.mk,LANES=$(LANES))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
 	@echo "$(2)"
 	@/usr/bin/time -f "$(2): %e s" -o $(LOGS)/$(1).time $$(call run_pnr,flow/$(2).tcl,$(LOGS)/$(1).log)
@@ -53,20 +55,58 @@ $(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(BUILD)/6_place.odb))
+$(eval $(call layout_stage,8_global_route,global_route,$(BUILD)/7_clock_tree.odb))
+$(eval $(call layout_stage,9_route,route,$(BUILD)/8_global_route.odb))
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan-swap: $(BUILD)/3_scan_swap.odb
 global-place: $(BUILD)/4_global_place.odb
 scan-stitch: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_place.odb
+clock-tree: $(BUILD)/7_clock_tree.odb
+global-route: $(BUILD)/8_global_route.odb
+route: $(BUILD)/9_route.odb
 
-# CI: the flow through global placement, then its gate in both modes
-ci-flow: $(BUILD)/4_global_place.odb
+# GDS from the routed DEF and the kit's cell layouts
+gds: $(BUILD)/sokcho_dm.gds
+$(BUILD)/sokcho_dm.gds: $(BUILD)/9_route.odb flow/stream_gds.py
+	@echo "gds"
+	@/usr/bin/time -f "gds: %e s" -o $(LOGS)/10_gds.time $(call run_stream,$(BUILD)/9_route.def,$@,$(LOGS)/10_gds.log)
+	@cat $(LOGS)/10_gds.time
+
+# Routed views and their checks
+final: $(BUILD)/sokcho_dm.gds clock-check
+	@STAGE_DB=$(BUILD)/9_route.odb STAGE_TREE=1 STAGE_SPEF=$(BUILD)/9_route.spef \
+	  $(call run_pnr,scripts/stage_corners.tcl,$(LOGS)/final_corners.log)
+	@grep -h "worst slack" $(LOGS)/final_corners.log
+
+# CI: the flow through placement after scan stitching, then its gate in both modes
+ci-flow: $(BUILD)/6_place.odb
 	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	  mode=$$(basename $$sdc .sdc); echo "flow check, $$mode"; \
-	  CHECK_DB=$(BUILD)/4_global_place.odb CHECK_SDC=$$sdc $(call run_pnr,scripts/flow_check.tcl,$(LOGS)/flow_check_$$mode.log); \
+	  CHECK_DB=$(BUILD)/6_place.odb CHECK_SDC=$$sdc $(call run_pnr,scripts/flow_check.tcl,$(LOGS)/flow_check_$$mode.log); \
 	  grep -h "^FAIL\|^flow check" $(LOGS)/flow_check_$$mode.log; \
 	done
+
+# Equivalence of the placed, stitched netlist with the RTL
+# The check runs in the build's real folder, with its inputs one folder below.
+EQUIV_DIR := $(BUILD)/eqcheck
+eqcheck: $(BUILD)/6_place.odb
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	@cp -r $(BUILD)/1_synth/stages $(EQUIV_DIR)/inputs/stages
+	@cp $(BUILD)/1_synth/reference/sokcho_dm.v $(EQUIV_DIR)/inputs/reference.v
+	@cp $(BUILD)/1_synth/reference/sokcho_dm.v.boxes $(EQUIV_DIR)/inputs/reference.v.boxes
+	@NETLIST_DB=$(BUILD)/6_place.odb NETLIST_V=$(EQUIV_DIR)/inputs/netlist.v \
+	  $(call run_pnr,scripts/equivalence_netlist.tcl,$(LOGS)/equivalence_netlist.log)
+	@echo "equivalence, 6_place against the RTL"
+	@$(call run_eqcheck,$(EQUIV_DIR),$(abspath $(LOGS))/eqcheck.log)
+
+ci-eqcheck: eqcheck
+
+# Sign-off's early run on the placed layout
+ci-early: $(BUILD)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Floorplan and scan targets on the placed database
 check: $(BUILD)/6_place.odb
@@ -87,6 +127,24 @@ check-fails: $(BUILD)/6_place.odb
 slack: $(BUILD)/6_place.odb
 	@STAGE_DB=$(BUILD)/6_place.odb $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/stage_slack.log)
 	@sed -n '/^Stage/,$$p' $(LOGS)/stage_slack.log | tee $(BUILD)/6_place.slack.txt
+
+# Setup and hold at SS and FF on the placed layout
+corners: $(BUILD)/6_place.odb
+	@STAGE_DB=$(BUILD)/6_place.odb $(call run_pnr,scripts/stage_corners.tcl,$(LOGS)/place_corners.log)
+	@grep -h "worst slack" $(LOGS)/place_corners.log
+
+# pclk insertion delay and skew on the routed, extracted layout
+clock-check: $(BUILD)/9_route.odb
+	@CLOCK_DB=$(BUILD)/9_route.odb CLOCK_SPEF=$(BUILD)/9_route.spef \
+	  $(call run_pnr,scripts/clock_check.tcl,$(LOGS)/clock_check.log)
+	@grep -h "^ok\|^MISS\|^clock check" $(LOGS)/clock_check.log
+
+# Feed points of the SoC grid for the IR-drop analysis, as TOML
+power-sources: $(BUILD)/9_route.odb
+	@SOURCES_DB=$(BUILD)/9_route.odb $(PNR_CMD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 \
+	  || { tail -5 $(LOGS)/power_sources.log; exit 1; }
+	@sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log > $(BUILD)/power_sources.toml
+	@grep -c "M7" $(BUILD)/power_sources.toml | sed 's/^/feed point lines: /'
 
 # Layout picture
 picture: $(BUILD)/6_place.png

@@ -1,15 +1,29 @@
-# Timing libraries at SS: LVT base, SLVT for timing repair, SRAM views
+# Timing libraries: LVT base, SLVT for timing repair, SRAM views
+# Stages from the clock tree on set library_corners to {SS FF} before sourcing this file.
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-
-foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+if {![info exists library_corners]} {
+    set library_corners SS
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+set corner_option {}
+if {[llength $library_corners] > 1} {
+    define_corners {*}[string tolower $library_corners]
+}
+
+foreach corner $library_corners {
+    if {[llength $library_corners] > 1} {
+        set corner_option [list -corner [string tolower $corner]]
+    }
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$corner_option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+        }
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    # The SRAMs have a typical view only, which serves both corners.
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x128.lib
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+}
 
 # Flops without a scan twin, latches, the platform's congested cells and SLVT.
 # The place stage frees SLVT for repair_timing alone.

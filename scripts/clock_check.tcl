@@ -1,0 +1,71 @@
+# pclk insertion delay and skew over every sink at SS and FF (CLOCK_DB, CLOCK_SPEF optional)
+
+read_db $::env(CLOCK_DB)
+set library_corners {SS FF}
+source [file dirname [info script]]/../flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+set insertion_limit 350.0
+set skew_limit 80.0
+
+# Sinks
+# Every register clock pin on pclk, the gated ones included, and the SRAM clock
+# pins. The clock gates' own CLK pins are no sinks.
+set sinks {}
+foreach pin [all_registers -clock pclk -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} continue
+    lappend sinks $pin
+}
+set srams 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sinks [get_pins [$inst getName]/clk]
+        incr srams
+    }
+}
+set sinks [lsort -unique $sinks]
+puts "pclk sinks: [llength $sinks], $srams of them SRAM clock pins"
+
+# Latest arrival of the rising edge at each sink
+# Insertion is the latest arrival, and skew the spread of the late arrivals, so
+# that the OCV derate does not count as skew.
+set failures 0
+foreach corner {ss ff} {
+    set latest ""
+    set earliest ""
+    foreach pin $sinks {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(pclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            puts "no pclk arrival at [get_full_name $pin]"
+            incr failures
+            continue
+        }
+        if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
+        if {$earliest eq "" || $late < [lindex $earliest 0]} { set earliest [list $late [get_full_name $pin]] }
+    }
+    set insertion [lindex $latest 0]
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set insertion_ok [expr {$insertion <= $insertion_limit}]
+    set skew_ok [expr {$skew <= $skew_limit}]
+    puts [format "%-4s %s insertion %.1f ps (limit %.0f), at %s" [expr {$insertion_ok ? "ok" : "MISS"}] \
+        [string toupper $corner] $insertion $insertion_limit [lindex $latest 1]]
+    puts [format "%-4s %s skew %.1f ps (limit %.0f), earliest %.1f ps at %s" [expr {$skew_ok ? "ok" : "MISS"}] \
+        [string toupper $corner] $skew $skew_limit [lindex $earliest 0] [lindex $earliest 1]]
+    incr failures [expr {!$insertion_ok + !$skew_ok}]
+}
+
+if {$failures} {
+    puts "clock check: $failures misses"
+    exit 1
+}
+puts "clock check: passed"
