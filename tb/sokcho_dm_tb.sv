@@ -500,6 +500,27 @@ module sokcho_dm_tb;
   logic ack_prst_low = 1'b0;
   logic [191:0] drop_op = '0;
 
+  // After cfg_rst_n rises, the register clock half stays in reset through the
+  // synchronizer and one tree stage (3 edges) and its hold (4 + 1 + 3 edges),
+  // and a transfer then needs 3 more edges, so no cfg_ack comes before edge 15.
+  // A pulse shorter than two cycles may be missed, so it is not held to this.
+  localparam integer CRST_FIRST_ACK = 15;
+  integer crst_high_edges = 0;
+  realtime crst_fall_time = 0.0;
+  logic crst_long = 1'b1;
+
+  always @(negedge cfg_rst_n) begin
+    crst_fall_time = $realtime;
+  end
+
+  always @(posedge cfg_rst_n) begin
+    crst_long = $realtime - crst_fall_time >= 10.0;
+  end
+
+  always @(posedge cfg_clk) begin
+    crst_high_edges <= cfg_rst_n ? crst_high_edges + 1 : 0;
+  end
+
   always @(negedge cfg_clk) begin
     crst_low_edges = cfg_rst_n ? 0 : crst_low_edges + 1;
     crst_since_fall = crst_since_fall + 1;
@@ -515,6 +536,9 @@ module sokcho_dm_tb;
         end
         if (crst_low_edges > 5 || prst_low_cfg_edges > 6) begin
           fail("cfg_ack while a reset is active");
+        end
+        if (crst_long && crst_high_edges < CRST_FIRST_ACK && crst_since_fall > 5) begin
+          fail($sformatf("cfg_ack %0d cycles after cfg_rst_n rose, before the reset handshake can end", crst_high_edges));
         end
         if (drop_pending && crst_since_fall <= 5) begin
           drop_pending = 1'b0;

@@ -342,6 +342,14 @@ class Case:
         self._host(H_PRST, arg=self._times(delay_ps, low_ps), d0=self.transfers)
         self._reset_models()
 
+    def prst_streaming(self, delay_ps=1000, low_ps=20000):
+        """Pixel clock reset while beats keep coming; the beats near it must map alike on either side."""
+        if self.mode != "async":
+            raise CaseError("a pixel clock reset in a stream needs the driver running")
+        entry = self._host(H_PRST, arg=self._times(delay_ps, low_ps), d0=self.transfers)
+        self._window(entry, {"sof", "end"})
+        self._reset_models()
+
     def crst(self, delay_ps=1000, low_ps=12000):
         """Register clock reset with the port idle."""
         entry = self._host(H_CRST, arg=self._times(delay_ps, low_ps), d0=self.transfers)
@@ -789,6 +797,29 @@ def reset_pixel():
             case.read(dm.ADDR_SAT_GAIN + 10)
             case.read(dm.ADDR_SAT_GAIN + 9)
             case.read(dm.ADDR_COMMIT)
+
+    # reset in a stream of one beat a cycle, so the pipeline is full when it acts
+    with case.sync():
+        case.prst()
+    stream = natural(7680, 1, rng, shift=11)
+    unreset = copy.deepcopy(case.model)
+    first = len(case.expect)
+    case.frame(stream, stop=(0, 40))
+    with case.async_():
+        case.prst_streaming(delay_ps=1700, low_ps=20000)
+    case.frame(stream, start=False, first_beat=40, stop=(0, 200))
+    case.idle(30)
+
+    # Block row 0 of a frame at the reset values maps like beats outside a
+    # frame, so it makes no difference where in the stream the reset lands.
+    for number, (_, data) in enumerate(case.expect[first:]):
+        word = dm.pack(stream[0][dm.LANES * number:dm.LANES * (number + 1)])
+        if dm.pack(unreset.beat(dm.unpack(word), number == 0, False, number)) != data:
+            raise CaseError(f"reset_pixel: stream beat {number} depends on where the reset lands")
+    with case.sync():
+        case.read(dm.ADDR_STATUS)
+        read_stats(case)
+        case.read(dm.ADDR_COMMIT)
 
     # a clean frame after all that
     with case.sync():
