@@ -4,7 +4,7 @@ LANES ?= 1
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/sokcho_dm.toml
-BUILD := build
+BUILD ?= build
 LOGS := $(BUILD)/logs
 
 SDC_FUNC := constraints/func.sdc
@@ -68,15 +68,21 @@ clock-tree: $(BUILD)/7_clock_tree.odb
 global-route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_route.odb
 
+# Routed views under the names that sign-off reads
+FINAL := $(BUILD)/final
+$(FINAL)/sokcho_dm.def: $(BUILD)/9_route.odb
+	@mkdir -p $(@D)
+	@for view in def v spef; do cp $(BUILD)/9_route.$$view $(FINAL)/sokcho_dm.$$view; done
+
 # GDS from the routed DEF and the kit's cell layouts
-gds: $(BUILD)/sokcho_dm.gds
-$(BUILD)/sokcho_dm.gds: $(BUILD)/9_route.odb flow/stream_gds.py
+gds: $(FINAL)/sokcho_dm.gds
+$(FINAL)/sokcho_dm.gds: $(FINAL)/sokcho_dm.def flow/stream_gds.py
 	@echo "gds"
-	@/usr/bin/time -f "gds: %e s" -o $(LOGS)/10_gds.time $(call run_stream,$(BUILD)/9_route.def,$@,$(LOGS)/10_gds.log)
+	@/usr/bin/time -f "gds: %e s" -o $(LOGS)/10_gds.time $(call run_stream,$<,$@,$(LOGS)/10_gds.log)
 	@cat $(LOGS)/10_gds.time
 
 # Routed views and their checks
-final: $(BUILD)/sokcho_dm.gds clock-check
+final: $(FINAL)/sokcho_dm.gds clock-check
 	@STAGE_DB=$(BUILD)/9_route.odb STAGE_TREE=1 STAGE_SPEF=$(BUILD)/9_route.spef \
 	  $(call run_pnr,scripts/stage_corners.tcl,$(LOGS)/final_corners.log)
 	@grep -h "worst slack" $(LOGS)/final_corners.log
@@ -97,6 +103,7 @@ eqcheck: $(BUILD)/6_place.odb
 	@cp -r $(BUILD)/1_synth/stages $(EQUIV_DIR)/inputs/stages
 	@cp $(BUILD)/1_synth/reference/sokcho_dm.v $(EQUIV_DIR)/inputs/reference.v
 	@cp $(BUILD)/1_synth/reference/sokcho_dm.v.boxes $(EQUIV_DIR)/inputs/reference.v.boxes
+	@cp $(BUILD)/1_synth/reference/findings.txt $(EQUIV_DIR)/inputs/reference.findings
 	@NETLIST_DB=$(BUILD)/6_place.odb NETLIST_V=$(EQUIV_DIR)/inputs/netlist.v \
 	  $(call run_pnr,scripts/equivalence_netlist.tcl,$(LOGS)/equivalence_netlist.log)
 	@echo "equivalence, 6_place against the RTL"
