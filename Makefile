@@ -15,9 +15,12 @@ export BUILD_DIR := $(BUILD)
 export SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
+include tools/sim.mk
+include ci.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route gds final \
-	eqcheck ci-flow ci-eqcheck ci-early check check-fails slack corners clock-check power-sources picture clean FORCE
+	eqcheck ci-flow ci-eqcheck ci-early check check-fails slack routed-slack routed-check corners clock-check power-sources \
+	picture signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -28,7 +31,7 @@ all: final
 inputs_hash = mkdir -p $(LOGS); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl
+SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl
 
 # Synthesis
 $(BUILD)/1_synth.sha: FORCE
@@ -134,6 +137,29 @@ check-fails: $(BUILD)/6_place.odb
 slack: $(BUILD)/6_place.odb
 	@STAGE_DB=$(BUILD)/6_place.odb $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/stage_slack.log)
 	@sed -n '/^Stage/,$$p' $(LOGS)/stage_slack.log | tee $(BUILD)/6_place.slack.txt
+
+# Per-stage slack on the routed, extracted layout, held to the 120 ps spread and the SLVT share
+routed-slack: $(BUILD)/9_route.odb
+	@STAGE_DB=$(BUILD)/9_route.odb STAGE_TREE=1 STAGE_SPEF=$(BUILD)/9_route.spef STAGE_LIMITS=1 \
+	  $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/routed_slack.log)
+	@sed -n '/^Stage/,$$p' $(LOGS)/routed_slack.log | tee $(BUILD)/9_route.slack.txt
+
+# Floorplan, pin and macro targets on the routed layout
+routed-check: $(BUILD)/9_route.odb
+	@CHECK_DB=$(BUILD)/9_route.odb FLOORPLAN_DEF=$(BUILD)/3_scan_swap.def \
+	  $(call run_pnr,scripts/check_floorplan.tcl,$(LOGS)/check_routed.log)
+	@grep -h "^MISS\|^floorplan check" $(LOGS)/check_routed.log
+
+# Whole sign-off from a clean checkout: the layout to GDS, the feed points held to the
+# committed ones, the sign-off command, then the project's own checks of what it leaves out.
+SIGNOFF_STEPS := routed-slack routed-check scan-sim scan-sim-fails reset-sim reset-sim-fails
+signoff: final power-sources
+	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else echo "FAIL $$step"; status=1; fi; \
+	done; exit $$status
 
 # Setup and hold at SS and FF on the placed layout
 corners: $(BUILD)/6_place.odb

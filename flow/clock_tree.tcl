@@ -126,7 +126,8 @@ set_dont_use *_ASAP7_75t_SL
 # The margin covers the gap between the placement estimate and extracted wires at FF.
 repair_timing -hold -hold_margin 15
 
-detailed_placement
+source [file dirname [info script]]/pin_channels.tcl
+detailed_placement_outside_channels
 check_placement
 estimate_parasitics -placement
 

@@ -39,7 +39,8 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -few_cells
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin 15
-detailed_placement
+source [file dirname [info script]]/pin_channels.tcl
+detailed_placement_outside_channels
 global_route -end_incremental
 
 check_placement

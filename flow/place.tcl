@@ -23,30 +23,9 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -few_cells
 set_dont_use *_ASAP7_75t_SL
 
-detailed_placement
-
-# Logic out of the pin channels
-# The legalizer does not see soft blockages, so logic leaves the channels under hard
-# copies of them, while the buffers, inverters and tie cells of the SRAM pins stay put.
-set block [ord::get_db_block]
-set hard {}
-set held {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} continue
-        set cell [$inst getBBox]
-        if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-}
-detailed_placement
-foreach blockage $hard { odb::dbBlockage_destroy $blockage }
-foreach inst $held { $inst setPlacementStatus PLACED }
+# Legalize with logic out of the pin channels
+source [file dirname [info script]]/pin_channels.tcl
+detailed_placement_outside_channels
 check_placement
 estimate_parasitics -placement
 

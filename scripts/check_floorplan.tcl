@@ -84,7 +84,7 @@ check [expr {$east < 0.01 || $east >= 14.0}] [format "256x64 row from %.1f%% of 
     [expr {100.0 * $start / [um [$core dx]]}] $east]
 
 # Pin channels and keep-outs
-# Each channel is the 10 um beside a macro's pin edge. Only buffers, inverters and the tie cells of the SRAM pins may stand in it.
+# Each channel is the 10 um beside a macro's pin edge. Only buffers, inverters and the tie cells of the SRAM pins may stand in it, and fill once routed.
 set channels {}
 lappend channels [list [$sum_ram_box xMax] [$sum_ram_box yMin] [expr {[$sum_ram_box xMax] + round(10 * $dbu)}] [$sum_ram_box yMax]]
 foreach pair {0 2} {
@@ -104,7 +104,7 @@ foreach channel $channels {
     set intruders {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE|TAPCELL)} [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
         set b [$inst getBBox]
         if {[$b xMin] < $x2 && [$b xMax] > $x1 && [$b yMin] < $y2 && [$b yMax] > $y1} { lappend intruders [$inst getName] }
     }

@@ -2,9 +2,20 @@
 
 read_db $::env(STAGE_DB)
 source [file dirname [info script]]/../flow/libraries.tcl
+set tree [expr {[info exists ::env(STAGE_TREE)] && $::env(STAGE_TREE)}]
+if {$tree} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FUNC)
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+    read_spef $::env(STAGE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,6 +45,21 @@ foreach stage [lsort -integer [dict keys $worst]] {
 }
 puts [format "block  %9s  %22.1f" "" $block_worst]
 
+# Limits on routed timing: every stage of the pixel path within 120 ps of the
+# block's worst, and SLVT on at most 35% of cells. Stage 0 is held by the input
+# budget instead, so it has no place in the spread.
+set misses 0
+if {[info exists ::env(STAGE_LIMITS)] && $::env(STAGE_LIMITS)} {
+    foreach stage [dict keys $worst] {
+        if {$stage == 0} continue
+        set behind [expr {[dict get $worst $stage] - $block_worst}]
+        if {$behind > 120.0} {
+            puts [format "MISS stage %d is %.1f ps behind the block's worst (limit 120)" $stage $behind]
+            incr misses
+        }
+    }
+}
+
 # Cells by threshold and utilization
 set cells 0
 set slvt 0
@@ -58,3 +84,15 @@ puts [format "Cells (taps aside)      %d" $cells]
 puts [format "SLVT share              %.1f%% (%d cells)" [expr {100.0 * $slvt / $cells}] $slvt]
 puts [format "Utilization             %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+if {[info exists ::env(STAGE_LIMITS)] && $::env(STAGE_LIMITS)} {
+    if {100.0 * $slvt / $cells > 35.0} {
+        puts [format "MISS SLVT share %.1f%% (limit 35%%)" [expr {100.0 * $slvt / $cells}]]
+        incr misses
+    }
+    if {$misses} {
+        puts "stage check: $misses misses"
+        exit 1
+    }
+    puts "stage check: passed"
+}

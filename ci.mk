@@ -1,0 +1,20 @@
+# Continuous integration, the README's test command: the flow through placement
+# with its gates, the floorplan check and its failing case, equivalence, the
+# early sign-off run, then sign-off's function checks on the RTL and bench.
+
+CI_STEPS := ci-flow check check-fails ci-eqcheck ci-early ci-function
+
+.PHONY: ci ci-function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
