@@ -60,8 +60,16 @@ set rows [expr {int(floor($ideal_rows)) - ((int(floor($ideal_rows)) - 4) % 8 + 8
 if {abs($aspect * (($rows + 8) * $row_height) ** 2 - $core_area) < abs($aspect * ($rows * $row_height) ** 2 - $core_area)} {
     incr rows 8
 }
+set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
+
+# The outline is fixed since RTL freeze: 372 rows and 3,720 sites, from the frozen
+# RTL's derivation. A netlist that derives another outline is built on the fixed one,
+# and the derivation is printed beside it.
+set derived_rows $rows
+set derived_sites $sites
+set rows 372
+set sites 3720
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
@@ -70,7 +78,8 @@ puts "Outline derivation"
 puts [format "  standard cells        %9.1f um2 (%d flops counted as scan flops, +%.1f um2)" $scan_cell_area $flop_count $scan_extra]
 puts [format "  SRAMs                 %9.1f um2" $macro_area]
 puts [format "  core at %.0f%%          %9.1f um2" [expr {$target_utilization * 100}] $core_area]
-puts [format "  core                  %9.3f x %.3f um (%d rows, %d sites), %.1f um2" $core_width $core_height $rows $sites [expr {$core_width * $core_height}]]
+puts [format "  derived               %d rows, %d sites" $derived_rows $derived_sites]
+puts [format "  core, fixed           %9.3f x %.3f um (%d rows, %d sites), %.1f um2" $core_width $core_height $rows $sites [expr {$core_width * $core_height}]]
 puts [format "  die                   %9.3f x %.3f um" [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
 
 initialize_floorplan -site asap7sc7p5t \
