@@ -1,6 +1,7 @@
 # Continuous integration, the README's test command: the flow through placement
 # with its gates, the floorplan check and its failing case, equivalence, the
-# early sign-off run, then sign-off's function checks on the RTL and bench.
+# early sign-off run, then sign-off's function checks on the RTL and bench:
+# the bench, coverage (since RTL freeze) and mutants.
 
 CI_STEPS := ci-flow check check-fails ci-eqcheck ci-early ci-function
 
@@ -17,4 +18,4 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
