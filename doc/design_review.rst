@@ -55,8 +55,10 @@ First review
        pairs that share their pin channels (about 87 um), the block sums
        SRAM moves to the north-west corner, and the blur strip runs under
        the row.
-     - Floorplan target check on the first placement, with its layout
-       picture and congestion map. Not run yet.
+     - Floorplan target check (``make check`` after placement, ``make
+       routed-check`` after routing): macro positions, orientations,
+       channels and pin sides all pass; layout picture in the runs folder.
+       Global routing ends with no overflow.
    * - DR-4
      - serious
      - Choosing LANES by the placed count nearest 50,000 could pick one lane
@@ -65,8 +67,9 @@ First review
      - The throughput goal is per lane, so either setting runs at full rate.
        The first synthesis records the counts of both settings and the
        choice.
-     - First synthesis run record; bench run ``workload`` prints the pixels
-       per cycle and the lanes.
+     - Lane count record: one lane places 42,885 cells and two lanes 59,249,
+       so one lane is nearer 50,000. Bench run ``workload`` prints 1.0 pixel
+       a cycle on 1 lane, at full rate.
    * - DR-5
      - serious
      - Stages cut at unit boundaries left light stages (a round and
@@ -75,7 +78,9 @@ First review
      - Stages cut at equal logic depth, no round and saturate alone, the
        output register loaded by the last add, first cut at a latency of
        15.
-     - Per-stage slack table of the first placement. Not run yet.
+     - Per-stage slack table: 69 ps of spread after placement (lane count
+       record) and 104 ps on the routed, extracted layout (``make
+       routed-slack``), against 120 ps.
    * - DR-6
      - minor
      - The statistics (a sum over two words) and the curve readback were
@@ -90,8 +95,8 @@ First review
      - An average cell of 0.13 um2 left too little for the scan flops
        (12,800 at 0.365 um2), so the core was 2,000 um2 short.
      - Per-cell areas in the outline formula.
-     - First synthesis: measured cell area and the outline derived from it.
-       Not run yet.
+     - First synthesis: 6,473 um2 of cells with scan flops and 4,213 um2 of
+       SRAM give the fixed 200.88 x 100.44 um core (plan, Floorplan).
    * - DR-8
      - minor
      - The fit needs up to 4,096 cycles, but back-to-back test frames left 2,

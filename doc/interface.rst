@@ -456,7 +456,7 @@ Scan
 ----
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. There are 16
-chains on ``pclk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on
-``cfg_clk`` (``scan_in[16]`` to ``scan_out[16]``), of about 800 flops each.
+chains on ``pclk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) of 529 or 530
+flops, and one on ``cfg_clk`` (``scan_in[16]`` to ``scan_out[16]``) of 91.
 The scan flops have an inverting output, so a chain may invert its data.
 Clock gates are transparent while ``scan_en`` is high.

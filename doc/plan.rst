@@ -555,8 +555,10 @@ request latch on ``cfg_clk``.
 Scan
 ~~~~
 
-Mux-D scan flops, 16 chains on ``pclk`` and 1 on ``cfg_clk``, of about 800
-flops each, balanced, stitched by location after the first global placement.
+Mux-D scan flops, 16 chains on ``pclk`` of 529 or 530 flops and 1 on
+``cfg_clk`` of 91, stitched by location after the first global placement.
+The pixel clock chains are balanced among themselves, and the register clock
+chain holds all 91 flops of its domain.
 No chain mixes the clocks, and none ends on a synchronizer's first stage.
 ``scan_en`` reaches the flops through a buffer tree and every clock gate's
 test enable.
@@ -565,7 +567,13 @@ Floorplan
 ---------
 
 The core is a 2:1 rectangle whose area is the standard-cell area with scan
-flops plus the SRAM area, over 0.53. Pixels flow from west to east in stage
+flops plus the SRAM area, over 0.53. At RTL freeze the one-lane netlist has
+6,473 um2 of standard cells with its 8,563 flops counted as scan flops
+(624 um2 more than the plain flops) and 4,213 um2 of SRAM, so the core needs
+20,164 um2. With 0.27 um rows whose count is 4 modulo 8 (so that the north
+edge and the SRAM pins lie on the M4 track grid), that gives 372 rows of
+3,720 sites, a core of 200.88 x 100.44 um (20,176 um2) inside a die of
+203.04 x 102.60 um. This outline is fixed from RTL freeze on. Pixels flow from west to east in stage
 columns. The
 block sums SRAM sits in the north-west corner, flush with the north edge and
 mirrored so that its pins face east into a 10 um pin channel. The four mean
