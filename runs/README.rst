@@ -41,3 +41,25 @@ reached.
      - 42,885
      - 6,649 + 4,213 SRAM
      - Lane count from the first synthesis
+   * - first whole sign-off
+     - 07732b3
+     - sign-off
+     - +41.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 48,950
+     - 7,203 + 4,213 SRAM
+     - First whole sign-off run
+   * - sign-off pass
+     - 513c9f5
+     - sign-off
+     - +41.1
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 48,950
+     - 7,203 + 4,213 SRAM
+     - Whole sign-off run: SIGNOFF PASS
