@@ -19,7 +19,7 @@ include tools/sim.mk
 include ci.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route gds final \
-	eqcheck ci-flow ci-eqcheck ci-early check check-fails slack routed-slack routed-check corners clock-check power-sources \
+	eqcheck ci-flow ci-flow-fails ci-eqcheck ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -98,6 +98,20 @@ ci-flow: $(BUILD)/6_place.odb
 	  grep -h "^FAIL\|^flow check" $(LOGS)/flow_check_$$mode.log; \
 	done
 
+# The same gate must fail on a damaged copy: an SDC without the cfg_clk clock and
+# with a query that matches nothing, two overlapping macros and a cell without its supply
+ci-flow-fails: $(BUILD)/6_place.odb
+	@CHECK_DB=$(BUILD)/6_place.odb DAMAGED_DB=$(BUILD)/damaged_flow.odb \
+	  $(call run_pnr,scripts/damage_flow.tcl,$(LOGS)/damage_flow.log)
+	@{ grep -v 'create_clock -name cfg_clk' $(SDC_FUNC); echo 'set_load 10 [get_ports no_such_port]'; } > $(BUILD)/damaged_func.sdc
+	@if CHECK_DB=$(BUILD)/damaged_flow.odb CHECK_SDC=$(BUILD)/damaged_func.sdc \
+	  $(PNR_CMD) scripts/flow_check.tcl > $(LOGS)/flow_check_damaged.log 2>&1; then \
+	  echo "flow check passed a damaged database"; exit 1; fi
+	@for symptom in "matches nothing" "unconstrained endpoints" "overlap" "is not connected"; do \
+	  grep -q "^FAIL.*$$symptom" $(LOGS)/flow_check_damaged.log || { echo "flow check missed: $$symptom"; exit 1; }; \
+	done
+	@grep -h "^FAIL" $(LOGS)/flow_check_damaged.log; echo "flow check failed on the damaged copy, as it must"
+
 # Equivalence of the placed, stitched netlist with the RTL
 # The check runs in the build's real folder, with its inputs one folder below.
 EQUIV_DIR := $(BUILD)/eqcheck
@@ -144,6 +158,18 @@ routed-slack: $(BUILD)/9_route.odb
 	  $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/routed_slack.log)
 	@sed -n '/^Stage/,$$p' $(LOGS)/routed_slack.log | tee $(BUILD)/9_route.slack.txt
 
+# Both checks must fail with a tighter limit than the layout meets
+clock-check-fails: $(BUILD)/9_route.odb
+	@if CLOCK_DB=$(BUILD)/9_route.odb CLOCK_SPEF=$(BUILD)/9_route.spef CLOCK_SKEW_LIMIT=10 \
+	  $(PNR_CMD) scripts/clock_check.tcl > $(LOGS)/clock_check_tight.log 2>&1; then \
+	  echo "clock check passed a 10 ps skew limit"; exit 1; fi
+	@grep -h "^MISS" $(LOGS)/clock_check_tight.log; echo "clock check failed at a 10 ps skew limit, as it must"
+routed-slack-fails: $(BUILD)/9_route.odb
+	@if STAGE_DB=$(BUILD)/9_route.odb STAGE_TREE=1 STAGE_SPEF=$(BUILD)/9_route.spef STAGE_LIMITS=1 STAGE_SPREAD_LIMIT=50 \
+	  $(PNR_CMD) scripts/stage_slack.tcl > $(LOGS)/routed_slack_tight.log 2>&1; then \
+	  echo "stage check passed a 50 ps spread"; exit 1; fi
+	@grep -h "^MISS" $(LOGS)/routed_slack_tight.log; echo "stage check failed at a 50 ps spread, as it must"
+
 # Floorplan, pin and macro targets on the routed layout
 routed-check: $(BUILD)/9_route.odb
 	@CHECK_DB=$(BUILD)/9_route.odb FLOORPLAN_DEF=$(BUILD)/3_scan_swap.def \
@@ -152,7 +178,7 @@ routed-check: $(BUILD)/9_route.odb
 
 # Whole sign-off from a clean checkout: the layout to GDS, the feed points held to the
 # committed ones, the sign-off command, then the project's own checks of what it leaves out.
-SIGNOFF_STEPS := routed-slack routed-check scan-sim scan-sim-fails reset-sim reset-sim-fails
+SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails reset-sim reset-sim-fails
 signoff: final power-sources
 	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }

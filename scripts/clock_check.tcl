@@ -14,8 +14,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# The limits can be tightened (CLOCK_SKEW_LIMIT) to see the check fail.
 set insertion_limit 350.0
-set skew_limit 80.0
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0}]
 
 # Sinks
 # Every register clock pin on pclk, the gated ones included, and the SRAM clock

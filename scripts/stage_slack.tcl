@@ -48,13 +48,15 @@ puts [format "block  %9s  %22.1f" "" $block_worst]
 # Limits on routed timing: every stage of the pixel path within 120 ps of the
 # block's worst, and SLVT on at most 35% of cells. Stage 0 is held by the input
 # budget instead, so it has no place in the spread.
+# The spread can be tightened (STAGE_SPREAD_LIMIT) to see the check fail.
 set misses 0
+set spread_limit [expr {[info exists ::env(STAGE_SPREAD_LIMIT)] ? $::env(STAGE_SPREAD_LIMIT) : 120.0}]
 if {[info exists ::env(STAGE_LIMITS)] && $::env(STAGE_LIMITS)} {
     foreach stage [dict keys $worst] {
         if {$stage == 0} continue
         set behind [expr {[dict get $worst $stage] - $block_worst}]
-        if {$behind > 120.0} {
-            puts [format "MISS stage %d is %.1f ps behind the block's worst (limit 120)" $stage $behind]
+        if {$behind > $spread_limit} {
+            puts [format "MISS stage %d is %.1f ps behind the block's worst (limit %.0f)" $stage $behind $spread_limit]
             incr misses
         }
     }

@@ -1,0 +1,26 @@
+# Damaged copy of the placed database, on which the flow gate must fail (CHECK_DB, DAMAGED_DB)
+
+# Mean SRAM 1 moves onto mean SRAM 0, and one logic cell loses its VDD pin.
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set rams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend rams $inst }
+}
+set rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams]
+set box [[lindex $rams 0] getBBox]
+[lindex $rams 1] setPlacementStatus PLACED
+[lindex $rams 1] setLocation [expr {[$box xMin] + 1000}] [$box yMin]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![string match *_s05_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+            $iterm disconnect
+            puts "disconnected [$inst getName]/[[$iterm getMTerm] getName]"
+            break
+        }
+    }
+    break
+}
+write_db $::env(DAMAGED_DB)
