@@ -9,6 +9,8 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 EQUIV_CMD = eqcheck
 STREAM_CMD = klayout -zz
 
+# The flow scripts of the machine image, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # $(call run_synth,OUT_DIR,LOG): the netlist with its stages, then the reference for eqcheck
