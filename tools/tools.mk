@@ -6,6 +6,7 @@ PNR_THREADS := $(THREADS)
 SYNTH_CMD = gatesyn
 PNR_CMD = laypnr -exit -no_splash -threads $(PNR_THREADS)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+TIMER_CMD = sta -no_splash -exit
 EQUIV_CMD = eqcheck
 STREAM_CMD = klayout -zz
 
@@ -27,6 +28,9 @@ run_synth = $(SYNTH_CMD) tools/synth.tcl $(1) $(LANES) $(THREADS) $(SDC_FUNC) $(
 
 # $(call run_pnr,SCRIPT,LOG): one flow or check script in a fresh session
 run_pnr = $(PNR_CMD) $(1) > $(2) 2>&1 || { grep -E 'Error|ERROR|FAIL|MISS' $(2) | tail -20; exit 1; }
+
+# $(call run_timer,SCRIPT,LOG): the static timer alone, as the top reads the timing models
+run_timer = $(TIMER_CMD) $(1) > $(2) 2>&1 || { grep -E 'Error|MISS' $(2) | tail -20; exit 1; }
 
 # $(call run_picture,SCRIPT,LOG)
 run_picture = $(PICTURE_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
