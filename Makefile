@@ -20,7 +20,7 @@ include ci.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route gds final \
 	eqcheck ci-flow ci-flow-fails ci-eqcheck ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
-	picture signoff clean FORCE
+	picture signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -204,6 +204,27 @@ power-sources: $(BUILD)/9_route.odb
 	  || { tail -5 $(LOGS)/power_sources.log; exit 1; }
 	@sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log > $(BUILD)/power_sources.toml
 	@grep -c "M7" $(BUILD)/power_sources.toml | sed 's/^/feed point lines: /'
+
+# Hand-off views for the top level, each read back at the end: GDS, netlist and SPEF
+# as routed, the SDC of each mode, an abstract LEF and timing models at SS and FF
+export HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CHECK := $(BUILD)/handoff_check
+handoff: $(FINAL)/sokcho_dm.gds
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK)
+	@for view in gds v spef; do cp $(FINAL)/sokcho_dm.$$view $(HANDOFF_DIR)/; done
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do cp $$sdc $(HANDOFF_DIR)/sokcho_dm_$$(basename $$sdc); done
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/sokcho_dm_model.sdc
+	@echo "abstract LEF"
+	@$(call run_pnr,flow/handoff_lef.tcl,$(LOGS)/handoff_lef.log)
+	@for corner in SS FF; do \
+	  echo "timing model, $$corner"; \
+	  HANDOFF_CORNER=$$corner $(call run_pnr,flow/handoff_timing.tcl,$(LOGS)/handoff_timing_$$corner.log); \
+	done
+	@echo "views in $(HANDOFF_DIR): $$(ls $(HANDOFF_DIR) | tr '\n' ' ')"
+	@CHECK_DIR=$(HANDOFF_CHECK) $(call run_pnr,scripts/check_abstract.tcl,$(LOGS)/check_abstract.log)
+	@grep -h "^ok\|^MISS\|^abstract check" $(LOGS)/check_abstract.log
+	@CHECK_DIR=$(HANDOFF_CHECK) $(call run_timer,scripts/check_timing_models.tcl,$(LOGS)/check_timing_models.log)
+	@sed -n '/^ok\|^MISS/,$$p' $(LOGS)/check_timing_models.log
 
 # Layout picture
 picture: $(BUILD)/6_place.png

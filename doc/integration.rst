@@ -1,0 +1,294 @@
+Sokcho-DM integration notes
+===========================
+
+Sokcho-DM is one flat ASAP7 block (``sokcho_dm``) with one pixel lane, a
+pixel clock of 0.889 ns, a register clock of 5 ns and five SRAMs. The SoC
+carries one instance, between the compositor and the panel color-management
+block. These notes are for the top-level owner who places, powers, routes
+and times it. The ports and registers are specified in the interface
+document and the design in the plan.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``. It builds the
+routed design first if it is out of date, takes the GDS, netlist and SPEF
+from the routed views that sign-off reads, and writes the abstract and the
+timing models from the same routed database. It then reads the abstract and
+both models back and fails if one of them does not match the layout (see
+Checks below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``sokcho_dm.gds``
+     - Layout with the kit's cells merged in.
+   * - ``sokcho_dm.lef``
+     - Abstract: size, pins with their layers, supply pins, obstructions.
+   * - ``sokcho_dm.v``
+     - Routed netlist, without tap and filler cells.
+   * - ``sokcho_dm.spef``
+     - Parasitics extracted from the routed layout with the kit's one set
+       of rules, which serves both corners.
+   * - ``sokcho_dm_ss.lib``
+     - Timing model at SS (0.63 V, 100 C), library ``sokcho_dm_ss``.
+   * - ``sokcho_dm_ff.lib``
+     - Timing model at FF (0.77 V, 0 C), library ``sokcho_dm_ff``.
+   * - ``sokcho_dm_func.sdc``
+     - Functional mode constraints, as sign-off reads them.
+   * - ``sokcho_dm_shift.sdc``
+     - Scan shift mode constraints, as sign-off reads them.
+   * - ``sokcho_dm_model.sdc``
+     - The functional constraints without ``set_driving_cell``, from which
+       the timing models were written. It is generated, not kept in the
+       repository.
+
+The per-stage slack table on the routed layout comes from
+``make routed-slack``, which writes ``build/9_route.slack.txt``.
+
+Outline, pins and supply
+------------------------
+
+The block is 203.04 x 102.60 um with its origin at the lower left corner. It
+uses M1 to M7. The abstract closes each of these layers over the whole die,
+so nothing of the top may be routed across the block below M8. M8 and M9
+are free for the SoC grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - west
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``s_axis_tready`` (40 pins)
+     - M4
+     - y 11.7 to 15.5 um
+   * - east
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``,
+       ``m_axis_tlast``, ``m_axis_tready`` (40 pins)
+     - M4
+     - y 32.8 to 42.1 um
+   * - south
+     - ``pclk`` at the centre (x 101.52 um), the register port,
+       ``stat_irq``, both resets, ``cfg_clk`` and scan (119 pins)
+     - M5
+     - x 0.8 to 202.2 um
+   * - north
+     - none
+     -
+     -
+
+The supply pins are the block's M7 straps, 19 for ``VDD`` and 19 for
+``VSS``. They run north to south from y 1.07 to 101.53 um, are 0.544 um wide
+and repeat every 10.8 um for each net, with each ``VSS`` strap 1.056 um west
+of its ``VDD`` strap. The top connects them from its M8 straps with V7 vias.
+
+The static IR drop of 1.40% at 37.1 mW was found with the SoC's M8 straps
+assumed to run east to west at a pitch of 24 um for each net, ``VDD`` from
+6 um and ``VSS`` from 18 um above the core's bottom edge (y 1.08 um). Each
+crossing of those straps with our M7 straps was taken as a feed point, and
+nothing else feeds the block. A sparser M8 grid, or one that does not reach
+every strap, gives a higher drop, and the block's drop must then be judged
+again with the real feed points.
+
+Clocks and port budgets
+-----------------------
+
+Both clocks are asynchronous to each other, and every crossing inside the
+block is synchronized. The budgets below are those of the functional
+constraints. Times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Budget (max, min)
+     - Driver or load at the block
+   * - ``pclk``, period 889, uncertainty 27 setup and 8 hold
+     -
+     -
+     - BUFx4
+   * - ``cfg_clk``, period 5000, uncertainty 27 setup and 8 hold
+     -
+     -
+     - BUFx2
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``
+     - ``pclk``
+     - input 356, 0
+     - BUFx4
+   * - ``s_axis_tready``
+     - ``pclk``
+     - output 356, 0
+     - 5
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``,
+       ``m_axis_tlast``
+     - ``pclk``
+     - output 445, 0
+     - 10
+   * - ``m_axis_tready``
+     - ``pclk``
+     - input 445, 0
+     - BUFx4
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - input 2250, 0
+     - BUFx2
+   * - ``cfg_ack``, ``cfg_rdata``, ``stat_irq``
+     - ``cfg_clk``
+     - output 2250, 0
+     - 10
+   * - ``prst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_in``
+     - own clock
+     - at most 889 from the port, no hold check on the resets
+     - BUFx4 (``prst_n``), BUFx2
+   * - ``scan_out``
+     - own clock
+     - untimed in functional mode
+     - 10
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The compositor and the panel block are
+balanced to the same latency as the block's registers, so the top's pclk
+tree must reach the block's ``pclk`` pin about one insertion delay earlier
+than its own leaves at those two blocks.
+
+Latency and insertion delay
+---------------------------
+
+An input beat sampled in the input port register leaves the output port
+register 15 ``pclk`` cycles later, at every beat.
+
+The mean pclk latency at the block's registers is about 173 ps at SS in the
+sign-off run, with 17 ps of skew between them. Counted over every sink,
+SRAM clock pins included, the latest arrival is 203 ps at SS and 125 ps at
+FF, with 24 ps and 20 ps of skew. These figures include a BUFx4 driving the
+``pclk`` port. The timing models give the tree without a driver, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins: 146
+to 180 ps for ``pclk`` and 57 to 73 ps for ``cfg_clk`` at SS, 88 to 113 ps
+and 35 to 42 ps at FF, each at an ideal input slew.
+
+Resets
+------
+
+``prst_n`` and ``cfg_rst_n`` are active low and may be asserted and released
+at any time, because each passes a two-flop synchronizer in its own domain.
+The top adds no synchronizer of its own. Both clocks must run while a reset
+is asserted, since a pulse shorter than two cycles of its own clock may be
+missed. Both resets must be asserted together at power up. Later, either
+reset alone also resets the register handshake on the other side, as the
+interface document describes under Resets. ``s_axis_tready`` is low while
+the pixel clock domain is in reset.
+
+Scan
+----
+
+There are 17 chains. Sixteen run on ``pclk`` from ``scan_in[15:0]`` to
+``scan_out[15:0]``, with 529 or 530 flops each, and one runs on ``cfg_clk``
+from ``scan_in[16]`` to ``scan_out[16]`` with 91 flops. The scan flops have
+an inverting output, so a chain may invert its data. ``scan_en`` is high in
+shift mode, which also opens every clock gate. The SoC must hold it low in
+functional operation. In shift mode both clocks run at 10 ns, and the chain
+ports have 3000 ps budgets on their own clock.
+
+Constraints at the top
+----------------------
+
+Both SDC files begin with ``source /opt/signoff/sdc.tcl``. That file comes
+with the sign-off installation and defines ``at_mean_arrival``, which every
+port budget uses. A top that reads these files needs that file at the same
+path, or a procedure ``at_mean_arrival CLOCK`` of its own that returns the
+options ``-clock CLOCK``, with ``-reference_pin PIN`` added once the tree is
+built. The installed procedure picks as reference the block register whose clock arrival
+is nearest the mean at every corner. It does so once the clocks are
+propagated, and it propagates them itself when ``::clock_tree_built`` is 1
+before the SDC is read. Otherwise it returns ``-clock CLOCK`` alone, and the
+budgets count from the ideal clock.
+
+Timing models
+-------------
+
+Each model was written in a session of its own with only that corner's
+libraries loaded, from the routed SPEF, with propagated clocks and the
+constraints of ``sokcho_dm_model.sdc``. With both corners loaded the fast
+model takes the slow clock-to-output delays, which hides hold misses at the
+top. The driving cells are left out so that none of the block's own drivers
+is counted into the arcs, and the top times the pins with its own drivers.
+
+The models contain setup and hold checks on the inputs, clock-to-output
+arcs on the outputs, the minimum period and pulse width of each clock, and
+the clock tree delays. Note the following when using them.
+
+* Every delay arc appears twice, once late and once early. The early arc is
+  the group with an ``sdf_cond``.
+* The block's 5% derates are already in the setup and hold checks and in
+  the minimum period, though not in the clock-to-output arcs. A derate that
+  the top sets on every cell applies to those checks a second time. The
+  block's clock uncertainty is in the minimum period only.
+* The writer leaves out exceptions with ``-to``, so ``scan_out`` has
+  clock-to-output arcs although functional mode leaves it untimed. The top
+  should leave it untimed in functional mode as well.
+* The resets have setup checks only, and ``cfg_wdata[15:12]`` and
+  ``cfg_wdata[31:28]`` have no checks, because the block never reads them.
+* The SRAMs have a typical view only, which serves both corners with twice
+  the derate, so the timing of every SRAM path inside the block is an
+  estimate at both corners. The worst path at SS does not pass through an
+  SRAM.
+* The area in the models (11,331 um2) is about that of the cells and SRAMs,
+  not the die's 20,832 um2.
+
+Some arcs of the two models, as ``make handoff`` prints them (the worst bit
+of each port, at an ideal input slew and the pin's own load):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Arc
+     - SS (ps)
+     - FF (ps)
+   * - ``s_axis_tdata`` setup to ``pclk``
+     - 18.5
+     - -4.1
+   * - ``s_axis_tdata`` hold to ``pclk``
+     - 70.9
+     - 56.8
+   * - ``m_axis_tdata`` clock to output, latest
+     - 275.7
+     - 158.5
+   * - ``m_axis_tdata`` clock to output, earliest
+     - 245.4
+     - 144.2
+   * - ``cfg_rdata`` clock to output, latest
+     - 214.0
+     - 114.1
+   * - ``pclk`` minimum period
+     - 857.7
+     - 478.7
+
+The SS minimum period is the 889 ps period less the block's worst setup
+slack at SS (31.3 ps), which counts the 27 ps of setup uncertainty.
+
+Checks
+------
+
+``make handoff`` reads the abstract back with the routed database beside it
+and checks that the macro is the size of the die, that every port is a pin
+with the same direction, use and layer, that each signal pin is on its edge,
+that both supplies are on M7 only and that M1 to M7 are closed and M8 and M9
+open. It then reads both models into the static timer, checks that each has
+every signal pin of the abstract with the same direction, prints the arcs
+above and checks that every delay compared is shorter at FF than at SS.
+
+Not checked by the target: the GDS against the abstract, the SPEF apart
+from its use by the model writer, and the models against flat timing of a
+top, since there is no top yet. No model is written for shift mode.
