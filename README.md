@@ -13,7 +13,8 @@ It is one flat ASAP7 block on a 1.125 GHz pixel clock with a fixed latency of
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
 registers and their timing rules). The design review is
-`doc/design_review.rst`, and `runs/` keeps the table of runs and their
+`doc/design_review.rst`, the notes for the top-level owner are
+`doc/integration.rst`, and `runs/` keeps the table of runs and their
 records.
 
 ## Targets and results
@@ -50,14 +51,18 @@ so there is no hierarchy to time flat.
     make ci
 
 `make ci` runs the flow through placement and its constraint, macro and
-supply gates, the floorplan and scan target check and its failing case, the
+supply gates and their failing case, the floorplan and scan target check and
+its failing case, the
 equivalence proof of the placed netlist against the RTL, the early sign-off
 run on the placed layout, and the sign-off checks `lock`, `design`, `bench`,
 `coverage` and `mutants`. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it needs and runs it. `make signoff` rebuilds from a
 clean checkout to GDS, runs the whole sign-off and then the project's own
 checks (per-stage slack and SLVT share, floorplan and pins on the routed
-layout, scan shift, reset), which take about 25 minutes together.
+layout, scan shift, reset, each with a case that must fail), which take
+about 25 minutes together. `make handoff` writes the views for the top under
+`build/handoff/`: GDS, netlist, SPEF, the SDC of both modes, an abstract LEF
+and SS and FF timing models, each read back and checked.
 
 ## Tools
 
@@ -88,13 +93,14 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification and review table, the reference model, the RTL at
 one lane, the testbench (nine runs), the constraints of both modes, the flow
-to GDS, a whole sign-off run that passes, and the scan shift, reset, clock,
-per-stage and floorplan checks.
+to GDS, a whole sign-off run that passes, the scan shift, reset, clock,
+per-stage and floorplan checks, and the hand-off views.
 
 Open and known weaknesses:
 
-- The hand-off views (LEF and the SS and FF timing models) are not built
-  yet.
+- The timing models were checked by reading them back, not against a top.
+  They leave out exceptions given with `-to`, so `scan_out` has arcs, and
+  no model of shift mode is written.
 - One mutant survives: the test enable of curve bank 0's clock gate stuck at
   1. The bank's registers also carry their write enable, so it costs only
   power and no port shows it.
