@@ -63,3 +63,14 @@ reached.
      - 48,950
      - 7,203 + 4,213 SRAM
      - Whole sign-off run: SIGNOFF PASS
+   * - sign-off repeat
+     - 7042918
+     - sign-off
+     - +41.1
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 48,950
+     - 7,203 + 4,213 SRAM
+     - Whole sign-off run: SIGNOFF PASS

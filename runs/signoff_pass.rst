@@ -108,3 +108,8 @@ Per-stage slack on the routed layout (``make routed-slack``):
        14        135                    92.3                           61.0
        15        117                   135.3                          104.0
     block                               31.3
+
+The same ``make signoff`` from a clean clone at commit 7042918 (outline fixed,
+own checks with their failing cases, hand-off views) gave the same figures
+and ``SIGNOFF PASS sokcho_dm: 29 passed``, with ``record`` comparing them to
+``runs/signoff.csv``: 21 of 21 items within 2%.

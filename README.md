@@ -21,7 +21,9 @@ records.
 
 The whole sign-off run gives **SIGNOFF PASS** at commit 513c9f5, and the
 project's own checks pass on the same layout. All figures below come from
-that run (`make signoff`) unless the run column names another.
+that run (`make signoff`) unless the run column names another. The run was
+repeated at commit 7042918 with the same figures: SIGNOFF PASS with 29
+checks, the record among them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
