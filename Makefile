@@ -19,7 +19,7 @@ include tools/sim.mk
 include ci.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route gds final \
-	eqcheck ci-flow ci-flow-fails ci-eqcheck ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
+	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -114,8 +114,8 @@ ci-flow-fails: $(BUILD)/6_place.odb
 
 # Equivalence of the placed, stitched netlist with the RTL
 # The check runs in the build's real folder, with its inputs one folder below.
-EQUIV_DIR := $(BUILD)/eqcheck
-eqcheck: $(BUILD)/6_place.odb
+EQUIV_DIR := $(BUILD)/equivalence
+equivalence: $(BUILD)/6_place.odb
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	@cp -r $(BUILD)/1_synth/stages $(EQUIV_DIR)/inputs/stages
 	@cp $(BUILD)/1_synth/reference/sokcho_dm.v $(EQUIV_DIR)/inputs/reference.v
@@ -124,9 +124,9 @@ eqcheck: $(BUILD)/6_place.odb
 	@NETLIST_DB=$(BUILD)/6_place.odb NETLIST_V=$(EQUIV_DIR)/inputs/netlist.v \
 	  $(call run_pnr,scripts/equivalence_netlist.tcl,$(LOGS)/equivalence_netlist.log)
 	@echo "equivalence, 6_place against the RTL"
-	@$(call run_eqcheck,$(EQUIV_DIR),$(abspath $(LOGS))/eqcheck.log)
+	@$(call run_equivalence,$(EQUIV_DIR),$(abspath $(LOGS))/equivalence.log)
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 # Sign-off's early run on the placed layout
 ci-early: $(BUILD)/6_place.odb

@@ -3,7 +3,7 @@
 # early sign-off run, then sign-off's function checks on the RTL and bench:
 # the bench, coverage (since RTL freeze) and mutants.
 
-CI_STEPS := ci-flow ci-flow-fails check check-fails ci-eqcheck ci-early ci-function
+CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function
 
 .PHONY: ci ci-function
 
