@@ -102,3 +102,8 @@ max = 28
 [[goal]]
 figure = "throughput_gpixel_s"      # recorded: pixels per cycle over the pclk period
 value = "bench_pixels_per_cycle / period_ns"
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 2:1 core at 53% starting utilization, 203.04 x 102.60 um die
+min = 20831.0
+max = 20832.0
