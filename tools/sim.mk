@@ -2,7 +2,7 @@
 
 SIM_THREADS ?= 4
 SIM_CMD = poppy sim -nospecify --threads $(SIM_THREADS)
-SIM_NETLIST ?= $(BUILD)/9_route.v
+SIM_NETLIST ?= $(BUILD)/10_eco.v
 SIM_DIR := $(BUILD)/sim
 SIM_CUT_CHAIN ?= 5
 

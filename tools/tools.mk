@@ -3,6 +3,9 @@
 
 PNR_THREADS := $(THREADS)
 
+# Procedures of the layout scripts that use laypnr's own commands
+export FLOW_HOOKS := tools/hooks.tcl
+
 SYNTH_CMD = gatesyn
 PNR_CMD = laypnr -exit -no_splash -threads $(PNR_THREADS)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
