@@ -7,6 +7,9 @@ SIGNOFF_CONFIG ?= signoff/sokcho_dm.toml
 BUILD ?= build
 LOGS := $(BUILD)/logs
 
+# The last layout stage, which the routed checks and views read
+ROUTED = $(BUILD)/10_eco
+
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -18,7 +21,7 @@ include tools/tools.mk
 include tools/sim.mk
 include ci.mk
 
-.PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route gds final \
+.PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture signoff handoff clean FORCE
 .DELETE_ON_ERROR:
@@ -31,7 +34,7 @@ all: final
 inputs_hash = mkdir -p $(LOGS); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl
+SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS)
 
 # Synthesis
 $(BUILD)/1_synth.sha: FORCE
@@ -61,6 +64,7 @@ $(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb))
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(BUILD)/6_place.odb))
 $(eval $(call layout_stage,8_global_route,global_route,$(BUILD)/7_clock_tree.odb))
 $(eval $(call layout_stage,9_route,route,$(BUILD)/8_global_route.odb))
+$(eval $(call layout_stage,10_eco,eco,$(BUILD)/9_route.odb))
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan-swap: $(BUILD)/3_scan_swap.odb
@@ -70,23 +74,24 @@ place: $(BUILD)/6_place.odb
 clock-tree: $(BUILD)/7_clock_tree.odb
 global-route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_route.odb
+eco: $(ROUTED).odb
 
 # Routed views under the names that sign-off reads
 FINAL := $(BUILD)/final
-$(FINAL)/sokcho_dm.def: $(BUILD)/9_route.odb
+$(FINAL)/sokcho_dm.def: $(ROUTED).odb
 	@mkdir -p $(@D)
-	@for view in def v spef; do cp $(BUILD)/9_route.$$view $(FINAL)/sokcho_dm.$$view; done
+	@for view in def v spef; do cp $(ROUTED).$$view $(FINAL)/sokcho_dm.$$view; done
 
 # GDS from the routed DEF and the kit's cell layouts
 gds: $(FINAL)/sokcho_dm.gds
 $(FINAL)/sokcho_dm.gds: $(FINAL)/sokcho_dm.def flow/stream_gds.py
 	@echo "gds"
-	@/usr/bin/time -f "gds: %e s" -o $(LOGS)/10_gds.time $(call run_stream,$<,$@,$(LOGS)/10_gds.log)
-	@cat $(LOGS)/10_gds.time
+	@/usr/bin/time -f "gds: %e s" -o $(LOGS)/11_gds.time $(call run_stream,$<,$@,$(LOGS)/10_gds.log)
+	@cat $(LOGS)/11_gds.time
 
 # Routed views and their checks
 final: $(FINAL)/sokcho_dm.gds clock-check
-	@STAGE_DB=$(BUILD)/9_route.odb STAGE_TREE=1 STAGE_SPEF=$(BUILD)/9_route.spef \
+	@STAGE_DB=$(ROUTED).odb STAGE_TREE=1 STAGE_SPEF=$(ROUTED).spef \
 	  $(call run_pnr,scripts/stage_corners.tcl,$(LOGS)/final_corners.log)
 	@grep -h "worst slack" $(LOGS)/final_corners.log
 
@@ -153,26 +158,26 @@ slack: $(BUILD)/6_place.odb
 	@sed -n '/^Stage/,$$p' $(LOGS)/stage_slack.log | tee $(BUILD)/6_place.slack.txt
 
 # Per-stage slack on the routed, extracted layout, held to the 120 ps spread and the SLVT share
-routed-slack: $(BUILD)/9_route.odb
-	@STAGE_DB=$(BUILD)/9_route.odb STAGE_TREE=1 STAGE_SPEF=$(BUILD)/9_route.spef STAGE_LIMITS=1 \
+routed-slack: $(ROUTED).odb
+	@STAGE_DB=$(ROUTED).odb STAGE_TREE=1 STAGE_SPEF=$(ROUTED).spef STAGE_LIMITS=1 \
 	  $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/routed_slack.log)
-	@sed -n '/^Stage/,$$p' $(LOGS)/routed_slack.log | tee $(BUILD)/9_route.slack.txt
+	@sed -n '/^Stage/,$$p' $(LOGS)/routed_slack.log | tee $(ROUTED).slack.txt
 
 # Both checks must fail with a tighter limit than the layout meets
-clock-check-fails: $(BUILD)/9_route.odb
-	@if CLOCK_DB=$(BUILD)/9_route.odb CLOCK_SPEF=$(BUILD)/9_route.spef CLOCK_SKEW_LIMIT=10 \
+clock-check-fails: $(ROUTED).odb
+	@if CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef CLOCK_SKEW_LIMIT=10 \
 	  $(PNR_CMD) scripts/clock_check.tcl > $(LOGS)/clock_check_tight.log 2>&1; then \
 	  echo "clock check passed a 10 ps skew limit"; exit 1; fi
 	@grep -h "^MISS" $(LOGS)/clock_check_tight.log; echo "clock check failed at a 10 ps skew limit, as it must"
-routed-slack-fails: $(BUILD)/9_route.odb
-	@if STAGE_DB=$(BUILD)/9_route.odb STAGE_TREE=1 STAGE_SPEF=$(BUILD)/9_route.spef STAGE_LIMITS=1 STAGE_SPREAD_LIMIT=50 \
+routed-slack-fails: $(ROUTED).odb
+	@if STAGE_DB=$(ROUTED).odb STAGE_TREE=1 STAGE_SPEF=$(ROUTED).spef STAGE_LIMITS=1 STAGE_SPREAD_LIMIT=50 \
 	  $(PNR_CMD) scripts/stage_slack.tcl > $(LOGS)/routed_slack_tight.log 2>&1; then \
 	  echo "stage check passed a 50 ps spread"; exit 1; fi
 	@grep -h "^MISS" $(LOGS)/routed_slack_tight.log; echo "stage check failed at a 50 ps spread, as it must"
 
 # Floorplan, pin and macro targets on the routed layout
-routed-check: $(BUILD)/9_route.odb
-	@CHECK_DB=$(BUILD)/9_route.odb FLOORPLAN_DEF=$(BUILD)/3_scan_swap.def \
+routed-check: $(ROUTED).odb
+	@CHECK_DB=$(ROUTED).odb FLOORPLAN_DEF=$(BUILD)/3_scan_swap.def \
 	  $(call run_pnr,scripts/check_floorplan.tcl,$(LOGS)/check_routed.log)
 	@grep -h "^MISS\|^floorplan check" $(LOGS)/check_routed.log
 
@@ -193,14 +198,14 @@ corners: $(BUILD)/6_place.odb
 	@grep -h "worst slack" $(LOGS)/place_corners.log
 
 # pclk insertion delay and skew on the routed, extracted layout
-clock-check: $(BUILD)/9_route.odb
-	@CLOCK_DB=$(BUILD)/9_route.odb CLOCK_SPEF=$(BUILD)/9_route.spef \
+clock-check: $(ROUTED).odb
+	@CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef \
 	  $(call run_pnr,scripts/clock_check.tcl,$(LOGS)/clock_check.log)
 	@grep -h "^ok\|^MISS\|^clock check" $(LOGS)/clock_check.log
 
 # Feed points of the SoC grid for the IR-drop analysis, as TOML
-power-sources: $(BUILD)/9_route.odb
-	@SOURCES_DB=$(BUILD)/9_route.odb $(PNR_CMD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 \
+power-sources: $(ROUTED).odb
+	@SOURCES_DB=$(ROUTED).odb $(PNR_CMD) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 \
 	  || { tail -5 $(LOGS)/power_sources.log; exit 1; }
 	@sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log > $(BUILD)/power_sources.toml
 	@grep -c "M7" $(BUILD)/power_sources.toml | sed 's/^/feed point lines: /'

@@ -5,6 +5,7 @@ set build $::env(BUILD_DIR)
 read_db $build/6_place.odb
 set library_corners {SS FF}
 source [file dirname [info script]]/libraries.tcl
+source $::env(FLOW_HOOKS)
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -30,11 +31,7 @@ foreach inst [$block getInsts] {
 # The skew bound is half the limit, which leaves the rest to routing. Only the root
 # nets get double spacing, so that the M5 and M6 tracks between the straps stay free
 # for signals.
-clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx12f_ASAP7_75t_L} \
-    -max_skew 40 \
-    -apply_ndr root_only
+build_clock_trees BUFx12f_ASAP7_75t_L {BUFx12f_ASAP7_75t_L} 40
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a copy of the leaf buffer nearest to its clock pin, fed from that
@@ -119,7 +116,7 @@ estimate_parasitics -placement
 # Setup repair in LVT first, then with SLVT on the paths that still fail
 repair_timing -setup -skip_vt_swap
 unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -few_cells
+repair_setup_few_cells
 set_dont_use *_ASAP7_75t_SL
 
 # Hold repair at both corners

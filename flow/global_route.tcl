@@ -5,6 +5,7 @@ set build $::env(BUILD_DIR)
 read_db $build/7_clock_tree.odb
 set library_corners {SS FF}
 source [file dirname [info script]]/libraries.tcl
+source $::env(FLOW_HOOKS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -36,7 +37,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_vt_swap
 unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -few_cells
+repair_setup_few_cells
 set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin 15
 source [file dirname [info script]]/pin_channels.tcl

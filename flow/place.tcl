@@ -4,6 +4,7 @@ set build $::env(BUILD_DIR)
 
 read_db $build/5_scan_stitch.odb
 source [file dirname [info script]]/libraries.tcl
+source $::env(FLOW_HOOKS)
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7
@@ -20,7 +21,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_vt_swap
 unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -few_cells
+repair_setup_few_cells
 set_dont_use *_ASAP7_75t_SL
 
 # Legalize with logic out of the pin channels
