@@ -23,7 +23,7 @@ include ci.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
-	picture signoff handoff clean FORCE
+	picture signoff handoff worst-paths cell-growth clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -61,7 +61,7 @@ $(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb))
-$(eval $(call layout_stage,7_clock_tree,clock_tree,$(BUILD)/6_place.odb))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(BUILD)/6_place.odb flow/scan_reorder.tcl))
 $(eval $(call layout_stage,8_global_route,global_route,$(BUILD)/7_clock_tree.odb))
 $(eval $(call layout_stage,9_route,route,$(BUILD)/8_global_route.odb))
 $(eval $(call layout_stage,10_eco,eco,$(BUILD)/9_route.odb))
@@ -238,3 +238,16 @@ $(BUILD)/6_place.png: $(BUILD)/6_place.odb
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Worst paths of the routed layout: setup at SS in functional mode, hold at FF in both modes
+worst-paths: $(ROUTED).odb
+	@for run in "SS $(SDC_FUNC) max" "FF $(SDC_FUNC) min" "FF $(SDC_SHIFT) min"; do \
+	  set -- $$run; log=$(LOGS)/worst_paths_$$1_$$(basename $$2 .sdc)_$$3.log; \
+	  PATHS_DB=$(ROUTED).odb PATHS_SPEF=$(ROUTED).spef PATHS_CORNER=$$1 PATHS_SDC=$$2 PATHS_SIDE=$$3 PATHS_STAGES="8 15" \
+	    $(call run_pnr,scripts/worst_paths.tcl,$$log); \
+	  sed -n '/ten worst endpoints/,/^$$/p' $$log; \
+	done
+
+# Cells that placement, the clock tree and repair added to the synthesized netlist, by class
+cell-growth: $(ROUTED).odb
+	@python3 scripts/cell_growth.py $(BUILD)/1_synth/sokcho_dm.v $(ROUTED).v | tee $(BUILD)/cell_growth.txt

@@ -106,6 +106,10 @@ foreach entry $sram_clocks {
 global_connect
 detailed_placement
 
+# Scan chains in leaf order
+source [file dirname [info script]]/scan_reorder.tcl
+scan_reorder_chains
+
 # Port budgets from the built tree
 # The SDC is read again so that the port delays count from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -120,8 +124,9 @@ repair_setup_few_cells
 set_dont_use *_ASAP7_75t_SL
 
 # Hold repair at both corners
-# The margin covers the gap between the placement estimate and extracted wires at FF.
-repair_timing -hold -hold_margin 15
+# Only real misses are repaired here. The placement estimate reads hold at FF up to
+# 14 ps away from global routing, so a margin here only buys cells that later prove unneeded.
+repair_timing -hold -hold_margin 0
 
 source [file dirname [info script]]/pin_channels.tcl
 detailed_placement_outside_channels

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # Repair on extracted wires
 # Sign-off missed hold at FF by under 1 ps on pixel input ports with repair at global
 # routing alone, so hold is repaired again on the routed wires with its own margin.
-repair_routed 10 $platform/rcx_patterns.rules M2 M7
+repair_routed 6 $platform/rcx_patterns.rules M2 M7
 
 # What the repair changed
 set added {}

@@ -39,7 +39,9 @@ repair_timing -setup -skip_vt_swap
 unset_dont_use *_ASAP7_75t_SL
 repair_setup_few_cells
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 15
+# The 6 ps margin on top of the 8 ps uncertainty is what flat timing at the top
+# takes from hold inside a block.
+repair_timing -hold -hold_margin 6
 source [file dirname [info script]]/pin_channels.tcl
 detailed_placement_outside_channels
 global_route -end_incremental
