@@ -23,7 +23,7 @@ include ci.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
-	picture signoff handoff worst-paths cell-growth clean FORCE
+	picture stage-picture stage-picture-fails signoff handoff worst-paths cell-growth clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -235,6 +235,34 @@ handoff: $(FINAL)/sokcho_dm.gds
 picture: $(BUILD)/6_place.png
 $(BUILD)/6_place.png: $(BUILD)/6_place.odb
 	@PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$(abspath $@) $(call run_picture,scripts/layout_picture.tcl,$(LOGS)/picture.log)
+
+# Placed cells coloured by pipeline stage, with each stage's centroid and x range
+STAGE_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeram_256x64.lef)
+stage_picture = python3 scripts/stage_picture.py --def $(1) --netlist $(2) $(addprefix --lef ,$(STAGE_LEF))
+
+# The placed netlist comes from the equivalence script, which drops the scan outputs;
+# the picture does not follow them.
+$(BUILD)/6_place.v: $(BUILD)/6_place.odb
+	@NETLIST_DB=$< NETLIST_V=$(abspath $@) $(call run_pnr,scripts/equivalence_netlist.tcl,$(LOGS)/6_place_netlist.log)
+
+stage-picture: $(BUILD)/stage_columns.png
+$(BUILD)/stage_columns.png: $(BUILD)/6_place.v scripts/stage_picture.py
+	@$(call stage_picture,$(BUILD)/6_place.def,$<) --png $@ \
+	  --title "sokcho_dm, placed: standard cells by pipeline stage" > $(BUILD)/stage_columns.txt
+	@cat $(BUILD)/stage_columns.txt
+
+# The same script must stop on a layout whose registers carry no stage in their names
+stage-picture-fails: $(BUILD)/6_place.v
+	@sed 's/_s\([0-9][0-9]\)_/_t\1_/g' $(BUILD)/6_place.def > $(BUILD)/unstaged.def
+	@sed 's/_s\([0-9][0-9]\)_/_t\1_/g' $< > $(BUILD)/unstaged.v
+	@rm -f $(BUILD)/unstaged.png
+	@if $(call stage_picture,$(BUILD)/unstaged.def,$(BUILD)/unstaged.v) --png $(BUILD)/unstaged.png \
+	  > $(LOGS)/stage_picture_unstaged.log 2>&1; then \
+	  echo "stage picture drew a layout without stage registers"; exit 1; fi
+	@test ! -e $(BUILD)/unstaged.png || { echo "stage picture left a picture behind"; exit 1; }
+	@grep -h "no register has _sNN_" $(LOGS)/stage_picture_unstaged.log
+	@echo "stage picture stopped on a layout without stage registers, as it must"
 
 clean:
 	rm -rf $(BUILD)/*
