@@ -210,26 +210,47 @@ power-sources: $(ROUTED).odb
 	@sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log > $(BUILD)/power_sources.toml
 	@grep -c "M7" $(BUILD)/power_sources.toml | sed 's/^/feed point lines: /'
 
-# Hand-off views for the top level, each read back at the end: GDS, netlist and SPEF
-# as routed, the SDC of each mode, an abstract LEF and timing models at SS and FF
+# Release database: the layout that the hand-off views come from, with its DEF, netlist
+# and SPEF beside it. An ECO stage will take the routed layout's place here.
+RELEASE_DB ?= $(BUILD)/9_route.odb
+RELEASE_DEF ?= $(RELEASE_DB:.odb=.def)
+RELEASE_NETLIST ?= $(RELEASE_DB:.odb=.v)
+RELEASE_SPEF ?= $(RELEASE_DB:.odb=.spef)
+export RELEASE_DB RELEASE_DEF RELEASE_SPEF
+
+# Hand-off views for the top level: GDS, netlist and SPEF of the release, the SDC of
+# each mode, an abstract LEF, and timing models of both modes at SS and FF, each read
+# back at the end. Each model is written in a session of its own, from the mode's SDC
+# without set_driving_cell.
 export HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
-handoff: $(FINAL)/sokcho_dm.gds
+HANDOFF_CORNERS := ss ff
+handoff: $(RELEASE_DB)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK)
-	@for view in gds v spef; do cp $(FINAL)/sokcho_dm.$$view $(HANDOFF_DIR)/; done
+	@cp $(RELEASE_NETLIST) $(HANDOFF_DIR)/sokcho_dm.v
+	@cp $(RELEASE_SPEF) $(HANDOFF_DIR)/sokcho_dm.spef
 	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do cp $$sdc $(HANDOFF_DIR)/sokcho_dm_$$(basename $$sdc); done
-	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/sokcho_dm_model.sdc
+	@echo "gds"
+	@$(call run_stream,$(RELEASE_DEF),$(HANDOFF_DIR)/sokcho_dm.gds,$(LOGS)/handoff_gds.log)
 	@echo "abstract LEF"
 	@$(call run_pnr,flow/handoff_lef.tcl,$(LOGS)/handoff_lef.log)
-	@for corner in SS FF; do \
-	  echo "timing model, $$corner"; \
-	  HANDOFF_CORNER=$$corner $(call run_pnr,flow/handoff_timing.tcl,$(LOGS)/handoff_timing_$$corner.log); \
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  grep -v '^set_driving_cell' $$sdc > $(HANDOFF_CHECK)/$${mode}_model.sdc; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "timing model, $$mode $$corner"; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MODEL_SDC=$(HANDOFF_CHECK)/$${mode}_model.sdc \
+	      $(call run_pnr,flow/handoff_timing.tcl,$(LOGS)/handoff_timing_$${mode}_$$corner.log); \
+	  done; \
 	done
 	@echo "views in $(HANDOFF_DIR): $$(ls $(HANDOFF_DIR) | tr '\n' ' ')"
 	@CHECK_DIR=$(HANDOFF_CHECK) $(call run_pnr,scripts/check_abstract.tcl,$(LOGS)/check_abstract.log)
 	@grep -h "^ok\|^MISS\|^abstract check" $(LOGS)/check_abstract.log
-	@CHECK_DIR=$(HANDOFF_CHECK) $(call run_timer,scripts/check_timing_models.tcl,$(LOGS)/check_timing_models.log)
-	@sed -n '/^ok\|^MISS/,$$p' $(LOGS)/check_timing_models.log
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  TIMING_MODE=$$mode CHECK_DIR=$(HANDOFF_CHECK) $(call run_timer,scripts/check_timing_models.tcl,$(LOGS)/check_timing_models_$$mode.log); \
+	  sed -n '/^ok\|^MISS/,$$p' $(LOGS)/check_timing_models_$$mode.log; \
+	done
 
 # Layout picture
 picture: $(BUILD)/6_place.png

@@ -1,23 +1,24 @@
-# Timing model of the routed block at one corner (HANDOFF_CORNER, SS or FF)
+# Timing model of the release database at one corner and mode (HANDOFF_CORNER, HANDOFF_MODE)
 
 set handoff $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
+set corner [string toupper $::env(HANDOFF_CORNER)]
+set mode $::env(HANDOFF_MODE)
 
 # One corner a session
 # With both corners loaded, the fast model takes the slow clock-to-output delays,
 # which hides hold misses at the top.
-read_db $::env(BUILD_DIR)/9_route.odb
+read_db $::env(RELEASE_DB)
 set library_corners $corner
 source [file dirname [info script]]/libraries.tcl
 
 # Constraints and parasitics
-# The model's SDC is func.sdc without set_driving_cell, so that no driver of the block's
-# own constraints ends up in the arcs. The top times the ports with its own drivers.
+# The model's SDC is the mode's SDC without set_driving_cell, so that no driver of the
+# block's own constraints ends up in the arcs. The top times the ports with its own drivers.
 set ::clock_tree_built 1
-read_sdc $handoff/sokcho_dm_model.sdc
+read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $handoff/sokcho_dm.spef
+read_spef $::env(RELEASE_SPEF)
 
-set name sokcho_dm_[string tolower $corner]
+set name sokcho_dm_${mode}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name sokcho_dm $handoff/$name.lib

@@ -1,7 +1,7 @@
-# Abstract LEF read back against the routed layout (HANDOFF_DIR, CHECK_DIR)
+# Abstract LEF read back against the release database (HANDOFF_DIR, CHECK_DIR)
 
 set handoff $::env(HANDOFF_DIR)
-read_db $::env(BUILD_DIR)/9_route.odb
+read_db $::env(RELEASE_DB)
 read_lef -library $handoff/sokcho_dm.lef
 
 set block [ord::get_db_block]

@@ -1,10 +1,12 @@
-# Timing models read back at SS and FF, with their ports against the abstract (HANDOFF_DIR, CHECK_DIR)
+# Timing models of one mode read back at SS and FF, with their ports against the abstract
+# (HANDOFF_DIR, TIMING_MODE, CHECK_DIR)
 
 set handoff $::env(HANDOFF_DIR)
+set mode $::env(TIMING_MODE)
 set corners {ss ff}
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $handoff/sokcho_dm_$corner.lib
+    read_liberty -corner $corner $handoff/sokcho_dm_${mode}_$corner.lib
 }
 read_verilog $::env(CHECK_DIR)/sokcho_dm_check.v
 link_design sokcho_dm_check
@@ -21,7 +23,7 @@ foreach corner $corners {
     set turned {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
-        set pin [get_lib_pins -quiet sokcho_dm_$corner/sokcho_dm/$name]
+        set pin [get_lib_pins -quiet sokcho_dm_${mode}_$corner/sokcho_dm/$name]
         if {![llength $pin]} {
             lappend missing $name
         } elseif {[get_property $pin direction] ne [get_property $port direction]} {
@@ -29,9 +31,9 @@ foreach corner $corners {
         }
     }
     if {![llength $missing] && ![llength $turned]} {
-        verdict 1 "[string toupper $corner] model: all [llength [get_ports *]] signal pins of the abstract, each with its direction"
+        verdict 1 "$mode [string toupper $corner] model: all [llength [get_ports *]] signal pins of the abstract, each with its direction"
     } else {
-        verdict 0 "[string toupper $corner] model: missing [llength $missing] ([lrange $missing 0 3]),\
+        verdict 0 "$mode [string toupper $corner] model: missing [llength $missing] ([lrange $missing 0 3]),\
             with another direction [llength $turned] ([lrange $turned 0 3])"
     }
 }
@@ -103,7 +105,7 @@ foreach label {"m_axis_tdata clock to output, latest" "m_axis_tdata clock to out
 }
 
 if {$failures} {
-    puts "timing model check: $failures misses"
+    puts "timing model check, $mode: $failures misses"
     exit 1
 }
-puts "timing model check: passed"
+puts "timing model check, $mode: passed"
