@@ -23,7 +23,7 @@ include ci.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
-	picture stage-picture stage-picture-fails signoff handoff worst-paths cell-growth clean FORCE
+	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -219,9 +219,9 @@ RELEASE_SPEF ?= $(RELEASE_DB:.odb=.spef)
 export RELEASE_DB RELEASE_DEF RELEASE_SPEF
 
 # Hand-off views for the top level: GDS, netlist and SPEF of the release, the SDC of
-# each mode, an abstract LEF, and timing models of both modes at SS and FF, each read
-# back at the end. Each model is written in a session of its own, from the mode's SDC
-# without set_driving_cell.
+# each mode, an abstract LEF, and timing models of both modes at SS and FF. Each model
+# is written in a session of its own, from the mode's SDC without set_driving_cell.
+# The checks and their failing cases follow.
 export HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_CORNERS := ss ff
@@ -244,13 +244,50 @@ handoff: $(RELEASE_DB)
 	  done; \
 	done
 	@echo "views in $(HANDOFF_DIR): $$(ls $(HANDOFF_DIR) | tr '\n' ' ')"
+	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-check-fails
+
+# The abstract read back, then each timing model in a wrapper against the release
+# timed flat at the same corner and mode, port by port.
+# A Liberty check counts from the clock at the block's pin, so both sides time the port
+# bounds that the SDC gives without clock latency (resets, and scan inputs in functional
+# mode) with it. The wrapper takes the false path to scan_out from the integration notes,
+# in place of the SDC's own, which names ports that a top does not have.
+handoff-check:
 	@CHECK_DIR=$(HANDOFF_CHECK) $(call run_pnr,scripts/check_abstract.tcl,$(LOGS)/check_abstract.log)
 	@grep -h "^ok\|^MISS\|^abstract check" $(LOGS)/check_abstract.log
-	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	@status=0; \
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	  mode=$$(basename $$sdc .sdc); \
-	  TIMING_MODE=$$mode CHECK_DIR=$(HANDOFF_CHECK) $(call run_timer,scripts/check_timing_models.tcl,$(LOGS)/check_timing_models_$$mode.log); \
-	  sed -n '/^ok\|^MISS/,$$p' $(LOGS)/check_timing_models_$$mode.log; \
-	done
+	  sed 's/^set_max_delay -ignore_clock_latency -from \[get_ports/set_max_delay -from [get_ports/' $$sdc \
+	    > $(HANDOFF_CHECK)/$${mode}_block.sdc; \
+	  grep -v '^set_false_path -to \[get_ports' $(HANDOFF_CHECK)/$${mode}_block.sdc > $(HANDOFF_CHECK)/$${mode}_wrapper.sdc; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    PORT_CORNER=$$corner PORT_SDC=$(HANDOFF_CHECK)/$${mode}_block.sdc PORT_TIMING=$(HANDOFF_CHECK)/block_$${mode}_$$corner.ports \
+	      $(call run_pnr,scripts/block_port_timing.tcl,$(LOGS)/block_ports_$${mode}_$$corner.log); \
+	    TIMING_MODEL=$(HANDOFF_DIR)/sokcho_dm_$${mode}_$$corner.lib TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	      TIMING_SDC=$(HANDOFF_CHECK)/$${mode}_wrapper.sdc PORT_TIMING=$(HANDOFF_CHECK)/block_$${mode}_$$corner.ports \
+	      CHECK_DIR=$(HANDOFF_CHECK) $(TIMER_CMD) scripts/check_timing_models.tcl > $(LOGS)/check_model_$${mode}_$$corner.log 2>&1 \
+	      || status=1; \
+	    grep -h "^MISS\|^timing model\|Error" $(LOGS)/check_model_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# The model check must fail on a damaged copy: the functional SS model with
+# m_axis_tdata[7] 5% slower
+HANDOFF_DAMAGED := $(HANDOFF_CHECK)/damaged
+handoff-check-fails:
+	@mkdir -p $(HANDOFF_DAMAGED)
+	@DAMAGE_MODEL=$(HANDOFF_DIR)/sokcho_dm_func_ss.lib DAMAGED_MODEL=$(HANDOFF_DAMAGED)/sokcho_dm_func_ss.lib \
+	  $(call run_timer,scripts/damage_views.tcl,$(LOGS)/damage_views.log)
+	@if TIMING_MODEL=$(HANDOFF_DAMAGED)/sokcho_dm_func_ss.lib TIMING_MODE=func TIMING_CORNER=ss \
+	  TIMING_SDC=$(HANDOFF_CHECK)/func_wrapper.sdc PORT_TIMING=$(HANDOFF_CHECK)/block_func_ss.ports CHECK_DIR=$(HANDOFF_CHECK) \
+	  $(TIMER_CMD) scripts/check_timing_models.tcl > $(LOGS)/check_model_damaged.log 2>&1; then \
+	  echo "timing model check passed a damaged model"; exit 1; fi
+	@grep -q "^MISS func SS *m_axis_tdata.7. " $(LOGS)/check_model_damaged.log \
+	  || { echo "timing model check missed: m_axis_tdata[7]"; exit 1; }
+	@grep -h "^MISS\|^timing model" $(LOGS)/check_model_damaged.log; echo "timing model check failed on the damaged copy, as it must"
 
 # Layout picture
 picture: $(BUILD)/6_place.png

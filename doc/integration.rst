@@ -49,6 +49,57 @@ Checks below).
 The per-stage slack table on the routed layout comes from
 ``make routed-slack``, which writes ``build/9_route.slack.txt``.
 
+Timing models against the block
+-------------------------------
+
+For each model, ``make handoff`` builds a wrapper that holds the block as
+one cell of the model's library and times it with the mode's SDC, drivers,
+loads and port budgets included. It times the release flat at the same
+corner and mode, with its SPEF, and compares the two port by port. For an
+input it compares the latest and the earliest arrival that the block's
+registers take at the port. The latest is the period less the setup
+requirement, and the earliest is the hold requirement. For an output it
+compares the latest and the earliest arrival at the port, which are the
+clock-to-output delays with the SDC's load. All times count from the clock
+edge at the clock port. The check prints one line for each port at each
+corner and mode, and fails when a port is timed on one side only or
+differs by more than 5 ps.
+
+A model holds the block as tables from its clock pins to its ports, and
+it cannot hold what lies at the boundary. The top's driver sees one pin
+capacitance in place of the routed port net and its first cell, so the
+driver's delay and its edge at the block differ, and each arc is read
+between the table points of input slew (0, 5, 10, 20 and 40 ps) and of
+output load. The block's 5% derates are inside the setup and hold tables
+as the model writer found them. With ideal edges at the ports, where the
+models are written, the wrappers agree with the flat block within 0.4 ps
+at both corners and in both modes. With the SDC's drivers the difference
+grows to 2.5 ps at SS, on the register port that a BUFx2 drives. We allow
+5 ps, which is twice that boundary effect and still below the 8 ps hold
+uncertainty, so that a model error stays inside the margin that every
+hold check at the top already carries. Edges slower than 40 ps at the
+ports fall where the table points lie far apart, and the check does not
+cover them.
+
+Two exceptions of the block's constraints cannot be carried by a Liberty
+model, so the top adds them in its own constraints, with ``INST`` the
+name of its instance.
+
+* In functional mode the block leaves ``scan_out`` untimed with a false
+  path to its ports, which the model writer leaves out. The top adds
+  ``set_false_path -through [get_pins {INST/scan_out[*]}]``.
+* The block bounds ``prst_n`` and ``cfg_rst_n`` in both modes, and
+  ``scan_en`` and ``scan_in`` in functional mode, by 889 ps from the port
+  with ``set_max_delay -ignore_clock_latency``. A setup check in the model
+  counts from the clock at the block's pin, so under a bound without clock
+  latency the model reads these paths shorter than they are, by the clock
+  latency at the registers that take them (up to 155 ps on ``pclk`` and
+  65 ps on ``cfg_clk`` at SS, 95 ps and 38 ps at FF). A top that bounds
+  these inputs must leave out ``-ignore_clock_latency``.
+
+The wrapper takes both in that form, and the flat block is timed with the
+same bounds counted from the clock, so the check covers them too.
+
 Outline, pins and supply
 ------------------------
 

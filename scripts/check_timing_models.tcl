@@ -1,13 +1,19 @@
-# Timing models of one mode read back at SS and FF, with their ports against the abstract
-# (HANDOFF_DIR, TIMING_MODE, CHECK_DIR)
+# Timing model against the release database it came from, at one corner and mode
+# (TIMING_MODEL, TIMING_CORNER, TIMING_MODE, TIMING_SDC, PORT_TIMING, CHECK_DIR)
 
-set handoff $::env(HANDOFF_DIR)
+set corner [string toupper $::env(TIMING_CORNER)]
 set mode $::env(TIMING_MODE)
-set corners {ss ff}
-define_corners {*}$corners
-foreach corner $corners {
-    read_liberty -corner $corner $handoff/sokcho_dm_${mode}_$corner.lib
-}
+set label "$mode $corner"
+set tolerance [expr {[info exists ::env(TIMING_TOLERANCE)] ? $::env(TIMING_TOLERANCE) : 5.0}]
+
+# Wrapper
+# The block is one cell of the model's library. The kit's buffers are read for the
+# SDC's driving cells, and the SRAM views only give its derates something to name.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib.gz]
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $::env(TIMING_MODEL)
 read_verilog $::env(CHECK_DIR)/sokcho_dm_check.v
 link_design sokcho_dm_check
 
@@ -17,95 +23,108 @@ proc verdict {ok text} {
     puts "[expr {$ok ? "ok  " : "MISS"}] $text"
 }
 
+# Pins
+# Every signal pin of the abstract, with its direction
+set cell [get_lib_cells */sokcho_dm]
+set missing {}
+set turned {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set pin [get_lib_pins -quiet [get_full_name $cell]/$name]
+    if {![llength $pin]} {
+        lappend missing $name
+    } elseif {[get_property $pin direction] ne [get_property $port direction]} {
+        lappend turned $name
+    }
+}
+if {![llength $missing] && ![llength $turned]} {
+    verdict 1 "$label model: all [llength [get_ports *]] signal pins of the abstract, each with its direction"
+} else {
+    verdict 0 "$label model: of [llength [get_ports *]] signal pins of the abstract, [llength $missing] missing\
+        ([lrange $missing 0 3]), [llength $turned] with another direction ([lrange $turned 0 3])"
+}
+
+# Constraints
+# The mode's SDC without its exceptions to ports, which a top cannot take over as they
+# stand, and the lines that the integration notes ask of the top in their place.
+read_sdc $::env(TIMING_SDC)
+if {$mode eq "func"} {
+    set_false_path -through [get_pins {block/scan_out[*]}]
+}
+set_propagated_clock [all_clocks]
+
 # Ports
-foreach corner $corners {
-    set missing {}
-    set turned {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        set pin [get_lib_pins -quiet sokcho_dm_${mode}_$corner/sokcho_dm/$name]
-        if {![llength $pin]} {
-            lappend missing $name
-        } elseif {[get_property $pin direction] ne [get_property $port direction]} {
-            lappend turned $name
-        }
-    }
-    if {![llength $missing] && ![llength $turned]} {
-        verdict 1 "$mode [string toupper $corner] model: all [llength [get_ports *]] signal pins of the abstract, each with its direction"
-    } else {
-        verdict 0 "$mode [string toupper $corner] model: missing [llength $missing] ([lrange $missing 0 3]),\
-            with another direction [llength $turned] ([lrange $turned 0 3])"
-    }
+source [file dirname [info script]]/port_timing.tcl
+set model [port_timing]
+set file [open $::env(PORT_TIMING)]
+set block {}
+while {[gets $file line] >= 0} {
+    dict set block {*}$line
 }
+close $file
 
-# Arcs
-# Delays of every arc of one role from a clock pin to the bits of a port, in ps,
-# as {{corner bit} delays}. The arcs are timed with an ideal input slew and the
-# pins' own load, so they show about the first entry of each table.
-proc arc_delays {clock port role} {
-    set found {}
-    foreach pin [get_pins block/$port] {
-        foreach edge [get_timing_edges -from [get_pins block/$clock] -to $pin] {
-            if {[$edge role] ne $role} continue
-            foreach arc [$edge timing_arcs] {
-                set delays [$edge arc_delays $arc]
-                foreach corner $::corners index {0 2} {
-                    foreach value [lrange $delays $index [expr {$index + 1}]] {
-                        dict lappend found [list $corner [get_full_name $pin]] [sta::time_sta_ui $value]
-                    }
-                }
+# Comparison
+# Inputs: the latest and earliest arrival that the registers take at the port. Outputs:
+# the latest and earliest arrival at the port. Block first, then the model, in ps from
+# the clock edge at the clock port.
+set worst 0.0
+set worst_port ""
+set timed 0
+set untimed 0
+puts ""
+foreach port [lsort -dictionary -unique [concat [dict keys $block] [dict keys $model]]] {
+    if {![dict exists $model $port] || ![dict exists $block $port]} {
+        verdict 0 [format "%-9s %-16s %s" $label $port \
+            [expr {[dict exists $block $port] ? "not a pin of the wrapper" : "not in the block's timing"}]]
+        continue
+    }
+    set flat [dict get $block $port]
+    set cut [dict get $model $port]
+    if {![dict size $flat] && ![dict size $cut]} {
+        puts [format "ok   %-9s %-16s untimed in both" $label $port]
+        incr untimed
+        continue
+    }
+    set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "in " : "out"}]
+    set fields {}
+    set ok 1
+    foreach side {max min} name {latest earliest} {
+        set clocks {}
+        foreach times [list $flat $cut] {
+            if {[dict exists $times $side]} { lappend clocks {*}[dict keys [dict get $times $side]] }
+        }
+        foreach clock [lsort -unique $clocks] {
+            if {![dict exists $flat $side $clock] || ![dict exists $cut $side $clock]} {
+                set ok 0
+                lappend fields [format "%s %s %s" $clock $name \
+                    [expr {[dict exists $flat $side $clock] ? "not timed on the model" : "not timed in the block"}]]
+                continue
             }
+            set reference [dict get $flat $side $clock]
+            set value [dict get $cut $side $clock]
+            set difference [expr {$value - $reference}]
+            if {abs($difference) > abs($worst)} {
+                set worst $difference
+                set worst_port "$port $name"
+            }
+            if {abs($difference) > $tolerance} {
+                set ok 0
+            }
+            lappend fields [format "%s %s %7.1f model %7.1f (%+.1f)" $clock $name $reference $value $difference]
         }
     }
-    return $found
+    incr timed
+    verdict $ok [format "%-9s %-16s %s %s" $label $port $direction [join $fields ", "]]
 }
 
-# Worst value over the bits at each corner, and the bits that have no such arc
-set bits {s_axis_tdata 36 m_axis_tdata 36 cfg_rdata 32 pclk 1}
-set arcs {
-    "s_axis_tdata setup to pclk"              pclk    {s_axis_tdata[*]} setup          max
-    "s_axis_tdata hold to pclk"               pclk    {s_axis_tdata[*]} hold           max
-    "m_axis_tdata clock to output, latest"    pclk    {m_axis_tdata[*]} {Reg Clk to Q} max
-    "m_axis_tdata clock to output, earliest"  pclk    {m_axis_tdata[*]} {Reg Clk to Q} min
-    "cfg_rdata clock to output, latest"       cfg_clk {cfg_rdata[*]}    {Reg Clk to Q} max
-    "pclk minimum period"                     pclk    pclk              period         max
+# A reference or a wrapper that times nothing would agree everywhere.
+if {!$timed} {
+    verdict 0 "$label: no port is timed, in the block or on the model"
 }
-set worst {}
+
 puts ""
-puts [format "%-42s %8s %8s" "Arc (ps)" SS FF]
-foreach {label clock port role side} $arcs {
-    set found [arc_delays $clock $port $role]
-    set row {}
-    foreach corner $corners {
-        set values {}
-        set covered 0
-        dict for {key delays} $found {
-            if {[lindex $key 0] ne $corner} continue
-            lappend values {*}$delays
-            incr covered
-        }
-        set expected [dict get $bits [lindex [split $port {[}] 0]]
-        if {$covered != $expected} {
-            verdict 0 "$label: [string toupper $corner] has the arc on $covered of $expected bits"
-        }
-        lappend row [expr {[llength $values] ? [tcl::mathfunc::$side {*}$values] : "none"}]
-    }
-    dict set worst $label $row
-    puts [format "%-42s %8s %8s" $label {*}[lmap value $row { expr {$value eq "none" ? $value : [format %.1f $value]} }]]
-}
-puts ""
-
-# Corners
-# Delays must be shorter at FF. Setup and hold are differences of two paths and may go either way.
-foreach label {"m_axis_tdata clock to output, latest" "m_axis_tdata clock to output, earliest"
-               "cfg_rdata clock to output, latest" "pclk minimum period"} {
-    lassign [dict get $worst $label] slow fast
-    if {$slow eq "none" || $fast eq "none"} continue
-    verdict [expr {$fast < $slow}] [format "%s: FF %.1f ps against SS %.1f ps" $label $fast $slow]
-}
-
+puts [format "timing model %s: %d ports timed and %d untimed in both, largest difference %+.1f ps (%s), tolerance %.1f ps, %d misses" \
+    $label $timed $untimed $worst $worst_port $tolerance $failures]
 if {$failures} {
-    puts "timing model check, $mode: $failures misses"
     exit 1
 }
-puts "timing model check, $mode: passed"
