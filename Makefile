@@ -247,14 +247,15 @@ handoff: $(RELEASE_DB)
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-fails
 
-# The abstract read back, then each timing model in a wrapper against the release
-# timed flat at the same corner and mode, port by port.
+# The abstract against the release DEF, then each timing model in a wrapper against the
+# release timed flat at the same corner and mode, port by port.
 # A Liberty check counts from the clock at the block's pin, so both sides time the port
 # bounds that the SDC gives without clock latency (resets, and scan inputs in functional
 # mode) with it. The wrapper takes the false path to scan_out from the integration notes,
 # in place of the SDC's own, which names ports that a top does not have.
 handoff-check:
-	@CHECK_DIR=$(HANDOFF_CHECK) $(call run_pnr,scripts/check_abstract.tcl,$(LOGS)/check_abstract.log)
+	@CHECK_DIR=$(HANDOFF_CHECK) ABSTRACT_LEF=$(HANDOFF_DIR)/sokcho_dm.lef \
+	  $(call run_pnr,scripts/check_abstract.tcl,$(LOGS)/check_abstract.log)
 	@grep -h "^ok\|^MISS\|^abstract check" $(LOGS)/check_abstract.log
 	@status=0; \
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
@@ -274,13 +275,21 @@ handoff-check:
 	done; \
 	exit $$status
 
-# The model check must fail on a damaged copy: the functional SS model with
-# m_axis_tdata[7] 5% slower
+# Both checks must fail on damaged copies: the abstract with s_axis_tdata[5] one track
+# off and M8 closed, and the functional SS model with m_axis_tdata[7] 5% slower
 HANDOFF_DAMAGED := $(HANDOFF_CHECK)/damaged
 handoff-check-fails:
 	@mkdir -p $(HANDOFF_DAMAGED)
-	@DAMAGE_MODEL=$(HANDOFF_DIR)/sokcho_dm_func_ss.lib DAMAGED_MODEL=$(HANDOFF_DAMAGED)/sokcho_dm_func_ss.lib \
+	@DAMAGE_LEF=$(HANDOFF_DIR)/sokcho_dm.lef DAMAGED_LEF=$(HANDOFF_DAMAGED)/sokcho_dm.lef \
+	  DAMAGE_MODEL=$(HANDOFF_DIR)/sokcho_dm_func_ss.lib DAMAGED_MODEL=$(HANDOFF_DAMAGED)/sokcho_dm_func_ss.lib \
 	  $(call run_timer,scripts/damage_views.tcl,$(LOGS)/damage_views.log)
+	@if CHECK_DIR=$(HANDOFF_DAMAGED) ABSTRACT_LEF=$(HANDOFF_DAMAGED)/sokcho_dm.lef \
+	  $(PNR_CMD) scripts/check_abstract.tcl > $(LOGS)/check_abstract_damaged.log 2>&1; then \
+	  echo "abstract check passed a damaged abstract"; exit 1; fi
+	@for symptom in "port s_axis_tdata.5.:" "obstructions also on M8"; do \
+	  grep -q "^MISS $$symptom" $(LOGS)/check_abstract_damaged.log || { echo "abstract check missed: $$symptom"; exit 1; }; \
+	done
+	@grep -h "^MISS" $(LOGS)/check_abstract_damaged.log; echo "abstract check failed on the damaged copy, as it must"
 	@if TIMING_MODEL=$(HANDOFF_DAMAGED)/sokcho_dm_func_ss.lib TIMING_MODE=func TIMING_CORNER=ss \
 	  TIMING_SDC=$(HANDOFF_CHECK)/func_wrapper.sdc PORT_TIMING=$(HANDOFF_CHECK)/block_func_ss.ports CHECK_DIR=$(HANDOFF_CHECK) \
 	  $(TIMER_CMD) scripts/check_timing_models.tcl > $(LOGS)/check_model_damaged.log 2>&1; then \

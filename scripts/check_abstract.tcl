@@ -1,14 +1,19 @@
-# Abstract LEF read back against the release database (HANDOFF_DIR, CHECK_DIR)
+# Abstract LEF against the routed DEF of the release (ABSTRACT_LEF, RELEASE_DEF, CHECK_DIR)
 
-set handoff $::env(HANDOFF_DIR)
-read_db $::env(RELEASE_DB)
-read_lef -library $handoff/sokcho_dm.lef
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(RELEASE_DEF)
+read_lef -library $::env(ABSTRACT_LEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sokcho_dm]
 if {$master eq "NULL"} {
-    puts "MISS no macro sokcho_dm in $handoff/sokcho_dm.lef"
+    puts "MISS no macro sokcho_dm in $::env(ABSTRACT_LEF)"
     exit 1
 }
 
@@ -18,41 +23,44 @@ proc verdict {ok text} {
     puts "[expr {$ok ? "ok  " : "MISS"}] $text"
 }
 
+proc microns {value} {
+    format %.3f [expr {double($value) / $::dbu}]
+}
+
+# {layer xMin yMin xMax yMax} of each box, sorted
+proc box_list {boxes} {
+    lsort [lmap box $boxes { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+}
+
+proc show_box {box} {
+    lassign $box layer x0 y0 x1 y1
+    return "$layer ([microns $x0] [microns $y0]) ([microns $x1] [microns $y1])"
+}
+
 # Size
 set die [$block getDieArea]
 set width [$master getWidth]
 set height [$master getHeight]
 verdict [expr {[$die xMin] == 0 && [$die yMin] == 0 && $width == [$die xMax] && $height == [$die yMax]}] \
-    [format "macro %.3f x %.3f um, die %.3f x %.3f um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
-        [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    "macro [microns $width] x [microns $height] um, die [microns [$die dx]] x [microns [$die dy]] um from ([microns [$die xMin]] [microns [$die yMin]])"
 verdict [expr {[$master getType] eq "BLOCK"}] "class [$master getType]"
 
-# Ports
-# Each block terminal must come back as a pin of the same direction, use and layers,
-# and each signal pin on the edge that the floorplan gives its group.
-proc shapes {pins} {
-    set layers {}
-    set boxes {}
-    foreach pin $pins {
-        foreach box [$pin getGeometry] {
-            lappend layers [[$box getTechLayer] getName]
-            lappend boxes $box
-        }
-    }
-    return [list [lsort -unique $layers] $boxes]
-}
-
+# Pins
+# Each port of the DEF must come back as a pin of the same direction and use, with
+# exactly the same shapes on the same layers, and each signal pin on the edge that
+# the floorplan gives its group.
 proc edge_of {box} {
+    lassign $box layer x0 y0 x1 y1
     set edges {}
-    if {[$box xMin] == 0} { lappend edges west }
-    if {[$box xMax] == $::width} { lappend edges east }
-    if {[$box yMin] == 0} { lappend edges south }
-    if {[$box yMax] == $::height} { lappend edges north }
+    if {$x0 == 0} { lappend edges west }
+    if {$x1 == $::width} { lappend edges east }
+    if {$y0 == 0} { lappend edges south }
+    if {$y1 == $::height} { lappend edges north }
     return $edges
 }
 
 set signal_pins 0
-set supply_pins 0
+set supply_pins {}
 set sides {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -62,68 +70,87 @@ foreach bterm [$block getBTerms] {
         continue
     }
     if {[$mterm getIoType] ne [$bterm getIoType] || [$mterm getSigType] ne [$bterm getSigType]} {
-        verdict 0 "port $name is [$mterm getIoType] [$mterm getSigType], the layout has [$bterm getIoType] [$bterm getSigType]"
+        verdict 0 "port $name is [$mterm getIoType] [$mterm getSigType], the DEF has [$bterm getIoType] [$bterm getSigType]"
     }
-    set layout_layers {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] { lappend layout_layers [[$box getTechLayer] getName] }
-    }
-    lassign [shapes [$mterm getMPins]] layers boxes
-    if {$layers ne [lsort -unique $layout_layers]} {
-        verdict 0 "port $name is on $layers, the layout has it on [lsort -unique $layout_layers]"
+    set layout [box_list [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]]]
+    set abstract [box_list [concat {*}[lmap mpin [$mterm getMPins] { $mpin getGeometry }]]]
+    if {$abstract ne $layout} {
+        set moved [lmap box $abstract { expr {$box in $layout ? [continue] : [show_box $box]} }]
+        set lost [lmap box $layout { expr {$box in $abstract ? [continue] : [show_box $box]} }]
+        verdict 0 "port $name: the abstract has [join $moved ", "], the DEF [join $lost ", "]"
     }
     if {[$bterm getSigType] in {POWER GROUND}} {
-        incr supply_pins
-        verdict [expr {$layers eq "M7"}] "$name: [llength $boxes] straps on $layers, [$mterm getSigType]"
+        dict set supply_pins $name $abstract
         continue
     }
     incr signal_pins
     set expected south
     if {[string match s_axis_* $name]} { set expected west }
     if {[string match m_axis_* $name]} { set expected east }
-    foreach box $boxes {
+    foreach box $abstract {
         if {$expected ni [edge_of $box]} {
             verdict 0 "port $name is not on the $expected edge"
         }
     }
-    dict lappend sides $expected [list $name $layers]
+    dict lappend sides $expected [list $name [lsort -unique [lmap box $abstract { lindex $box 0 }]]]
 }
-
 foreach mterm [$master getMTerms] {
     if {[$block findBTerm [$mterm getName]] eq "NULL"} {
-        verdict 0 "pin [$mterm getName] is not a port of the layout"
+        verdict 0 "pin [$mterm getName] is not a port of the DEF"
     }
 }
-verdict [expr {$signal_pins + $supply_pins == [llength [$block getBTerms]]}] \
-    "ports: $signal_pins signal pins and $supply_pins supply pins of [llength [$block getBTerms]]"
+verdict [expr {$signal_pins + [dict size $supply_pins] == [llength [$block getBTerms]]}] \
+    "ports: $signal_pins signal pins and [dict size $supply_pins] supply pins of the DEF's [llength [$block getBTerms]]"
 foreach side {west east south} {
     set pins [dict get $sides $side]
     set layers [lsort -unique [concat {*}[lmap pin $pins { lindex $pin 1 }]]]
     puts [format "ok   %-5s edge: %3d pins on %s" $side [llength $pins] [join $layers ", "]]
 }
 
-# Obstructions
-# Every routing layer of the block is closed (M1 to M7), and M8 and M9 stay open for the SoC grid.
-set obstructed {}
-foreach box [$master getObstructions] {
-    lappend obstructed [[$box getTechLayer] getName]
-}
-set obstructed [lsort -unique $obstructed]
-set open {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {$layer ni $obstructed} { lappend open $layer }
-}
-set closed_above {}
-foreach layer {M8 M9} {
-    if {$layer in $obstructed} { lappend closed_above $layer }
-}
-if {![llength $open] && ![llength $closed_above]} {
-    verdict 1 "obstructions on [join $obstructed ", "], none on M8 or M9"
-} else {
-    verdict 0 "obstructions on [join $obstructed ", "]: open on [join $open ", "], closed on [join $closed_above ", "]"
+# Supply pins
+# Every supply pin is one of the net's M7 straps in the DEF, and every strap is a pin,
+# so the top's V7 vias land on the grid that the IR analysis assumed.
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            lappend straps $box
+        }
+    }
+    set straps [box_list $straps]
+    set pins [expr {[dict exists $supply_pins $name] ? [dict get $supply_pins $name] : {}}]
+    set layers [lsort -unique [lmap box $pins { lindex $box 0 }]]
+    set pitches [lsort -unique [lmap left [lrange [lsort -integer [lmap box $pins { lindex $box 1 }]] 0 end-1] \
+        right [lrange [lsort -integer [lmap box $pins { lindex $box 1 }]] 1 end] { microns [expr {$right - $left}] }]]
+    verdict [expr {[llength $pins] && $layers eq "M7" && $pins eq $straps}] \
+        "$name: [llength $pins] pins on [join $layers ", "] at a pitch of [join $pitches ", "] um, [llength $straps] M7 straps in the DEF"
 }
 
-# Wrapper for the Liberty check
+# Obstructions
+# M1 to M7 are closed over the whole die, and nothing else is: M8 and M9 stay open for
+# the SoC grid.
+set die_box [list 0 0 $width $height]
+set obstructed {}
+foreach box [box_list [$master getObstructions]] {
+    dict lappend obstructed [lindex $box 0] [lrange $box 1 end]
+}
+set expected {M1 M2 M3 M4 M5 M6 M7}
+foreach layer $expected {
+    set closed [expr {[dict exists $obstructed $layer] && $die_box in [dict get $obstructed $layer]}]
+    if {!$closed} {
+        verdict 0 "obstruction on $layer does not cover the die"
+    }
+}
+set others [lmap layer [dict keys $obstructed] { expr {$layer in $expected ? [continue] : $layer} }]
+if {[llength $others]} {
+    verdict 0 "obstructions also on [join $others ", "]"
+} else {
+    verdict 1 "obstructions on [join [dict keys $obstructed] ", "], none on another layer"
+}
+
+# Wrapper for the timing model check
 # One instance of the block with every signal pin of the abstract on a port of its own
 # name, so that a pin missing from a timing model shows there.
 set buses {}
