@@ -219,9 +219,9 @@ RELEASE_SPEF ?= $(RELEASE_DB:.odb=.spef)
 export RELEASE_DB RELEASE_DEF RELEASE_SPEF
 
 # Hand-off views for the top level: GDS, netlist and SPEF of the release, the SDC of
-# each mode, an abstract LEF, and timing models of both modes at SS and FF. Each model
-# is written in a session of its own, from the mode's SDC without set_driving_cell.
-# The checks and their failing cases follow.
+# each mode, an abstract LEF, timing models of both modes at SS and FF, and the
+# per-stage slack table. Each model is written in a session of its own, from the
+# mode's SDC without set_driving_cell. The checks and their failing cases follow.
 export HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_CORNERS := ss ff
@@ -243,6 +243,15 @@ handoff: $(RELEASE_DB)
 	      $(call run_pnr,flow/handoff_timing.tcl,$(LOGS)/handoff_timing_$${mode}_$$corner.log); \
 	  done; \
 	done
+	@echo "slack table"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  STAGE_DB=$(RELEASE_DB) STAGE_TREE=1 STAGE_SPEF=$(RELEASE_SPEF) STAGE_CORNER=$$corner \
+	    STAGE_ROWS=$(HANDOFF_CHECK)/stage_slack_$$corner.rows \
+	    $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/handoff_slack_$$corner.log); \
+	done
+	@SETUP_ROWS=$(HANDOFF_CHECK)/stage_slack_ss.rows HOLD_ROWS=$(HANDOFF_CHECK)/stage_slack_ff.rows \
+	  SLACK_TABLE=$(HANDOFF_DIR)/sokcho_dm_stage_slack.txt SLACK_SOURCE=$(RELEASE_DB) \
+	  $(call run_timer,scripts/slack_table.tcl,$(LOGS)/handoff_slack_table.log)
 	@echo "views in $(HANDOFF_DIR): $$(ls $(HANDOFF_DIR) | tr '\n' ' ')"
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory handoff-check-fails

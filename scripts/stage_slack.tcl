@@ -1,6 +1,9 @@
-# Per-stage setup slack, SLVT share and utilization (STAGE_DB)
+# Per-stage setup slack, SLVT share and utilization (STAGE_DB; STAGE_CORNER, default SS)
 
 read_db $::env(STAGE_DB)
+if {[info exists ::env(STAGE_CORNER)]} {
+    set library_corners [string toupper $::env(STAGE_CORNER)]
+}
 source [file dirname [info script]]/../flow/libraries.tcl
 set tree [expr {[info exists ::env(STAGE_TREE)] && $::env(STAGE_TREE)}]
 if {$tree} {
@@ -23,6 +26,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Worst setup slack by stage
 # Stage k is the logic that ends at the registers named _sNN_ with NN = k.
 set worst {}
+set worst_hold {}
 set count {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "direction == input"] {
     if {![regexp {_s(\d\d)_} [get_full_name $pin] -> stage]} continue
@@ -34,6 +38,10 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter
     if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
         dict set worst $stage $slack
     }
+    set hold [get_property $pin slack_min]
+    if {$hold ne "" && $hold ne "INF" && (![dict exists $worst_hold $stage] || $hold < [dict get $worst_hold $stage])} {
+        dict set worst_hold $stage $hold
+    }
 }
 
 set block_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -44,6 +52,35 @@ foreach stage [lsort -integer [dict keys $worst]] {
     puts [format "%5d  %9d  %22.1f  %29.1f" $stage [dict get $count $stage] $slack [expr {$slack - $block_worst}]]
 }
 puts [format "block  %9s  %22.1f" "" $block_worst]
+
+# Rows for the hand-off table (STAGE_ROWS)
+# Stage 0 and the outputs after stage 15 are timed against the port budgets, so
+# their paths from and to the pixel ports get rows of their own.
+proc port_paths {direction ports} {
+    set row {}
+    foreach side {max min} name {setup hold} {
+        set ends [find_timing_paths $direction $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+        if {$side eq "max"} {
+            dict set row endpoints [llength [lsort -unique [lmap end $ends { get_full_name [get_property $end endpoint] }]]]
+        }
+        set slacks [lmap end $ends { get_property $end slack }]
+        dict set row $name [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+    }
+    return $row
+}
+if {[info exists ::env(STAGE_ROWS)]} {
+    set rows [dict create corner [lindex $library_corners 0] \
+        block [dict create setup $block_worst hold [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        inputs [port_paths -from [get_ports -filter "direction == input" s_axis_*]] \
+        outputs [port_paths -to [get_ports -filter "direction == output" m_axis_*]]]
+    foreach stage [lsort -integer [dict keys $worst]] {
+        dict set rows stages $stage [dict create endpoints [dict get $count $stage] \
+            setup [dict get $worst $stage] hold [dict get $worst_hold $stage]]
+    }
+    set file [open $::env(STAGE_ROWS) w]
+    puts $file $rows
+    close $file
+}
 
 # Limits on routed timing: every stage of the pixel path within 120 ps of the
 # block's worst, and SLVT on at most 35% of cells. Stage 0 is held by the input
