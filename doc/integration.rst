@@ -11,43 +11,87 @@ document and the design in the plan.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. It builds the
-routed design first if it is out of date, takes the GDS, netlist and SPEF
-from the routed views that sign-off reads, and writes the abstract and the
-timing models from the same routed database. It then reads the abstract and
-both models back and fails if one of them does not match the layout (see
-Checks below).
+``make handoff`` writes the views into ``build/handoff/`` from the release
+database. That is the routed layout, ``build/9_route.odb`` with the DEF,
+netlist and SPEF of the same name beside it, until an ECO stage takes its
+place (``make handoff RELEASE_DB=...``). The target builds the routed design
+first if it is out of date. It then checks the abstract and each timing
+model against the release, and shows that both checks fail on a damaged
+copy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 24 40 12 12 12
 
    * - File
      - Contents
+     - Corner
+     - Mode
+     - Target
    * - ``sokcho_dm.gds``
-     - Layout with the kit's cells merged in.
+     - Layout streamed from the release DEF, with the kit's cells merged
+       in.
+     - any
+     - any
+     - ``make handoff``
    * - ``sokcho_dm.lef``
-     - Abstract: size, pins with their layers, supply pins, obstructions.
+     - Abstract with the outline, the signal pins on their layers, 19 M7
+       straps for each supply, and M1 to M7 closed over the die.
+     - any
+     - any
+     - ``make handoff``
    * - ``sokcho_dm.v``
-     - Routed netlist, without tap and filler cells.
+     - Netlist of the release, without tap and filler cells.
+     - any
+     - any
+     - ``make handoff``
    * - ``sokcho_dm.spef``
-     - Parasitics extracted from the routed layout with the kit's one set
-       of rules, which serves both corners.
-   * - ``sokcho_dm_ss.lib``
-     - Timing model at SS (0.63 V, 100 C), library ``sokcho_dm_ss``.
-   * - ``sokcho_dm_ff.lib``
-     - Timing model at FF (0.77 V, 0 C), library ``sokcho_dm_ff``.
+     - Parasitics of the release, extracted with the kit's one set of
+       rules.
+     - SS and FF
+     - both
+     - ``make handoff``
+   * - ``sokcho_dm_func_ss.lib``
+     - Timing model, library ``sokcho_dm_func_ss``, cell ``sokcho_dm``.
+     - SS (0.63 V, 100 C)
+     - functional
+     - ``make handoff``
+   * - ``sokcho_dm_func_ff.lib``
+     - Timing model, library ``sokcho_dm_func_ff``, cell ``sokcho_dm``.
+     - FF (0.77 V, 0 C)
+     - functional
+     - ``make handoff``
+   * - ``sokcho_dm_shift_ss.lib``
+     - Timing model, library ``sokcho_dm_shift_ss``, cell ``sokcho_dm``.
+     - SS (0.63 V, 100 C)
+     - scan shift
+     - ``make handoff``
+   * - ``sokcho_dm_shift_ff.lib``
+     - Timing model, library ``sokcho_dm_shift_ff``, cell ``sokcho_dm``.
+     - FF (0.77 V, 0 C)
+     - scan shift
+     - ``make handoff``
    * - ``sokcho_dm_func.sdc``
-     - Functional mode constraints, as sign-off reads them.
+     - Functional constraints, as sign-off reads them.
+     - SS and FF
+     - functional
+     - ``make handoff``
    * - ``sokcho_dm_shift.sdc``
-     - Scan shift mode constraints, as sign-off reads them.
-   * - ``sokcho_dm_model.sdc``
-     - The functional constraints without ``set_driving_cell``, from which
-       the timing models were written. It is generated, not kept in the
-       repository.
+     - Scan shift constraints, as sign-off reads them.
+     - SS and FF
+     - scan shift
+     - ``make handoff``
+   * - ``sokcho_dm_stage_slack.txt``
+     - Slack by pipeline stage, with rows for the paths from the pixel
+       inputs and to the pixel outputs, the block's worst and the spread of
+       stages 1 to 15 against 120 ps.
+     - setup at SS, hold at FF
+     - functional
+     - ``make handoff``
 
-The per-stage slack table on the routed layout comes from
-``make routed-slack``, which writes ``build/9_route.slack.txt``.
+Each model is written in a session of its own, from its mode's SDC without
+``set_driving_cell``. Those SDC files, and everything else the checks read
+or write, stay in ``build/handoff_check/``.
 
 Timing models against the block
 -------------------------------
