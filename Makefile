@@ -210,9 +210,9 @@ power-sources: $(ROUTED).odb
 	@sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log > $(BUILD)/power_sources.toml
 	@grep -c "M7" $(BUILD)/power_sources.toml | sed 's/^/feed point lines: /'
 
-# Release database: the layout that the hand-off views come from, with its DEF, netlist
-# and SPEF beside it. An ECO stage will take the routed layout's place here.
-RELEASE_DB ?= $(BUILD)/9_route.odb
+# Release database: the layout that the hand-off views come from (the last stage), with
+# its DEF, netlist and SPEF beside it
+RELEASE_DB ?= $(ROUTED).odb
 RELEASE_DEF ?= $(RELEASE_DB:.odb=.def)
 RELEASE_NETLIST ?= $(RELEASE_DB:.odb=.v)
 RELEASE_SPEF ?= $(RELEASE_DB:.odb=.spef)

@@ -12,6 +12,36 @@ set_routing_layers -signal M2-M7
 # Port buffers and electrical repair, in LVT
 # The stitch left the scan_in nets unbuffered, and scan_en reaches every scan flop and clock gate; repair_design gives both their trees.
 buffer_ports
+
+# buffer_ports passes over s_axis_tvalid and s_axis_tuser, so they get theirs by hand.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads] || [$bterm getName] in {pclk cfg_clk}} continue
+    if {[llength $loads] == 1 && [regexp {^input\d+$} [[[lindex $loads 0] getInst] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name input]
+    puts "port [$bterm getName] buffered by [get_full_name $buffer]"
+}
+
+# Port buffers stay beside their pins, so that the top sees a short port net and the
+# timing models hold. Setup repair otherwise replaced some with buffers 10 um inside.
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
+    }
+    incr port_buffers
+}
+puts "port buffers held: $port_buffers"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

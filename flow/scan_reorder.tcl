@@ -143,8 +143,16 @@ proc scan_reorder_chains {} {
             $si connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
+        # The scan_out buffer is held beside its pin, so it is let go for the reconnection.
+        set held 0
+        if {[$out_pin getName] ne [$port getName]} {
+            set buffer [$out_pin getInst]
+            set held [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+        }
         $out_pin disconnect
         $out_pin connect $previous
+        if {$held} { $buffer setDoNotTouch 1 }
         for {set i 1} {$i < [llength $ordered]} {incr i} {
             if {[[[[lindex $ordered $i] findITerm CLK] getNet] getName] ne [[[[lindex $ordered [expr {$i - 1}]] findITerm CLK] getNet] getName]} {
                 incr cross_after
