@@ -1,4 +1,4 @@
-# Gate-level simulations of a netlist with poppy: scan shift and reset
+# Gate-level simulations of a netlist with poppy and Verilator: scan shift and reset
 
 SIM_THREADS ?= 4
 SIM_CMD = poppy sim -nospecify --threads $(SIM_THREADS)
@@ -7,11 +7,14 @@ SIM_DIR := $(BUILD)/sim
 SIM_CUT_CHAIN ?= 5
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CELL_MODELS = $(addprefix -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
-	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_
+COMBINATIONAL_MODELS = $(addprefix -v $(KIT_MODELS), \
+	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+CELL_MODELS = $(COMBINATIONAL_MODELS) -v $(KIT_MODELS)SEQ_RVT_TT_220101.v
 SRAM_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
-.PHONY: scan-sim scan-sim-fails reset-sim reset-sim-fails sim-netlist scan-chains
+.PHONY: scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails \
+	sim-netlist scan-chains
 
 # Netlist with the kit's model names
 # The kit has models of the RVT cells only. Every flavour has the same function, so
@@ -51,6 +54,43 @@ scan-sim-fails: scan-chains
 	  grep -h "FAIL\|first mismatch\|^scan shift:\|FATAL" $$log; \
 	  echo "scan shift failed on chain $(SIM_CUT_CHAIN) alone, as it must"; \
 	else tail -20 $$log; echo "scan shift failed, but not on chain $(SIM_CUT_CHAIN) alone"; exit 1; fi
+
+# Scan shift in Verilator
+# Verilator builds the kit's flop primitive with blocking updates, so a flop took its
+# scan predecessor's new value on the same edge and every chain failed. The build
+# takes the flops and the clock gate from our own models instead. A run takes a
+# fraction of a second, so the C++ is built unoptimized.
+VERILATOR_CMD = verilator --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
+	--x-initial unique --x-assign unique -Wno-SPECIFYIGN -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
+VERILATOR_CELL_MODELS = $(COMBINATIONAL_MODELS) tb/models/asap7_sequential_cells.v
+
+# $(call run_scan_verilator,NETLIST,DIR)
+run_scan_verilator = rm -rf $(2)/obj && mkdir -p $(2) && \
+	$(VERILATOR_CMD) -Mdir $(2)/obj +incdir+$(SIM_DIR)/scan --top-module scan_shift_tb \
+	  $(VERILATOR_CELL_MODELS) $(SRAM_MODELS) $(1) tb/scan_shift_tb.sv > $(2)/build.log 2>&1 \
+	|| { grep -A3 "%Error" $(2)/build.log | head -20; echo "Verilator build failed, see $(2)/build.log"; exit 2; }; \
+	/usr/bin/time -f "scan shift: %e s" -o $(2)/scan_shift.time \
+	  $(2)/obj/Vscan_shift_tb +verilator+rand+reset+2 > $(2)/scan_shift.log 2>&1
+
+VERILATOR_DIR := $(SIM_DIR)/verilator
+
+scan-sim-verilator: scan-chains
+	@echo "scan shift in Verilator, $(SIM_NETLIST)"
+	@$(call run_scan_verilator,$(SIM_DIR)/netlist.v,$(VERILATOR_DIR)/scan); status=$$?; \
+	  log=$(VERILATOR_DIR)/scan/scan_shift.log; \
+	  sed -n '/^chain  flops/,/^scan shift:/p' $$log; grep -h "%Fatal\|%Error" $$log; \
+	  cat $(VERILATOR_DIR)/scan/scan_shift.time; exit $$status
+
+scan-sim-verilator-fails: scan-chains
+	@mkdir -p $(VERILATOR_DIR)/scan_cut
+	@python3 scripts/scan_cut.py $(SIM_DIR)/netlist.v $(VERILATOR_DIR)/scan_cut/netlist.v --chain $(SIM_CUT_CHAIN)
+	@log=$(VERILATOR_DIR)/scan_cut/scan_shift.log; rm -f $$log; \
+	if ($(call run_scan_verilator,$(VERILATOR_DIR)/scan_cut/netlist.v,$(VERILATOR_DIR)/scan_cut)); then \
+	  echo "scan shift in Verilator passed a netlist with a cut chain"; exit 1; \
+	elif grep -qs "^ *$(SIM_CUT_CHAIN) .* FAIL$$" $$log && grep -qs "^scan shift: .* 1 failed$$" $$log; then \
+	  grep -h "FAIL\|first mismatch\|^scan shift:" $$log; \
+	  echo "scan shift in Verilator failed on chain $(SIM_CUT_CHAIN) alone, as it must"; \
+	else test -f $$log && tail -20 $$log; echo "scan shift in Verilator failed, but not on chain $(SIM_CUT_CHAIN) alone"; exit 1; fi
 
 # $(call run_reset_sim,LOG,PLUSARGS)
 run_reset_sim = mkdir -p $(SIM_DIR)/reset && /usr/bin/time -f "reset: %e s" -o $(1:.log=.time) \
