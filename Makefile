@@ -183,7 +183,7 @@ routed-check: $(ROUTED).odb
 
 # Whole sign-off from a clean checkout: the layout to GDS, the feed points held to the
 # committed ones, the sign-off command, then the project's own checks of what it leaves out.
-SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails reset-sim reset-sim-fails
+SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails
 signoff: final power-sources
 	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }
