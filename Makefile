@@ -344,12 +344,13 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Worst paths of the routed layout: setup at SS in functional mode, hold at FF in both modes
+PATHS_STAGES ?= 5 8 15
 worst-paths: $(ROUTED).odb
 	@for run in "SS $(SDC_FUNC) max" "FF $(SDC_FUNC) min" "FF $(SDC_SHIFT) min"; do \
 	  set -- $$run; log=$(LOGS)/worst_paths_$$1_$$(basename $$2 .sdc)_$$3.log; \
-	  PATHS_DB=$(ROUTED).odb PATHS_SPEF=$(ROUTED).spef PATHS_CORNER=$$1 PATHS_SDC=$$2 PATHS_SIDE=$$3 PATHS_STAGES="8 15" \
+	  PATHS_DB=$(ROUTED).odb PATHS_SPEF=$(ROUTED).spef PATHS_CORNER=$$1 PATHS_SDC=$$2 PATHS_SIDE=$$3 PATHS_STAGES="$(PATHS_STAGES)" \
 	    $(call run_pnr,scripts/worst_paths.tcl,$$log); \
-	  sed -n '/ten worst endpoints/,/^$$/p' $$log; \
+	  sed -n '/worst endpoints, ten a path group/,/^$$/p' $$log; \
 	done
 
 # Cells that placement, the clock tree and repair added to the synthesized netlist, by class

@@ -141,6 +141,13 @@ fraction::
     (base, rise) = ENCODE[e * 16 + index]          # in 1/16 code
     code = min((base * 256 + rise * fraction + 2048) >> 12, 4095)
 
+The table has 384 entries and the index ``e * 16 + index`` is at most
+23 * 16 + 15 = 383, because ``v`` has 24 bits. The index register has no
+reset, so only its first value after power-up can be larger. The RTL reads
+past the table's end as an unknown value, and the equivalence check may take
+any value there. The bench asserts in every run that the index stays below
+384 once the register has been loaded.
+
 L'M'S' to ICtCp::
 
     I  = sat_u12(( 2048 L' +  2048 M'          + 2048) >> 12)
@@ -560,8 +567,19 @@ Mux-D scan flops, 16 chains on ``pclk`` of 529 or 530 flops and 1 on
 The pixel clock chains are balanced among themselves, and the register clock
 chain holds all 91 flops of its domain.
 No chain mixes the clocks, and none ends on a synchronizer's first stage.
+Once the clock tree stands, each chain is put in leaf order: its flops are
+visited leaf net by leaf net, so that almost every link joins two flops of
+one leaf and needs no hold cell (492 of 8,546 links cross leaves).
 ``scan_en`` reaches the flops through a buffer tree and every clock gate's
 test enable.
+
+At-speed test launches off capture. The tester shifts on a 10 ns clock with
+``scan_en`` high, lowers it, and after at least one shift period gives the
+launch and capture pulses at the pixel clock's rate. So ``scan_en`` never has
+to change within one pixel clock period. Shift mode times it against the
+shift period with a 3 ns input delay, and the functional constraint gives it
+the same 7 ns instead of one pixel clock period. In functional use the SoC
+holds ``scan_en`` low.
 
 Floorplan
 ---------
@@ -573,16 +591,28 @@ flops plus the SRAM area, over 0.53. At RTL freeze the one-lane netlist has
 20,164 um2. With 0.27 um rows whose count is 4 modulo 8 (so that the north
 edge and the SRAM pins lie on the M4 track grid), that gives 372 rows of
 3,720 sites, a core of 200.88 x 100.44 um (20,176 um2) inside a die of
-203.04 x 102.60 um. This outline is fixed from RTL freeze on. Pixels flow from west to east in stage
-columns. The
-block sums SRAM sits in the north-west corner, flush with the north edge and
-mirrored so that its pins face east into a 10 um pin channel. The four mean
-SRAMs sit in one row flush with the north edge as two facing pairs that
-share a 10 um pin channel, the middle two back to back, about 87 um wide,
-above the columns of stages 8 to 11. The blur and block sums logic sits in a
-strip under that row. Pixel inputs are on the west edge below the block sums
-SRAM, outputs on the east edge, and the register port, interrupt, resets,
-scan and ``cfg_clk`` on the south edge, with ``pclk`` at its centre.
+203.04 x 102.60 um. This outline is fixed from RTL freeze on, and the
+specification's sign-off limits hold the die area to it (20,831 to
+20,832 um2).
+
+The block sums SRAM sits in the north-west corner, flush with the north edge
+and mirrored so that its pins face east into a 10 um pin channel. The four
+mean SRAMs sit in one row flush with the north edge as two facing pairs that
+share a 10 um pin channel, the middle two back to back, about 87 um wide.
+Pixel inputs are on the west edge below the block sums SRAM, outputs on the
+east edge, and the register port, interrupt, resets, scan and ``cfg_clk`` on
+the south edge, with ``pclk`` at its centre.
+
+The placer is given no regions. Pixels enter near the south-west corner, and
+PQ decode, RGB to LMS and PQ encode (stages 1 to 7) climb north through the
+west third of the core, each colour channel in a cluster of its own. LMS to
+ICtCp (stages 8 and 9) sits beside the encode, and the tone map's stages 11
+and 12 east of it. The curve banks fill the centre and the south, and the
+stage 10 curve read spreads over them. ICtCp to L'M'S' (stages 13 to 15) sits
+at the east edge by the outputs. The mean SRAM row lies above the east half of
+the curve banks, with the local detail's blur window and upsample under its
+east end. The run record of the stage picture shows this, and no region or
+guide would gain timing, since the worst path stays inside one cluster.
 
 Power
 -----

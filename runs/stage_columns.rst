@@ -1,11 +1,12 @@
 Pipeline stages on the layout
 =============================
 
-The plan's floorplan says that pixels flow from west to east in stage columns
+The plan's floorplan said that pixels flow from west to east in stage columns
 and that the row of mean SRAMs sits above the columns of stages 8 to 11. We
-coloured every standard cell of the layout by its pipeline stage to see how
-far the placer keeps to that. The layout is the one built from commit 469b6ee
-(routed DEF sha256 ``5fd8f4873f464e9f...``), placed and routed.
+coloured every standard cell of the routed layout by its pipeline stage to see
+how far the placer keeps to that. The layout is the one that the whole
+sign-off run of the closure work read (commit 0effd02 and later; the run
+table names the commit).
 
 .. image:: stage_columns.png
    :width: 100%
@@ -35,7 +36,7 @@ The placed layout's picture and table come from ``make stage-picture``
 above was drawn with the same script and LEF files::
 
     lef=$PLATFORM_DIR/lef
-    python3 scripts/stage_picture.py --def build/9_route.def --netlist build/9_route.v \
+    python3 scripts/stage_picture.py --def build/10_eco.def --netlist build/10_eco.v \
         --lef $lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef \
         --lef $lef/fakeram_256x128.lef --lef $lef/fakeram_256x64.lef \
         --png runs/stage_columns.png --title "sokcho_dm, routed: standard cells by pipeline stage"
@@ -43,233 +44,76 @@ above was drawn with the same script and LEF files::
 Results
 -------
 
-Routed layout, with the placed layout's cell count and centroid beside it.
-Positions are in um from the die's lower-left corner. The core spans x 1.08 to
-201.96 and y 1.08 to 101.52.
+Positions are in um from the die's lower-left corner. The core spans x 1.08
+to 201.96 and y 1.08 to 101.52::
 
-.. list-table::
-   :header-rows: 1
+    Stage  Registers  Logic  Cells  Centroid x  Centroid y  80% of cells in x
+    s00           40    189    229        19.4        15.6     1.6 to   36.9
+    s01          163   1710   1873        35.3        15.5    28.6 to   44.2
+    s02           76   1074   1150        40.0        24.2    32.1 to   48.8
+    s03          200   1523   1723        45.8        38.0    39.6 to   52.3
+    s04           76    270    346        46.9        42.5    35.4 to   55.1
+    s05           58    279    337        46.6        59.1    35.4 to   53.4
+    s06          106   3057   3163        46.4        84.7    31.2 to   65.1
+    s07           40    742    782        50.5        78.8    40.0 to   60.4
+    s08          209   2002   2211       111.9        54.7    55.9 to  182.1
+    s09           94    628    722       127.6        47.9    56.7 to  179.1
+    s10           90   5516   5606       119.5        29.0    82.7 to  162.1
+    s11          134   1108   1242        94.2        32.4    58.8 to  152.8
+    s12           55    190    245       100.0        32.1    64.6 to  156.5
+    s13          133    517    650       180.8        30.8   158.2 to  193.5
+    s14           45    114    159       190.6        34.7   183.8 to  197.4
+    s15           39    125    164       196.3        43.3   195.5 to  200.1
 
-   * - Stage
-     - Registers
-     - Logic
-     - Cells
-     - Centroid x
-     - Centroid y
-     - 80% of cells in x
-     - Placed cells
-     - Placed centroid x
-   * - 0
-     - 40
-     - 179
-     - 219
-     - 16.8
-     - 15.6
-     - 1.6 to 35.1
-     - 83
-     - 15.1
-   * - 1
-     - 163
-     - 1,702
-     - 1,865
-     - 34.1
-     - 20.4
-     - 28.1 to 42.1
-     - 1,866
-     - 34.1
-   * - 2
-     - 76
-     - 1,085
-     - 1,161
-     - 37.3
-     - 31.3
-     - 31.3 to 44.5
-     - 1,162
-     - 37.3
-   * - 3
-     - 200
-     - 1,514
-     - 1,714
-     - 45.5
-     - 48.4
-     - 40.8 to 50.4
-     - 1,723
-     - 45.5
-   * - 4
-     - 76
-     - 269
-     - 345
-     - 48.9
-     - 51.9
-     - 38.2 to 54.1
-     - 337
-     - 48.7
-   * - 5
-     - 58
-     - 272
-     - 330
-     - 50.3
-     - 67.9
-     - 41.3 to 56.4
-     - 330
-     - 50.3
-   * - 6
-     - 106
-     - 3,057
-     - 3,163
-     - 48.2
-     - 85.3
-     - 33.7 to 59.4
-     - 3,168
-     - 48.2
-   * - 7
-     - 40
-     - 753
-     - 793
-     - 57.2
-     - 83.1
-     - 43.5 to 66.5
-     - 793
-     - 57.2
-   * - 8
-     - 209
-     - 1,976
-     - 2,185
-     - 116.2
-     - 60.5
-     - 69.6 to 182.4
-     - 2,233
-     - 117.3
-   * - 9
-     - 94
-     - 620
-     - 714
-     - 129.9
-     - 50.6
-     - 74.6 to 178.1
-     - 721
-     - 129.4
-   * - 10
-     - 90
-     - 5,488
-     - 5,578
-     - 121.8
-     - 31.4
-     - 85.8 to 162.7
-     - 5,578
-     - 121.8
-   * - 11
-     - 134
-     - 1,114
-     - 1,248
-     - 100.3
-     - 71.9
-     - 89.0 to 111.7
-     - 1,249
-     - 100.3
-   * - 12
-     - 55
-     - 194
-     - 249
-     - 104.9
-     - 69.3
-     - 96.6 to 115.5
-     - 257
-     - 104.7
-   * - 13
-     - 133
-     - 517
-     - 650
-     - 183.5
-     - 48.4
-     - 117.0 to 197.2
-     - 658
-     - 182.5
-   * - 14
-     - 45
-     - 117
-     - 162
-     - 189.1
-     - 43.9
-     - 161.6 to 199.3
-     - 162
-     - 189.1
-   * - 15
-     - 39
-     - 123
-     - 162
-     - 197.3
-     - 38.7
-     - 197.2 to 200.7
-     - 162
-     - 197.3
-
-Of the 48,950 routed cells, 20,538 have a stage (20,482 of 42,941 when
-placed). The clock trees and repair after placement add about 6,000 cells, and
-the stages gain only 56 of them. The stages keep their places from placement
-to routing, and no centroid moves by more than 1.7 um. The script also prints
-the table by unit, and the lines quoted below come from it::
+Of the 44,141 placed cells, 20,602 have a stage. The same script's table by
+unit shows where the wide stages come from::
 
     Stage  Unit                             Cells  Centroid x  Centroid y  80% of cells in x
-    s08    g_lane[0].u_lane.u_lms_to_ictcp   1102        73.6        84.8    67.6 to   79.1
-    s08    u_detail.u_blur_window             882       177.1        34.8   170.3 to  185.0
-    s09    u_detail.u_upsample                379       174.2        27.1   169.3 to  179.2
-    s10    g_lane[0].u_lane.u_tone_map       5572       121.9        31.4    85.8 to  162.7
-    s11    g_lane[0].u_lane.u_tone_map       1242       100.2        72.1    89.0 to  111.6
-    s12    g_lane[0].u_lane.u_tone_map        243       104.4        70.1    96.7 to  114.7
-    s13    g_lane[0].u_lane.u_ictcp_to_lms    588       190.4        49.1   190.5 to  197.5
-    s13    g_lane[0].u_lane.u_tone_map         56       115.5        42.6   114.0 to  117.1
+    s08    g_lane[0].u_lane.u_lms_to_ictcp   1115        59.5        65.6    53.8 to   64.7
+    s08    u_detail.u_blur_window             898       177.2        38.2   169.7 to  185.0
+    s08    u_detail.u_position                190       111.9        68.7    96.0 to  157.0
+    s09    u_detail.u_upsample                373       175.0        30.4   169.8 to  180.5
+    s09    g_lane[0].u_lane.u_lms_to_ictcp    219        60.2        59.4    55.5 to   64.9
+    s10    g_lane[0].u_lane.u_tone_map       5600       119.5        29.0    82.7 to  162.1
+    s11    g_lane[0].u_lane.u_tone_map       1236        94.0        32.3    58.7 to  152.8
+    s12    g_lane[0].u_lane.u_tone_map        239        99.1        31.4    64.6 to  156.5
+    s13    g_lane[0].u_lane.u_tone_map         55       158.5        40.1   157.3 to  160.1
 
 What the picture shows
 ----------------------
 
 The stages do not form west-to-east columns. The pixel inputs are on the west
-edge at y 11.7 to 15.5 um, and the lane climbs north from there in the west
-third of the core. PQ decode, RGB to LMS and PQ encode (stages 1 to 7) stack
-from south to north between x 28 and 67 um. Their centroids rise from y 20 to
-85 um while x moves only from 34 to 57 um, and their 80% ranges overlap.
-Within a stage each colour channel forms a cluster of its own.
+edge near the south-west corner, and the lane climbs north from there in the
+west third of the core. PQ decode, RGB to LMS and PQ encode (stages 1 to 7)
+stack from south to north between x 28 and 65 um, with their centroids rising
+from y 16 to 85 um while x moves only from 35 to 51 um. Each colour channel
+forms a cluster of its own.
 
-From stage 8 on the lane runs east along the north edge. LMS to ICtCp (stages
-8 and 9) sits at x 68 to 83 um, and the tone products and adds (stages 11 and
-12) at x 89 to 115 um. Stages 13 to 15 (ICtCp to L'M'S') gather at the east
-edge, with centroids at x 190 to 197 um, next to the outputs at y 33 to 42 um.
-Between the tone map's stage 12 and stage 13 the pixel path jumps about 86 um
-east. The blurred intensity makes the other long trip of the pixel path, from
-the upsample at x 174 um back west to the tone map's stage 10.
+LMS to ICtCp (stages 8 and 9) sits next to the encode at x 54 to 65 um. The
+tone map's stage 10 is the curve read, which selects from the curve bank
+flops, and the placer spread the banks over the centre and south of the core,
+so stage 10 covers x 83 to 162 um. Stages 11 and 12 sit at its west end
+(x 59 to 100 um). Stages 13 to 15 (ICtCp to L'M'S') gather at the east edge by
+the outputs, so the pixel path makes one long trip of about 90 um east from
+stage 12 to stage 13. The blurred intensity makes the other, from the
+upsample at x 175 um back to the tone map.
 
-The wide bars of stages 8, 9, 10 and 13 are not columns either. Stages 8 and 9
-each hold the lane's LMS to ICtCp in the north-west and, 100 um further east,
-the local detail's blur window (stage 8) or upsample (stage 9) at x 169 to 185
-um. Stage 10 holds the curve read (64 to 1), which selects from the curve bank
-flops, and the placer spread those banks over the centre and south of the
-core, so the read multiplexer covers x 86 to 163 um. Stage 13 has 56 tone map
-cells at x 116 um besides the cluster at the east edge.
-
-The mean SRAM row spans x 115 to 202 um along the north edge, with its lower
-edge at y 59.5 um. Under it lie the east half of the curve banks with the
-stage 10 multiplexer, the blur window and upsample (stages 8 and 9 of the
-local detail) and, at the east end, stages 13 to 15. The lane's stages 8 to 11
-lie west of the row, and stage 12 ends where the row begins (x 115 um). So the
-row sits above the local detail's stages 8 and 9 and the curve banks, and not
-above the lane's stages 8 to 11.
-
-Of the grey cells, 7,005 are flops without stage names (curve banks, register
-copies, statistics, the curve fit and the local detail's window and capture
-registers) and 5,345 are hold buffers that end at scan inputs.
+The mean SRAM row spans x 115 to 202 um along the north edge. Under it lie
+the east half of the curve banks, the local detail's blur window and upsample
+(stages 8 and 9 of the detail path) at its east end, and further south the
+output stages. The lane's stages 8 to 12 lie west of the row. The plan now
+says so.
 
 Timing
 ------
 
-The layout meets timing at SS, and the shape above does not cost the worst
-path. The block's worst setup path (+31.3 ps, stage 8) runs from
-``u_detail.u_position.phase_q[3]`` to
-``u_detail.u_blur_window.left_s08_q[19]`` and its two flops and 16 logic cells
-all lie in a box of 12 by 5 um (x 167 to 179 um), so it is set by logic depth
-and not by distance. We read it with ``report_checks`` on the routed database
-and its SPEF. The two long hops of the pixel path have room, since stage 13's
-worst slack is +104.5 ps and stage 10's is +93.3 ps in the routed per-stage
-table of the sign-off record.
+The layout meets timing, and the shape above does not limit it. The worst
+setup path (stage 8, from ``u_detail.u_position.phase_q[3]`` to the blur
+window's ``right_s08_q[19]``) stays inside the blur window's cluster, so it
+is set by logic depth and not by distance (see the worst-path record). The
+two long trips have room: stage 13's worst slack is +126.9 ps and stage 10's
++105.5 ps. A region or guide would gain no timing here, so no placement
+constraint was added, and the plan's wording was corrected instead.
 
 Failing cases
 -------------
@@ -289,4 +133,4 @@ Not checked
 -----------
 
 Logic that feeds only SRAM inputs or output ports has no stage by this rule
-and is drawn grey. The picture and table are not part of ``make ci``.
+and is drawn grey. No placement constraint was tried. The picture and table are not part of ``make ci``.

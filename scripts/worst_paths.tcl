@@ -22,7 +22,7 @@ proc stage_of {name} {
 # Worst endpoints with their stages
 set ends [sta::find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 puts ""
-puts [format "%s %s %s: ten worst endpoints" $::env(PATHS_CORNER) $mode [expr {$side eq "max" ? "setup" : "hold"}]]
+puts [format "%s %s %s: worst endpoints, ten a path group" $::env(PATHS_CORNER) $mode [expr {$side eq "max" ? "setup" : "hold"}]]
 puts [format "%8s  %5s  %5s  %6s  %s" "Slack" "From" "To" "Cells" "Startpoint -> endpoint"]
 foreach end $ends {
     set path [$end path]
