@@ -74,10 +74,9 @@ set_input_delay {*}$cfg_arrival 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$pclk_arrival 0 $pclk_scan_outputs
 set_output_delay {*}$cfg_arrival 0 [get_ports {scan_out[16]}]
 # Scan inputs have no functional budget, so one pclk period bounds them, as it bounds the resets.
-set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 889
-# At-speed test launches off capture: scan_en changes on the tester's shift clock, at least one
-# 10 ns shift period ahead of the launch pulse, so it gets the shift-mode budget (period less 3 ns).
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] 7000
+# At-speed test launches off capture, so scan_en would have a whole shift period to settle,
+# but the specification bounds every asynchronous input by one pclk period.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}] 889
 # scan_out shows the last flop of each chain, which nothing reads in functional mode; shift mode times it.
 set_false_path -to [get_ports {scan_out[*]}]
 

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} { $net setDoNotTouch 1 }
     }
     incr port_buffers
 }

@@ -43,6 +43,7 @@ proc scan_reorder_chains {} {
         }
     }
 
+    set left {}
     set total 0
     set cross_before 0
     set cross_after 0
@@ -54,20 +55,18 @@ proc scan_reorder_chains {} {
         while {[dict exists $next [[lindex $chain end] getName]]} {
             lappend chain [dict get $next [[lindex $chain end] getName]]
         }
-        # The pin on the last flop's QN net that leads to scan_out, through any buffers
+        # The pin that takes scan_out from the end of the chain: the port itself, or the
+        # input of the cell that drives it. Only that pin moves, since a repair buffer
+        # further back may also drive logic.
         set port [$block findBTerm "scan_out\[$index\]"]
-        set net [$port getNet]
         set out_pin $port
-        while {1} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} { error "scan reorder: scan_out\[$index\] has no driver" }
-            set inst [$driver getInst]
-            if {[$inst findITerm SI] ne "NULL"} break
-            set out_pin [$inst findITerm A]
-            if {$out_pin eq "NULL"} { error "scan reorder: scan_out\[$index\] is driven by [$inst getName]" }
-            set net [$out_pin getNet]
+        set driver [[$port getNet] getFirstOutput]
+        if {$driver eq "NULL"} { error "scan reorder: scan_out\[$index\] has no driver" }
+        if {[[$driver getInst] findITerm SI] eq "NULL"} {
+            set out_pin [[$driver getInst] findITerm A]
+            if {$out_pin eq "NULL"} { error "scan reorder: scan_out\[$index\] is driven by [[$driver getInst] getName]" }
         }
-        if {$inst ne [lindex $chain end]} {
+        if {[lindex [scan_source $out_pin] 1] ne [lindex $chain end]} {
             error "scan reorder: scan_out\[$index\] is not driven by the end of its chain"
         }
 
@@ -139,10 +138,12 @@ proc scan_reorder_chains {} {
         set previous $in_net
         foreach inst $ordered {
             set si [$inst findITerm SI]
+            lappend left [[$si getNet] getName]
             $si disconnect
             $si connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
+        lappend left [[$out_pin getNet] getName]
         # The scan_out buffer is held beside its pin, so it is let go for the reconnection.
         set held 0
         if {[$out_pin getName] ne [$port getName]} {
@@ -160,6 +161,24 @@ proc scan_reorder_chains {} {
         }
         incr total [llength $ordered]
     }
-    puts [format "scan reorder: %d chains, %d flops, links between leaf nets %d before, %d after" \
-        [dict size $heads] $total $cross_before $cross_after]
+    # Buffers that only carried an old link now drive nothing.
+    set removed 0
+    foreach name [lsort -unique $left] {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+            set driver [$net getFirstOutput]
+            if {[llength $loads] || $driver eq "NULL"} break
+            set inst [$driver getInst]
+            set input [$inst findITerm A]
+            if {[$inst findITerm SI] ne "NULL" || $input eq "NULL" || [$inst isDoNotTouch]} break
+            set upstream [$input getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set net $upstream
+        }
+    }
+    puts [format "scan reorder: %d chains, %d flops, links between leaf nets %d before, %d after, %d buffers of old links removed" \
+        [dict size $heads] $total $cross_before $cross_after $removed]
 }
