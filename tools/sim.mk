@@ -1,4 +1,4 @@
-# Gate-level simulations of a netlist with poppy and Verilator: scan shift and reset
+# Simulations with poppy and Verilator: scan shift and reset on a netlist, the pixel bench with its checkers on the RTL
 
 SIM_THREADS ?= 4
 SIM_CMD = poppy sim -nospecify --threads $(SIM_THREADS)
@@ -14,7 +14,7 @@ CELL_MODELS = $(COMBINATIONAL_MODELS) -v $(KIT_MODELS)SEQ_RVT_TT_220101.v
 SRAM_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
 .PHONY: scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails \
-	sim-netlist scan-chains
+	sim-netlist scan-chains bench-checks bench-gates bench-checks-fails
 
 # Netlist with the kit's model names
 # The kit has models of the RVT cells only. Every flavour has the same function, so
@@ -110,3 +110,70 @@ reset-sim-fails: sim-netlist
 	elif grep -q "is unknown" $$log; then \
 	  grep -h "ERROR\|FATAL" $$log; echo "reset check failed without the resets, as it must"; \
 	else tail -20 $$log; echo "reset check failed, but not on an unknown output"; exit 1; fi
+
+# Pixel bench on the RTL with the checkers of tb/bench_checks.sv bound in
+# The sign-off bench may not reach inside the design, so it cannot carry these
+# checkers, and they run here. The kit models the RVT clock gate only, so each copy
+# of the RTL names that twin.
+BENCH_DIR := $(BUILD)/bench
+BENCH_FILES = tb/bench_checks.sv tb/sokcho_dm_tb.sv
+BENCH_CELL_MODELS = -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
+
+# $(call copy_rtl,DIR[,FILE,SED]): a copy of the RTL, with SED applied to FILE
+copy_rtl = rm -rf $(1) && mkdir -p $(1)/rtl && for file in $(RTL_FILES); do \
+	  sed 's/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_R/' $$file > $(1)/$$file || exit 1; done \
+	$(if $(2),&& sed -i "$(3)" $(1)/$(2) && { ! cmp -s $(2) $(1)/$(2) || { echo "damage to $(2) matched nothing"; exit 1; }; })
+
+# $(call run_bench,DIR,PLUSARGS,LOG): passes on exit 0, no error and BENCH PASS as the bench's verdict
+run_bench = $(SIM_CMD) --timescale $(BENCH_TIMESCALE) --top sokcho_dm_tb $(BENCH_CELL_MODELS) $(SRAM_MODELS) \
+	$(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) $(2) +period_ns=$(BENCH_PERIOD) < /dev/null > $(3) 2>&1 \
+	&& ! grep -q "^ERROR" $(3) && grep "^BENCH " $(3) | tail -1 | grep -q "^BENCH PASS$$"
+
+# Every run that design.json lists, then the clock gate table of the workload
+bench-checks:
+	@$(call copy_rtl,$(BENCH_DIR)/rtl_copy)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@status=0; while read -r plusargs; do \
+	  log=$(BENCH_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
+	  if $(call run_bench,$(BENCH_DIR)/rtl_copy,$$plusargs,$$log); then echo "PASS $$plusargs"; \
+	  else grep -h "^ERROR\|^BENCH" $$log | head -5; echo "FAIL $$plusargs"; status=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	grep -h "^clock gate" $(BENCH_DIR)/test-workload.log; exit $$status
+
+# The workload run alone, with its clock gate table
+bench-gates:
+	@$(call copy_rtl,$(BENCH_DIR)/rtl_copy)
+	@$(call run_bench,$(BENCH_DIR)/rtl_copy,+test=workload,$(BENCH_DIR)/gates.log); status=$$?; \
+	  grep -h "^clock gate\|^ERROR\|^BENCH" $(BENCH_DIR)/gates.log; exit $$status
+
+# Damaged copies: the file, the damage and the checker's message that must follow
+DAMAGE_gate_FILE = rtl/tone_curve.v
+DAMAGE_gate_SED = /u_cg_bank0 (/,/);/s/(scan_en)/(1'b1)/
+DAMAGE_gate_SAYS = u_cg_bank0.gate_check passed an edge with its enable low
+DAMAGE_encode_FILE = rtl/pq_encode.v
+DAMAGE_encode_SED = s/\(exponent_s05_q <= .*\);/\1 | 5'd24;/
+DAMAGE_encode_SAYS = is past the 384-entry table
+DAMAGE_sums_FILE = rtl/detail_block_sums.v
+DAMAGE_sums_SED = s/ & (line_s08 != 3'd0);/;/
+DAMAGE_sums_SAYS = block sums SRAM of .* read before any write
+DAMAGE_means_FILE = rtl/detail_mean_ring.v
+DAMAGE_means_SED = s/assign row_ge\[0\] = .*;/assign row_ge[0] = 1'b1;/
+DAMAGE_means_SAYS = mean slots 0001 of .* read before any write
+
+# $(call run_damage,NAME)
+run_damage = dir=$(BENCH_DIR)/damaged_$(1); log=$$dir/workload.log; \
+	$(call copy_rtl,$$dir,$(DAMAGE_$(1)_FILE),$(DAMAGE_$(1)_SED)) || exit 1; \
+	if $(call run_bench,$$dir,--stop-after-errors 20 +test=workload,$$log); then echo "$(1): the bench passed a damaged copy"; exit 1; fi; \
+	grep -h -m 2 "$(DAMAGE_$(1)_SAYS)" $$log \
+	  || { grep -h "^ERROR\|^BENCH" $$log | head -5; echo "$(1): the run failed without the checker's message"; exit 1; }; \
+	echo "$(1): the checker failed the damaged copy, as it must"
+
+# A clock gate whose test pin is tied high, an encode exponent of 24 or more, and a
+# block sums read and a mean slot read before any write in the frame
+bench-checks-fails:
+	@$(call run_damage,gate)
+	@$(call run_damage,encode)
+	@$(call run_damage,sums)
+	@$(call run_damage,means)
