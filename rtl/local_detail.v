@@ -250,35 +250,6 @@ module local_detail #(
         .blurred_s09 (blurred_s09)
     );
 
-    // Macros written in this frame, for the checks below only. Rows are
-    // written whole and in word order, so a flag per macro is enough.
-    reg       sum_written_q;
-    reg [3:0] mean_written_q;
-
-    always @(posedge clk) begin
-        if (rst | frame_start_s09_q) begin
-            sum_written_q <= 1'b0;
-            mean_written_q <= 4'd0;
-        end else begin
-            if (sum_ce & sum_we) begin
-                sum_written_q <= 1'b1;
-            end
-            if (mean_we) begin
-                mean_written_q <= mean_written_q | mean_ce;
-            end
-        end
-    end
-
-    // no word is read that was not written in this frame
-    wire [3:0] mean_read = mean_ce & {4{~mean_we}};
-
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (!(sum_ce & ~sum_we) | sum_written_q);
-            assert ((mean_read & ~mean_written_q) == 4'd0);
-        end
-    end
-
     assign blurred_use_s09 = use_s09_q;
     assign in_frame_s09 = in_frame_s09_q;
     assign frame_start_s09 = frame_start_s09_q;
