@@ -1,9 +1,11 @@
 # Continuous integration, the README's test command: the flow through placement
 # with its gates, the floorplan check and its failing case, equivalence, the
-# early sign-off run, then sign-off's function checks on the RTL and bench:
-# the bench, coverage (since RTL freeze) and mutants.
+# early sign-off run, sign-off's function checks on the RTL and bench (the
+# bench, coverage and mutants), the bench's own checkers and their damaged
+# copies, and the hand-off views built from the routed layout and checked.
 
-CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function
+CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function \
+	bench-checks bench-checks-fails handoff
 
 .PHONY: ci ci-function
 

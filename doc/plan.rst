@@ -145,8 +145,10 @@ The table has 384 entries and the index ``e * 16 + index`` is at most
 23 * 16 + 15 = 383, because ``v`` has 24 bits. The index register has no
 reset, so only its first value after power-up can be larger. The RTL reads
 past the table's end as an unknown value, and the equivalence check may take
-any value there. The bench asserts in every run that the index stays below
-384 once the register has been loaded.
+any value there. A checker bound to the encode unit asserts in every bench
+run of ``make bench-checks`` that the index stays below 384 once the register
+has been loaded. CI runs it, but sign-off's bench cannot carry it, since
+sign-off refuses a bench that binds into the design.
 
 L'M'S' to ICtCp::
 
@@ -557,7 +559,11 @@ Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with the
 test enable tied to ``scan_en``. They gate the shadow registers (host write),
 the active registers (commit load), each curve bank (fit write), the
 readback registers (frame-end latch), the fit engine (fit running), and the
-request latch on ``cfg_clk``.
+request latch on ``cfg_clk``. In functional mode no gate may pass a clock
+edge when its enable was low as the edge came. Each register behind a gate
+also has its own enable, so a gate that passes every edge changes no value
+and costs only power. That is why the bench's ports cannot see it, and a
+checker bound to each gate counts its edges instead (``make bench-gates``).
 
 Scan
 ~~~~
@@ -577,9 +583,10 @@ At-speed test launches off capture. The tester shifts on a 10 ns clock with
 ``scan_en`` high, lowers it, and after at least one shift period gives the
 launch and capture pulses at the pixel clock's rate. So ``scan_en`` never has
 to change within one pixel clock period. Shift mode times it against the
-shift period with a 3 ns input delay, and the functional constraint gives it
-the same 7 ns instead of one pixel clock period. In functional use the SoC
-holds ``scan_en`` low.
+shift period with a 3 ns input delay. The specification bounds every
+asynchronous input by one pixel clock period, so the functional constraint
+still holds ``scan_en`` to 889 ps, which is more than the test method needs.
+In functional use the SoC holds ``scan_en`` low.
 
 Floorplan
 ---------
