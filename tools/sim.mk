@@ -59,9 +59,10 @@ scan-sim-fails: scan-chains
 # Verilator builds the kit's flop primitive with blocking updates, so a flop took its
 # scan predecessor's new value on the same edge and every chain failed. The build
 # takes the flops and the clock gate from our own models instead. A run takes a
-# fraction of a second, so the C++ is built unoptimized.
+# fraction of a second, so the C++ is built unoptimized. The netlist leaves the carry
+# output of a full adder open where nothing reads it, which Verilator would stop on.
 VERILATOR_CMD = verilator --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
-	--x-initial unique --x-assign unique -Wno-SPECIFYIGN -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
+	--x-initial unique --x-assign unique -Wno-SPECIFYIGN -Wno-PINMISSING -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 VERILATOR_CELL_MODELS = $(COMBINATIONAL_MODELS) tb/models/asap7_sequential_cells.v
 
 # $(call run_scan_verilator,NETLIST,DIR)
