@@ -308,9 +308,9 @@ handoff-check-fails:
 	@grep -h "^MISS\|^timing model" $(LOGS)/check_model_damaged.log; echo "timing model check failed on the damaged copy, as it must"
 
 # Layout picture
-picture: $(BUILD)/6_place.png
-$(BUILD)/6_place.png: $(BUILD)/6_place.odb
-	@PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$(abspath $@) $(call run_picture,scripts/layout_picture.tcl,$(LOGS)/picture.log)
+picture: $(ROUTED).png
+$(ROUTED).png: $(ROUTED).odb
+	@PICTURE_DEF=$(ROUTED).def PICTURE_PNG=$(abspath $@) $(call run_picture,scripts/layout_picture.tcl,$(LOGS)/picture.log)
 
 # Placed cells coloured by pipeline stage, with each stage's centroid and x range
 STAGE_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -48,7 +48,9 @@ lappend lines [row block "" $block_worst [dict get $hold block hold]]
 lappend lines ""
 lappend lines [format "Spread of stages 1 to 15: %.1f ps (stage %s) behind the block's worst, limit %.0f ps: %s" \
     $spread $spread_stage $spread_limit [expr {$spread <= $spread_limit ? "met" : "missed"}]]
-lappend lines "The input and output rows are timed against the pixel port budgets of the functional SDC."
+lappend lines "The input row is held by the 356 ps input budget of s_axis_* and the output row by the 445 ps output budget"
+lappend lines "of m_axis_*, both from the functional SDC. Stage 0 starts at the ports, so its slack follows the input"
+lappend lines "budget and it stands outside the spread."
 
 set file [open $::env(SLACK_TABLE) w]
 puts $file [join $lines \n]
