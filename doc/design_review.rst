@@ -150,3 +150,95 @@ Second review
        frame: Ib equals I, and block sums, means, statistics and fit stay
        idle. All position counters start at that start of frame.
      - Bench run ``reset_pixel``: release in mid-line, then a clean frame.
+
+Review of the routed design
+---------------------------
+
+The routed block that first signed off (commit 513c9f5) was read with its
+sign-off reports, the closing notes of that work and the layout. Each
+finding below was fixed at its cause or is left open with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C-1
+     - minor
+     - The test enable of curve bank 0's clock gate stuck at 1 survived the
+       mutants: every register behind a gate also has its own enable, so a
+       gate that passes every edge changes no output, only power.
+     - A checker bound to each clock gate fails a run when a gate passes an
+       edge with its enable and ``scan_en`` low, and the workload prints each
+       gate's gated, enabled and clock edge counts. Sign-off's bench refuses
+       binds, and its mutant runs use a flat netlist, so the survivor stays:
+       29 of 30.
+     - ``make bench-checks``, ``make bench-gates``, ``make bench-checks-fails``
+       (the stuck test enable fails), all in CI.
+   * - C-2
+     - minor
+     - The scan shift bench failed every chain under Verilator and passed in
+       the team's simulator.
+     - The kit's flop primitive updates at once under Verilator, so about
+       half the scan links took the new value on the same edge. Verilator
+       builds take the scan flops and clock gate from our own models with
+       nonblocking state. Shift hold is met at every corner.
+     - ``make scan-sim-verilator`` and its failing case, in ``make signoff``;
+       run record of the scan shift simulators.
+   * - C-3
+     - note
+     - No record showed the worst paths or what limits stages 8 and 15.
+     - Worst setup paths at SS and hold at FF in both modes, with stages;
+       stage 8 is limited by logic depth (phase decode, tap multiplexers,
+       carry-save sum), stage 15 and stage 5 are short stages.
+     - ``make worst-paths``; run record of the worst paths.
+   * - C-4
+     - moderate
+     - The routed block had 20% more cells than synthesis, 5,890 of them
+       hold cells, nine in ten on scan links that crossed clock leaves.
+     - Chains reordered by leaf once the tree stands, and one hold margin of
+       6 ps in place of 15, 15 and 10. Routed cells 48,955 to 43,968, hold
+       cells 5,890 to 979, with sign-off hold met at SS, TT and FF. The test
+       method (launch-off-capture) is in the plan; the scan enable keeps the
+       one-period bound that the specification sets.
+     - ``make cell-growth``; run record of the cell growth; whole sign-off.
+   * - C-5
+     - minor
+     - The plan claimed west-to-east stage columns and the mean SRAM row
+       above stages 8 to 11, and no picture showed either.
+     - A picture coloured by stage shows the lane climbing north in the west
+       third and the row above the curve banks and the local detail. The
+       worst path stays inside one cluster, so the plan was corrected and no
+       region added.
+     - ``make stage-picture`` and its failing case; run record of the stage
+       picture.
+   * - C-6
+     - minor
+     - Equivalence took an unknown of the RTL as any value, where the PQ
+       encode index could read past the 384-entry table.
+     - The plan derives the bound (at most 383 for a 24-bit value); a checker
+       bound to the encode unit asserts it in every bench run once the index
+       register is loaded.
+     - ``make bench-checks`` and its damaged copy (exponent forced to 24),
+       in CI.
+   * - C-7
+     - minor
+     - The two read-before-write assertions of the local detail fired from 5
+       of 30 random start states before the reset acted.
+     - The assertions and the flags only they read left the RTL. The bench's
+       checker holds the same rule once the module's reset has been seen, and
+       never fired from the same starts.
+     - ``make bench-checks`` and its two damaged copies, in CI.
+   * - C-8
+     - note
+     - Layout scripts used the place-and-route tool's own commands and
+       options, and the repair on routed wires had no stage of its own.
+     - Those commands moved to a hooks file under ``tools/``. The repair on
+       extracted wires is the ECO stage with its own checkpoint and a list of
+       what it changed. At the split the routed DEF was the same file as
+       before.
+     - ``make eco``; run record of the ECO stage.

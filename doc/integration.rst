@@ -12,10 +12,10 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the release
-database. That is the routed layout, ``build/9_route.odb`` with the DEF,
-netlist and SPEF of the same name beside it, until an ECO stage takes its
-place (``make handoff RELEASE_DB=...``). The target builds the routed design
-first if it is out of date. It then checks the abstract and each timing
+database. That is the last layout stage, the ECO stage's ``build/10_eco.odb``
+with the DEF, netlist and SPEF of the same name beside it
+(``make handoff RELEASE_DB=...`` names another). The target builds the
+routed design first if it is out of date. It then checks the abstract and each timing
 model against the release, and shows that both checks fail on a damaged
 copy.
 
@@ -118,7 +118,10 @@ output load. The block's 5% derates are inside the setup and hold tables
 as the model writer found them. With ideal edges at the ports, where the
 models are written, the wrappers agree with the flat block within 0.4 ps
 at both corners and in both modes. With the SDC's drivers the difference
-grows to 2.5 ps at SS, on the register port that a BUFx2 drives. We allow
+grows to 2.5 ps at SS, on the register port that a BUFx2 drives (2.3 ps on
+the release of the closure work). Every port buffer is held beside its pin
+in the flow, so no port net runs far into the block; where setup repair had
+moved two input buffers 10 um inside, the model missed by 9.8 ps. We allow
 5 ps, which is twice that boundary effect and still below the 8 ps hold
 uncertainty, so that a model error stays inside the margin that every
 hold check at the top already carries. Edges slower than 40 ps at the
@@ -185,7 +188,8 @@ The supply pins are the block's M7 straps, 19 for ``VDD`` and 19 for
 and repeat every 10.8 um for each net, with each ``VSS`` strap 1.056 um west
 of its ``VDD`` strap. The top connects them from its M8 straps with V7 vias.
 
-The static IR drop of 1.40% at 37.1 mW was found with the SoC's M8 straps
+The static IR drop of 1.48% at 36.9 mW on the workload (whole sign-off
+run at commit 9bd5ec6) was found with the SoC's M8 straps
 assumed to run east to west at a pitch of 24 um for each net, ``VDD`` from
 6 um and ``VSS`` from 18 um above the core's bottom edge (y 1.08 um). Each
 crossing of those straps with our M7 straps was taken as a feed point, and
@@ -263,14 +267,20 @@ Latency and insertion delay
 An input beat sampled in the input port register leaves the output port
 register 15 ``pclk`` cycles later, at every beat.
 
-The mean pclk latency at the block's registers is about 173 ps at SS in the
-sign-off run, with 17 ps of skew between them. Counted over every sink,
-SRAM clock pins included, the latest arrival is 203 ps at SS and 125 ps at
-FF, with 24 ps and 20 ps of skew. These figures include a BUFx4 driving the
-``pclk`` port. The timing models give the tree without a driver, as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins: 146
-to 180 ps for ``pclk`` and 57 to 73 ps for ``cfg_clk`` at SS, 88 to 113 ps
+The mean pclk latency at the block's registers is 173 ps at SS in the whole
+sign-off run at commit 9bd5ec6 (128 ps at TT, 102 ps at FF), with 17 ps of
+skew between them. Counted over every sink, SRAM clock pins included, the
+latest arrival is 201 ps at SS and 123 ps at FF, with 23 ps and 18 ps of
+skew (``make clock-check``, same run). These figures include a BUFx4 driving
+the ``pclk`` port. The timing models give the tree without a driver, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins: 144
+to 177 ps for ``pclk`` and 56 to 73 ps for ``cfg_clk`` at SS, 88 to 110 ps
 and 35 to 42 ps at FF, each at an ideal input slew.
+
+To balance the compositor and the panel block to the block, the top's tree
+should reach their registers at the block's mean register latency, that is
+about 173 ps at SS and 102 ps at FF after the top's own branch point for
+``pclk``, with the block's pin driven as in the models.
 
 Resets
 ------
@@ -290,10 +300,18 @@ Scan
 There are 17 chains. Sixteen run on ``pclk`` from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, with 529 or 530 flops each, and one runs on ``cfg_clk``
 from ``scan_in[16]`` to ``scan_out[16]`` with 91 flops. The scan flops have
-an inverting output, so a chain may invert its data. ``scan_en`` is high in
-shift mode, which also opens every clock gate. The SoC must hold it low in
+an inverting output, so a chain may invert its data: chains 0, 2, 4 and so
+on to 14, and 16, invert (``make scan-sim`` prints the table). Within each
+chain the flops follow the clock tree's leaves. ``scan_en`` is high in shift
+mode, which also opens every clock gate. The SoC must hold it low in
 functional operation. In shift mode both clocks run at 10 ns, and the chain
 ports have 3000 ps budgets on their own clock.
+
+At-speed test launches off capture. The tester lowers ``scan_en`` at least
+one shift period before the launch and capture pulses, which come at the
+pixel clock's rate. The block still bounds ``scan_en`` by one pixel clock
+period in functional mode, as the specification bounds every asynchronous
+input, so a tester that switches it faster is covered too.
 
 Constraints at the top
 ----------------------
@@ -313,11 +331,10 @@ Timing models
 -------------
 
 Each model was written in a session of its own with only that corner's
-libraries loaded, from the routed SPEF, with propagated clocks and the
-constraints of ``sokcho_dm_model.sdc``. With both corners loaded the fast
+libraries loaded, from the routed SPEF, with propagated clocks and its mode's
+constraints without ``set_driving_cell``. With both corners loaded the fast
 model takes the slow clock-to-output delays, which hides hold misses at the
-top. The driving cells are left out so that none of the block's own drivers
-is counted into the arcs, and the top times the pins with its own drivers.
+top. The top times the pins with its own drivers.
 
 The models contain setup and hold checks on the inputs, clock-to-output
 arcs on the outputs, the minimum period and pulse width of each clock, and
@@ -329,61 +346,41 @@ the clock tree delays. Note the following when using them.
   the minimum period, though not in the clock-to-output arcs. A derate that
   the top sets on every cell applies to those checks a second time. The
   block's clock uncertainty is in the minimum period only.
-* The writer leaves out exceptions with ``-to``, so ``scan_out`` has
-  clock-to-output arcs although functional mode leaves it untimed. The top
-  should leave it untimed in functional mode as well.
+* The two exceptions that a model cannot carry are listed above under
+  Timing models against the block.
 * The resets have setup checks only, and ``cfg_wdata[15:12]`` and
   ``cfg_wdata[31:28]`` have no checks, because the block never reads them.
 * The SRAMs have a typical view only, which serves both corners with twice
   the derate, so the timing of every SRAM path inside the block is an
   estimate at both corners. The worst path at SS does not pass through an
   SRAM.
-* The area in the models (11,331 um2) is about that of the cells and SRAMs,
-  not the die's 20,832 um2.
-
-Some arcs of the two models, as ``make handoff`` prints them (the worst bit
-of each port, at an ideal input slew and the pin's own load):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Arc
-     - SS (ps)
-     - FF (ps)
-   * - ``s_axis_tdata`` setup to ``pclk``
-     - 18.5
-     - -4.1
-   * - ``s_axis_tdata`` hold to ``pclk``
-     - 70.9
-     - 56.8
-   * - ``m_axis_tdata`` clock to output, latest
-     - 275.7
-     - 158.5
-   * - ``m_axis_tdata`` clock to output, earliest
-     - 245.4
-     - 144.2
-   * - ``cfg_rdata`` clock to output, latest
-     - 214.0
-     - 114.1
-   * - ``pclk`` minimum period
-     - 857.7
-     - 478.7
-
-The SS minimum period is the 889 ps period less the block's worst setup
-slack at SS (31.3 ps), which counts the 27 ps of setup uncertainty.
+* The area in the models is about that of the cells and SRAMs, not the
+  die's 20,832 um2.
 
 Checks
 ------
 
-``make handoff`` reads the abstract back with the routed database beside it
-and checks that the macro is the size of the die, that every port is a pin
-with the same direction, use and layer, that each signal pin is on its edge,
-that both supplies are on M7 only and that M1 to M7 are closed and M8 and M9
-open. It then reads both models into the static timer, checks that each has
-every signal pin of the abstract with the same direction, prints the arcs
-above and checks that every delay compared is shorter at FF than at SS.
+``make handoff`` checks every view it writes, and CI runs it.
 
-Not checked by the target: the GDS against the abstract, the SPEF apart
-from its use by the model writer, and the models against flat timing of a
-top, since there is no top yet. No model is written for shift mode.
+* The abstract against the release DEF: the macro is the size of the die,
+  every pin has exactly the DEF's shapes, layers and direction, each supply
+  pin is one of its net's 19 M7 straps, and M1 to M7 are closed over the die
+  with nothing closed on any other layer.
+* Each timing model against the release timed flat, port by port, at its
+  corner and mode, within 5 ps (see above).
+* Both checks fail on a damaged copy (a pin moved one track, an obstruction
+  on M8, and one output's clock-to-output tables 5% slower), and the target
+  shows it.
+* The slack table is written from the release database at SS and FF, each in
+  a session of its own.
+
+Not checked
+-----------
+
+The GDS against the abstract, port edges slower than 40 ps, and the models
+inside a real top, since there is no top yet. Flat timing of the block inside
+a top was not run: the ASAP7 notes of the sign-off command report hold inside
+a block 4 to 6 ps worse there than alone, which is why the block keeps a hold
+margin of 6 ps on top of its 8 ps uncertainty (hold +9.7 ps at FF in sign-off).
+The IR drop rests on the assumed M8 feed points above, not on the SoC's
+grid.

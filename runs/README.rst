@@ -74,3 +74,30 @@ reached.
      - 48,950
      - 7,203 + 4,213 SRAM
      - Whole sign-off run: SIGNOFF PASS
+   * - closure, first whole run
+     - cfabbc5
+     - sign-off
+     - +70.1
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 44,146
+     - 6,829 + 4,213 SRAM
+     - Whole sign-off after the closure work: eight checks failed, fixed before the next run
+   * - closure sign-off
+     - 9bd5ec6
+     - sign-off
+     - +46.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 43,963
+     - 6,794 + 4,213 SRAM
+     - Whole sign-off after the closure work: SIGNOFF PASS
+
+The closure work has five more records: the cell growth by class with the
+flow runs that judged each hold fix, the worst paths by stage, the stage
+picture of the layout, the ECO stage and tool hooks, and the scan shift in
+both simulators.

@@ -45,19 +45,25 @@ Fixes
    chain keeps its flops, scan ports and length. Its flops are visited leaf
    net by leaf net, the nearest leaf next and the nearest flop next within a
    leaf, starting at the scan input, and the rule that no chain ends on a
-   synchronizer's first stage is kept. Links across leaves fell from 5,748
-   to 492.
+   synchronizer's first stage is kept. Links across leaves fell from 5,591
+   to 434 (clock tree stage log). The first version moved the input of
+   whatever cell drove ``scan_out``, and where that was a repair buffer that
+   also drove logic, the logic took the wrong flop: sign-off's equivalence
+   check found 99 registers differing and its gate-level runs failed. Now
+   only the pin that takes ``scan_out`` moves, and buffers that an old link
+   leaves without loads are removed (36 in this layout).
 2. One hold margin. The clock tree stage repairs only real misses (margin 0),
    since the placement estimate reads FF hold up to 14 ps away from global
    routing. Global routing and the ECO stage on extracted wires repair to
    6 ps, which is what flat timing at the top was seen to take from hold
    inside a block.
-3. Scan enable timed for the test method. At-speed test launches off capture
-   (plan, Scan), so ``scan_en`` changes on the tester's shift clock and has
-   one 10 ns shift period less the 3 ns shift-mode input delay to settle. The
-   functional constraint bounded it by one pixel clock period (889 ps), and
-   setup repair built a fast tree for it. It now has 7,000 ps, the same
-   budget that shift mode checks.
+3. Scan enable timed for the test method, tried and taken back. At-speed
+   test launches off capture (plan, Scan), so ``scan_en`` has one 10 ns shift
+   period less the 3 ns shift-mode input delay to settle, and a 7,000 ps
+   bound in the functional constraint cut its tree from 649 to 465 cells.
+   The specification's sign-off limits bound every asynchronous input by one
+   pixel clock period (0.889 ns), and sign-off's ``sdc`` check failed on the
+   7 ns bound, so the functional constraint keeps 889 ps.
 4. Port buffers held. With these changes setup repair replaced the input
    buffers of ``s_axis_tvalid`` and ``s_axis_tuser`` with buffers 10 um
    inside the core, and the timing models then missed the block by 9.8 ps on
@@ -112,36 +118,48 @@ Each change was judged on a whole flow run to GDS in a scratch copy
      - 355
      - +7.9
      - +52.2
-   * - committed
-     - fixes 1 to 4
+   * - fixes 1 to 4
+     - as the row above, port buffers held
      - 44,146
      - 474
      - +11.2
      - +61.5
+   * - committed
+     - fixes 1, 2 and 4
+     - 43,968
+     - 373
+     - +8.5
+     - +39.7
 
 Delay cells gave the same count (one cell a repaired link either way) for
 65 um2 less area, so they stay barred. The order of the chains removed more
 cells than any margin.
 
+The scan enable rows show what the one-period bound costs: about 180 cells
+of the scan enable tree and 10 to 20 ps of setup slack at SS, which setup
+repair spends on the paths that cross that tree's region.
+
 After, at the committed layout::
 
-    setup repair                                           1379
-    scan_en tree                                            467
-    hold repair, to scan input SI                           474
-    clock tree                                              342
-    hold repair, to register D (from ports 234, inside 166) 400
-    hold repair, to logic                                   221
+    setup repair                                           1247
+    scan_en tree                                            643
+    hold repair, to scan input SI                           373
+    hold repair, to logic                                   322
+    clock tree                                              270
+    hold repair, to register D (from ports 209, inside 40)  249
     port buffers                                            190
-    Hold repair cells by master: BUFx2_ASAP7_75t_L 640, BUFx4_ASAP7_75t_L 494
+    Hold repair cells by master: BUFx4_ASAP7_75t_L 503, BUFx2_ASAP7_75t_L 476
 
-Routed cells 44,146 (+8% on synthesis), of which 1,134 hold cells. Scan
-links are shorter too: the median link fell from 3.5 to 1.4 um and all links
-together from 36.4 to 17.7 mm. The longest link is now 201 um, where a
-chain's last leaf lay across the core.
+Routed cells 43,968 (+7.5% on synthesis), of which 979 hold cells, against
+5,890 before. Of the 8,527 links between two flops, 432 cross leaves and 288
+of those took a hold cell; no link within a leaf did. Scan links are shorter
+too: the median link fell from 3.5 to 1.3 um and all links together from
+36.4 to 17.3 mm. The longest link is 182 um, where a chain's last leaf lay
+across the core.
 
 Sign-off hold after the change is given in the run record of the whole
 sign-off run.
 
-Not done: the 342 clock tree cells and 1,379 setup repair cells were not
+Not done: the 270 clock tree cells and 1,247 setup repair cells were not
 looked into, and the stitch before the tree still orders by location, so the
 first global routing of scan nets after placement is not what is routed.

@@ -3,18 +3,18 @@ sokcho_dm,bench_cycles,98798
 sokcho_dm,bench_lanes,1
 sokcho_dm,bench_latency_cycles,15
 sokcho_dm,bench_pixels_per_cycle,1
-sokcho_dm,cell_area_um2,7203.15
+sokcho_dm,cell_area_um2,6794.13
 sokcho_dm,core_area_um2,20176.4
 sokcho_dm,die_area_um2,20831.9
 sokcho_dm,excepted_endpoints,26056
 sokcho_dm,exceptions,15
-sokcho_dm,hold_slack_ns,0.011626
+sokcho_dm,hold_slack_ns,0.009659
 sokcho_dm,max_delays_ns,0.889
 sokcho_dm,period_ns,0.889
 sokcho_dm,pixels_per_lane_cycle,1
-sokcho_dm,power_mw,37.1103
-sokcho_dm,setup_slack_ns,0.041089
+sokcho_dm,power_mw,36.9089
+sokcho_dm,setup_slack_ns,0.046325
 sokcho_dm,synth_cells,40916
 sokcho_dm,throughput_gpixel_s,1.12486
 sokcho_dm,timed_endpoints,43757
-sokcho_dm,wire_length_um,267896
+sokcho_dm,wire_length_um,244847

@@ -5,8 +5,9 @@ The plan's floorplan said that pixels flow from west to east in stage columns
 and that the row of mean SRAMs sits above the columns of stages 8 to 11. We
 coloured every standard cell of the routed layout by its pipeline stage to see
 how far the placer keeps to that. The layout is the one that the whole
-sign-off run of the closure work read (commit 0effd02 and later; the run
-table names the commit).
+sign-off run of the closure work read (the run table names its commit). Its
+placement is the same as that of the earlier sign-off runs, since synthesis
+and placement did not change.
 
 .. image:: stage_columns.png
    :width: 100%
@@ -48,72 +49,86 @@ Positions are in um from the die's lower-left corner. The core spans x 1.08
 to 201.96 and y 1.08 to 101.52::
 
     Stage  Registers  Logic  Cells  Centroid x  Centroid y  80% of cells in x
-    s00           40    189    229        19.4        15.6     1.6 to   36.9
-    s01          163   1710   1873        35.3        15.5    28.6 to   44.2
-    s02           76   1074   1150        40.0        24.2    32.1 to   48.8
-    s03          200   1523   1723        45.8        38.0    39.6 to   52.3
-    s04           76    270    346        46.9        42.5    35.4 to   55.1
-    s05           58    279    337        46.6        59.1    35.4 to   53.4
-    s06          106   3057   3163        46.4        84.7    31.2 to   65.1
-    s07           40    742    782        50.5        78.8    40.0 to   60.4
-    s08          209   2002   2211       111.9        54.7    55.9 to  182.1
-    s09           94    628    722       127.6        47.9    56.7 to  179.1
-    s10           90   5516   5606       119.5        29.0    82.7 to  162.1
-    s11          134   1108   1242        94.2        32.4    58.8 to  152.8
-    s12           55    190    245       100.0        32.1    64.6 to  156.5
-    s13          133    517    650       180.8        30.8   158.2 to  193.5
-    s14           45    114    159       190.6        34.7   183.8 to  197.4
-    s15           39    125    164       196.3        43.3   195.5 to  200.1
+    s00           40    180    220        17.5        15.7     1.6 to   35.0
+    s01          163   1702   1865        34.1        20.4    28.2 to   42.0
+    s02           76   1084   1160        37.3        31.3    31.3 to   44.4
+    s03          200   1506   1706        45.4        48.4    40.9 to   50.1
+    s04           76    261    337        48.7        52.1    38.2 to   54.0
+    s05           58    273    331        50.3        67.9    41.4 to   56.4
+    s06          106   3060   3166        48.3        85.3    33.8 to   59.3
+    s07           40    753    793        57.2        83.1    43.4 to   66.5
+    s08          209   1980   2189       116.2        60.5    69.6 to  182.6
+    s09           94    618    712       129.9        50.6    74.8 to  178.1
+    s10           90   5498   5588       121.7        31.5    85.6 to  162.6
+    s11          134   1115   1249       100.3        71.9    89.0 to  111.7
+    s12           55    189    244       105.1        69.1    96.7 to  115.6
+    s13          133    510    643       183.8        48.3   117.0 to  197.0
+    s14           45    117    162       189.1        43.9   161.6 to  199.2
+    s15           39    123    162       197.4        38.6   197.3 to  200.5
 
-Of the 44,141 placed cells, 20,602 have a stage. The same script's table by
-unit shows where the wide stages come from::
+Of the 43,963 placed cells, 20,527 have a stage. The script also prints the
+table by unit, and the lines quoted below come from it::
 
     Stage  Unit                             Cells  Centroid x  Centroid y  80% of cells in x
-    s08    g_lane[0].u_lane.u_lms_to_ictcp   1115        59.5        65.6    53.8 to   64.7
-    s08    u_detail.u_blur_window             898       177.2        38.2   169.7 to  185.0
-    s08    u_detail.u_position                190       111.9        68.7    96.0 to  157.0
-    s09    u_detail.u_upsample                373       175.0        30.4   169.8 to  180.5
-    s09    g_lane[0].u_lane.u_lms_to_ictcp    219        60.2        59.4    55.5 to   64.9
-    s10    g_lane[0].u_lane.u_tone_map       5600       119.5        29.0    82.7 to  162.1
-    s11    g_lane[0].u_lane.u_tone_map       1236        94.0        32.3    58.7 to  152.8
-    s12    g_lane[0].u_lane.u_tone_map        239        99.1        31.4    64.6 to  156.5
-    s13    g_lane[0].u_lane.u_tone_map         55       158.5        40.1   157.3 to  160.1
+    s08    g_lane[0].u_lane.u_lms_to_ictcp   1103        73.6        84.8    67.7 to   79.1
+    s08    u_detail.u_blur_window             882       177.2        34.9   170.4 to  185.1
+    s08    u_detail.u_position                196        83.4        40.1    74.8 to   81.4
+    s09    u_detail.u_upsample                378       174.2        27.1   169.5 to  179.0
+    s09    g_lane[0].u_lane.u_lms_to_ictcp    209        78.6        83.2    69.5 to   82.7
+    s10    g_lane[0].u_lane.u_tone_map       5582       121.7        31.5    85.6 to  162.6
+    s11    g_lane[0].u_lane.u_tone_map       1242       100.2        72.1    89.1 to  111.7
+    s12    g_lane[0].u_lane.u_tone_map        238       104.6        69.9    96.8 to  114.8
+    s13    g_lane[0].u_lane.u_tone_map         56       115.5        42.5   113.9 to  116.9
 
 What the picture shows
 ----------------------
 
 The stages do not form west-to-east columns. The pixel inputs are on the west
-edge near the south-west corner, and the lane climbs north from there in the
-west third of the core. PQ decode, RGB to LMS and PQ encode (stages 1 to 7)
-stack from south to north between x 28 and 65 um, with their centroids rising
-from y 16 to 85 um while x moves only from 35 to 51 um. Each colour channel
-forms a cluster of its own.
+edge at y 11.7 to 15.5 um, and the lane climbs north from there in the west
+third of the core. PQ decode, RGB to LMS and PQ encode (stages 1 to 7) stack
+from south to north between x 28 and 67 um. Their centroids rise from y 20 to
+85 um while x moves only from 34 to 57 um, and their 80% ranges overlap.
+Within a stage each colour channel forms a cluster of its own.
 
-LMS to ICtCp (stages 8 and 9) sits next to the encode at x 54 to 65 um. The
-tone map's stage 10 is the curve read, which selects from the curve bank
-flops, and the placer spread the banks over the centre and south of the core,
-so stage 10 covers x 83 to 162 um. Stages 11 and 12 sit at its west end
-(x 59 to 100 um). Stages 13 to 15 (ICtCp to L'M'S') gather at the east edge by
-the outputs, so the pixel path makes one long trip of about 90 um east from
-stage 12 to stage 13. The blurred intensity makes the other, from the
-upsample at x 175 um back to the tone map.
+From stage 8 on the lane runs east along the north edge. LMS to ICtCp (stages
+8 and 9) sits at x 68 to 83 um, and the tone products and adds (stages 11 and
+12) at x 89 to 115 um. Stages 13 to 15 (ICtCp to L'M'S') gather at the east
+edge, with centroids at x 184 to 197 um, next to the outputs at y 33 to 42 um.
+Between the tone map's stage 12 and stage 13 the pixel path jumps about 86 um
+east. The blurred intensity makes the other long trip of the pixel path, from
+the upsample at x 174 um back west to the tone map's stage 10.
 
-The mean SRAM row spans x 115 to 202 um along the north edge. Under it lie
-the east half of the curve banks, the local detail's blur window and upsample
-(stages 8 and 9 of the detail path) at its east end, and further south the
-output stages. The lane's stages 8 to 12 lie west of the row. The plan now
-says so.
+The wide bars of stages 8, 9, 10 and 13 are not columns either. Stages 8 and 9
+each hold the lane's LMS to ICtCp in the north-west and, 100 um further east,
+the local detail's blur window (stage 8) or upsample (stage 9) at x 169 to 185
+um. Stage 10 holds the curve read (64 to 1), which selects from the curve bank
+flops, and the placer spread those banks over the centre and south of the
+core, so the read multiplexer covers x 86 to 163 um. Stage 13 has 56 tone map
+cells at x 116 um besides the cluster at the east edge.
+
+The mean SRAM row spans x 115 to 202 um along the north edge, with its lower
+edge at y 59.5 um. Under it lie the east half of the curve banks with the
+stage 10 multiplexer, the blur window and upsample (stages 8 and 9 of the
+local detail) and, at the east end, stages 13 to 15. The lane's stages 8 to 11
+lie west of the row, and stage 12 ends where the row begins (x 115 um). So the
+row sits above the local detail's stages 8 and 9 and the curve banks, and not
+above the lane's stages 8 to 11.
+
+Most grey cells are flops without stage names (curve banks, register copies,
+statistics, the curve fit and the local detail's window and capture
+registers) and their logic.
 
 Timing
 ------
 
 The layout meets timing, and the shape above does not limit it. The worst
-setup path (stage 8, from ``u_detail.u_position.phase_q[3]`` to the blur
-window's ``right_s08_q[19]``) stays inside the blur window's cluster, so it
-is set by logic depth and not by distance (see the worst-path record). The
-two long trips have room: stage 13's worst slack is +126.9 ps and stage 10's
-+105.5 ps. A region or guide would gain no timing here, so no placement
-constraint was added, and the plan's wording was corrected instead.
+setup path (stage 8, from ``u_detail.u_position.phase_q[2]`` to the blur
+window's ``left_s08_q[16]``) stays inside the blur window's cluster at the east
+end, so it is set by logic depth and not by distance (see the worst-path
+record). The two long trips of the pixel path have room: stage 13's worst
+slack is +90.7 ps and stage 10's +108.7 ps. A region or guide would gain no
+timing here, so no placement constraint was added, and the plan's wording was
+corrected instead.
 
 Failing cases
 -------------
