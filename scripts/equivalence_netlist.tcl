@@ -6,6 +6,8 @@ read_db $::env(NETLIST_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
+        # The flow holds port nets; this copy is never saved.
+        [$bterm getNet] setDoNotTouch 0
         $bterm disconnect
         odb::dbBTerm_destroy $bterm
     }
