@@ -96,6 +96,17 @@ reached.
      - 43,963
      - 6,794 + 4,213 SRAM
      - Whole sign-off after the closure work: SIGNOFF PASS
+   * - release 1.0
+     - e50edca
+     - sign-off
+     - +46.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 43,963
+     - 6,794 + 4,213 SRAM
+     - Release 1.0: SIGNOFF PASS with the release bars, hand-off checks, CI
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage

@@ -8,7 +8,7 @@ per-frame tone curve fitted from the frame statistics plus local detail from
 It is one flat ASAP7 block on a 1.125 GHz pixel clock with a fixed latency of
 15 cycles, five SRAMs and one pixel lane, about 44,000 placed cells.
 
-![Routed layout, commit 9bd5ec6: the block sums SRAM in the north-west corner, the four mean SRAMs along the north edge, stage registers highlighted](runs/layout.png)
+![Routed layout of release 1.0 (commit e50edca): the block sums SRAM in the north-west corner, the four mean SRAMs along the north edge, stage registers highlighted](runs/layout.png)
 
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
@@ -17,33 +17,42 @@ registers and their timing rules). The design review is
 `doc/integration.rst`, and `runs/` keeps the table of runs and their
 records.
 
+## Release 1.0
+
+Release 1.0 is commit e50edca (tag `v1.0`). From a clean clone at that commit,
+`make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** with the release
+bars and nothing open (29 checks, the record of `runs/signoff.csv` among
+them), every own check passes, `make handoff` builds and checks every view,
+and CI passes (`runs/release_1.0.rst`). Later commits change records and
+documents only; a change to the design comes as an ECO stage or a derivative
+with its own configuration.
+
 ## Targets and results
 
-The whole sign-off run gives **SIGNOFF PASS** at commit 9bd5ec6 (28 checks,
-with the specification's die-area goal), and the project's own checks pass on
-the same layout. All figures below come from that run (`make signoff` from a
-clean clone, `runs/signoff_closure.rst`) unless the run column names another.
-The first sign-off pass, at commit 513c9f5, is kept in `runs/signoff_pass.rst`.
+The figures below come from the release run at e50edca, which equal those of
+the whole sign-off run at 9bd5ec6 (`runs/signoff_closure.rst`) on the same
+routed layout. The first sign-off pass, at commit 513c9f5, is kept in
+`runs/signoff_pass.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pixels per lane and cycle | at least 1.0 | 1.0 | bench `workload`, 9bd5ec6 |
-| Throughput | recorded | 1.125 Gpixel/s (one lane) | bench `workload`, 9bd5ec6 |
-| Latency, input to output register | constant, at most 28 | 15 in every run, RTL and gate level | bench and gate-level runs, 9bd5ec6 |
-| Setup at 0.889 ns (SS, OCV 5%) | no violation | +46.3 ps | sign-off, 9bd5ec6 |
-| Hold (SS, TT, FF) | no violation | +26.1, +14.3, +9.7 ps | sign-off, 9bd5ec6 |
-| pclk insertion and skew | 350 ps and 80 ps | 201 ps and 23 ps at SS, 123 ps and 18 ps at FF | `make clock-check`, 9bd5ec6 |
-| Per-stage routed setup spread | within 120 ps of the worst | 84 ps (stage 5) | `make routed-slack`, 9bd5ec6 |
-| Placed cells | about 50,000, at most 100,000 | 43,963 | sign-off, 9bd5ec6 |
-| Outline | 2:1, 53% at the start, fixed at RTL freeze | 203.04 x 102.60 um die (20,831.9 um2), 54.9% when routed | sign-off, 9bd5ec6 |
-| SLVT share | at most 35% of cells | 0% | `make routed-slack`, 9bd5ec6 |
-| Static IR drop | at most 3% per rail | 1.48% (10.3 mV), 36.9 mW | sign-off, 9bd5ec6 |
-| Signal layers | M1 to M7; M8, M9 for the SoC | M2 to M7 used, nothing on M8 or M9 | sign-off, 9bd5ec6 |
-| Coverage | 90% of lines and branches | 99.7% and 98.8% | sign-off, 9bd5ec6 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, 9bd5ec6 |
-| Scan chains | 16 on pclk, 1 on cfg_clk | 17 of 17 shift clean in both simulators | `make scan-sim`, `make scan-sim-verilator`, 9bd5ec6 |
-| Outputs after reset | none unknown | all known | `make reset-sim`, 9bd5ec6 |
-| Hand-off views | each checked against the block | models within 2.3 ps of flat timing, abstract equal to the DEF | `make handoff`, 9bd5ec6 |
+| Pixels per lane and cycle | at least 1.0 | 1.0 | bench `workload`, e50edca |
+| Throughput | recorded | 1.125 Gpixel/s (one lane) | bench `workload`, e50edca |
+| Latency, input to output register | constant, at most 28 | 15 in every run, RTL and gate level | bench and gate-level runs, e50edca |
+| Setup at 0.889 ns (SS, OCV 5%) | no violation | +46.3 ps | sign-off, e50edca |
+| Hold (SS, TT, FF) | no violation | +26.1, +14.3, +9.7 ps | sign-off, e50edca |
+| pclk insertion and skew | 350 ps and 80 ps | 201 ps and 23 ps at SS, 123 ps and 18 ps at FF | `make clock-check`, e50edca |
+| Per-stage routed setup spread | within 120 ps of the worst | 84 ps (stage 5) | `make routed-slack`, e50edca |
+| Placed cells | about 50,000, at most 100,000 | 43,963 | sign-off, e50edca |
+| Outline | 2:1, 53% at the start, fixed at RTL freeze | 203.04 x 102.60 um die (20,831.9 um2), 54.9% when routed | sign-off, e50edca |
+| SLVT share | at most 35% of cells | 0% | `make routed-slack`, e50edca |
+| Static IR drop | at most 3% per rail | 1.48% (10.3 mV), 36.9 mW | sign-off, e50edca |
+| Signal layers | M1 to M7; M8, M9 for the SoC | M2 to M7 used, nothing on M8 or M9 | sign-off, e50edca |
+| Coverage | 90% of lines and branches | 99.7% and 98.8% | sign-off, e50edca |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, e50edca |
+| Scan chains | 16 on pclk, 1 on cfg_clk | 17 of 17 shift clean in both simulators | `make scan-sim`, `make scan-sim-verilator`, e50edca |
+| Outputs after reset | none unknown | all known | `make reset-sim`, e50edca |
+| Hand-off views | each checked against the block | models within 2.3 ps of flat timing, abstract equal to the DEF | `make handoff`, e50edca |
 
 SRAM timing, power and IR drop rest on the typical-only SRAM views and the
 2 mW a macro of the specification, so they are estimates. The design is flat,
