@@ -575,7 +575,7 @@ chain holds all 91 flops of its domain.
 No chain mixes the clocks, and none ends on a synchronizer's first stage.
 Once the clock tree stands, each chain is put in leaf order: its flops are
 visited leaf net by leaf net, so that almost every link joins two flops of
-one leaf and needs no hold cell (492 of 8,546 links cross leaves).
+one leaf and needs no hold cell (434 of 8,546 links cross leaves in release 1.0).
 ``scan_en`` reaches the flops through a buffer tree and every clock gate's
 test enable.
 
@@ -587,6 +587,18 @@ shift period with a 3 ns input delay. The specification bounds every
 asynchronous input by one pixel clock period, so the functional constraint
 still holds ``scan_en`` to 889 ps, which is more than the test method needs.
 In functional use the SoC holds ``scan_en`` low.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The specification gives both clocks 27 ps of setup and 8 ps of hold
+uncertainty, and the constraints derate cells and wires by 5% early and late
+(10% on the SRAMs, whose views are typical only). On top of that the flow
+keeps one hold margin of 6 ps, applied at global routing and again on the
+extracted wires. That is about what flat timing at the top takes from hold
+inside a block, so the block keeps it for the top. The clock tree stage
+repairs only real misses, since the placement estimate reads hold at FF up to
+14 ps away from global routing. Setup has no margin beyond the uncertainty.
 
 Floorplan
 ---------
