@@ -20,6 +20,7 @@ export SDC_FUNC SDC_SHIFT
 include tools/tools.mk
 include tools/sim.mk
 include ci.mk
+include eco/irq_enable/eco.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
@@ -184,13 +185,20 @@ routed-check: $(ROUTED).odb
 # Whole sign-off from a clean checkout: the layout to GDS, the feed points held to the
 # committed ones, the sign-off command, then the project's own checks of what it leaves out.
 SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails
-signoff: final power-sources
+# Release 1.0's layout comes first, then the ECO on it, each with its own configuration.
+signoff: final power-sources eco-final
 	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }
+	@$(MAKE) --no-print-directory power-sources ROUTED=$(ECO_LAYOUT)
+	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from the ECO layout's feed points"; exit 1; }
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else echo "FAIL $$step"; status=1; fi; \
-	done; exit $$status
+	done; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-steps || status=1; \
+	exit $$status
 
 # Setup and hold at SS and FF on the placed layout
 corners: $(BUILD)/6_place.odb

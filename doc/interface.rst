@@ -111,8 +111,8 @@ carries 3840 x 2160 at 120 Hz.
    * - ``stat_irq``
      - out
      - 1
-     - Statistics interrupt, a level on ``cfg_clk``. Equal to
-       ``STATUS.STAT_READY``, delayed by the synchronizer.
+     - Status interrupt, a level on ``cfg_clk``. High while a ``STATUS``
+       bit that ``IRQ_ENABLE`` enables is set (see Interrupt).
    * - ``scan_en``
      - in
      - 1
@@ -226,7 +226,7 @@ write clears. Registers marked *shadow* take effect only through a commit.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5344_4D01
+     - 0x5344_4D02
      - Block identifier and version.
    * - 0x001
      - ``STATUS``
@@ -246,6 +246,12 @@ write clears. Registers marked *shadow* take effect only through a commit.
      - 0
      - [15:0] frame ends that found ``STAT_READY`` set, saturating at
        65535.
+   * - 0x004
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0001
+     - [7:0] bit i enables ``STATUS`` bit i onto ``stat_irq``. Takes effect
+       without a commit.
    * - 0x010
      - ``GEOMETRY``
      - RW shadow
@@ -310,7 +316,7 @@ Unlisted bits read as zero.
    * - 0
      - ``STAT_READY``
      - W1C
-     - Statistics and curve of a frame are latched. Drives ``stat_irq``.
+     - Statistics and curve of a frame are latched.
    * - 1
      - ``FIT_OVERRUN``
      - W1C
@@ -376,6 +382,30 @@ clears ``STAT_READY``, which also lowers ``stat_irq``. So a host that reads
 slowly always gets the values of one frame, and learns from
 ``MISSED_FRAMES`` how many frames it skipped.
 
+Interrupt
+~~~~~~~~~
+
+``stat_irq`` is high while any ``STATUS`` bit from 0 to 7 is set with its
+bit of ``IRQ_ENABLE`` set. The OR of these bits is made in one flop on
+``pclk`` and passed to ``cfg_clk`` through a two-flop synchronizer and one
+more flop, so ``stat_irq`` follows a change of ``STATUS`` or ``IRQ_ENABLE``
+one ``pclk`` cycle plus two to three ``cfg_clk`` cycles later, and never
+glitches. A source that stays set for less than a ``cfg_clk`` cycle may not
+be seen at ``stat_irq``; the ``STATUS`` bits hold until they are cleared, so
+this happens only when the host clears a bit or its enable that quickly.
+
+``IRQ_ENABLE`` is not a shadow register: a write takes effect in the
+``pclk`` cycle in which the register port carries it out. A disabled bit is
+still set and cleared in ``STATUS`` as before, and raises ``stat_irq`` as
+soon as it is enabled. With the reset value 0x01, ``stat_irq`` follows
+``STAT_READY`` alone. The host handler reads ``STATUS``, clears the bits it
+has handled by a W1C write, and ``stat_irq`` falls once no enabled bit is
+left.
+
+Release 1.0 (``ID`` 0x5344_4D01) has no ``IRQ_ENABLE``: address 0x004 reads
+zero there, and its ``stat_irq`` follows ``STAT_READY`` one ``pclk`` cycle
+earlier than the reset value gives here.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -408,6 +438,18 @@ Where requests meet
      - The event wins: the bit is set.
    * - ``MISSED_FRAMES`` write in the cycle of a count
      - The counter is cleared; that count is lost.
+   * - ``IRQ_ENABLE`` write in the cycle in which an event sets a
+       ``STATUS`` bit, enabled or disabled
+     - Both take effect in that cycle, so the order is free. The bit is
+       set, and ``stat_irq`` follows the new enable with the bit set: it
+       rises only if the new value enables a set bit, with no pulse from
+       the old value.
+   * - W1C write that clears the last set bit that is enabled
+     - ``stat_irq`` falls. If an event sets that bit in the same cycle, the
+       event wins and ``stat_irq`` stays high.
+   * - ``IRQ_ENABLE`` bit cleared while its ``STATUS`` bit is set
+     - The ``STATUS`` bit stays set. ``stat_irq`` falls unless another
+       enabled bit is set, and rises again when the bit is enabled again.
    * - Register transfer and a reset of either domain
      - See Resets.
 
@@ -430,10 +472,13 @@ beat accepted after it has passed through. ``s_axis_tready`` is low while
 the domain is in reset and rises when it is out. The first accepted beat is
 outside a frame unless it has ``tuser`` high.
 
+A pixel clock reset also returns ``IRQ_ENABLE`` to 0x01 and, since it
+clears ``STATUS``, lowers ``stat_irq``.
+
 A reset of the register clock domain (``cfg_rst_n``) resets only the
-register port and ``stat_irq``. The registers, the pixel path and the
-statistics carry on. ``stat_irq`` is low during the reset and follows
-``STAT_READY`` again after it.
+register port and ``stat_irq``. The registers, ``IRQ_ENABLE`` among them,
+the pixel path and the statistics carry on. ``stat_irq`` is low during the
+reset and follows the enabled ``STATUS`` bits again after it.
 
 The two halves of the register handshake are reset together by either
 reset. No transfer is acknowledged while either domain is in reset.
@@ -450,7 +495,10 @@ reset. No transfer is acknowledged while either domain is in reset.
 
 A request raised in the first ``cfg_clk`` cycle after either reset ends is
 held by the host until its ``cfg_ack``, which comes once both domains are
-out of reset.
+out of reset. For ``IRQ_ENABLE`` this means that a read after a pixel clock
+reset returns 0x01 and a read after a register clock reset returns the
+value from before it, and that a write in that cycle is carried out once
+and holds.
 
 Scan
 ----
