@@ -123,7 +123,7 @@ BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_J
 BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
 
 # $(call copy_rtl,DIR[,FILE,SED]): a copy of the RTL, with SED applied to FILE
-copy_rtl = rm -rf $(1) && mkdir -p $(1)/rtl && for file in $(RTL_FILES); do \
+copy_rtl = rm -rf $(1) && for file in $(RTL_FILES); do mkdir -p $(1)/$$(dirname $$file) && \
 	  sed 's/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_R/' $$file > $(1)/$$file || exit 1; done \
 	$(if $(2),&& sed -i "$(3)" $(1)/$(2) && { ! cmp -s $(2) $(1)/$(2) || { echo "damage to $(2) matched nothing"; exit 1; }; })
 
@@ -137,7 +137,7 @@ bench-checks:
 	@$(call copy_rtl,$(BENCH_DIR)/rtl_copy)
 	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@status=0; while read -r plusargs; do \
-	  log=$(BENCH_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
+	  log=$(BENCH_DIR)/$$(echo "$$plusargs" | sed 's/ +cases=[^ ]*//' | tr -d '+' | tr ' =' '_-').log; \
 	  if $(call run_bench,$(BENCH_DIR)/rtl_copy,$$plusargs,$$log); then echo "PASS $$plusargs"; \
 	  else grep -h "^ERROR\|^BENCH" $$log | head -5; echo "FAIL $$plusargs"; status=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; \
