@@ -17,9 +17,13 @@ design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
 design["model"] = moved(design["model"])
+runs = list(design["bench"]["plusargs"])
 for line in open(runs_file):
     run = line.strip()
-    if run and not run.startswith("#") and run not in design["bench"]["plusargs"]:
-        design["bench"]["plusargs"].append(run)
+    if run and not run.startswith("#") and run not in runs:
+        runs.append(run)
+
+# The bench runs from the project's root, so each run names the copy's cases.
+design["bench"]["plusargs"] = [f"{run} +cases={source}/tests/cases" for run in runs]
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -101,3 +101,11 @@ eco-steps: $(ECO_LAYOUT).odb
 	  if $(MAKE) --no-print-directory $$step ROUTED=$(ECO_LAYOUT) SIM_NETLIST=$(ECO_LAYOUT).v; then echo "PASS eco $$step"; \
 	  else echo "FAIL eco $$step"; status=1; fi; \
 	done; exit $$status
+
+# The pixel bench with its bound checkers on the patched copy, and sign-off's
+# function checks (bench, coverage, mutants) on it
+eco-bench: $(ECO_DESIGN_JSON)
+	@$(MAKE) --no-print-directory bench-checks DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_BUILD)/bench \
+	  BENCH_FILES="$(ECO_SOURCE)/tb/bench_checks.sv $(ECO_SOURCE)/tb/sokcho_dm_tb.sv"
+eco-function: $(ECO_DESIGN_JSON)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function -j $(THREADS)
