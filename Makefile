@@ -24,7 +24,8 @@ include eco/irq_enable/eco.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
-	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth clean FORCE
+	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth \
+	exception-table exception-table-fails clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -364,3 +365,25 @@ worst-paths: $(ROUTED).odb
 # Cells that placement, the clock tree and repair added to the synthesized netlist, by class
 cell-growth: $(ROUTED).odb
 	@python3 scripts/cell_growth.py $(BUILD)/1_synth/sokcho_dm.v $(ROUTED).v | tee $(BUILD)/cell_growth.txt
+
+# Endpoints that each exception of both modes covers on the routed layout, by class;
+# only the scan input bound may cover a pixel-path endpoint
+exception-table: $(ROUTED).odb
+	@EXCEPTION_DB=$(ROUTED).odb EXCEPTION_SPEF=$(ROUTED).spef \
+	  $(call run_pnr,scripts/exception_endpoints.tcl,$(LOGS)/exception_endpoints.log)
+	@grep -h "^layout\|^pixel path" $(LOGS)/exception_endpoints.log
+	@sed -n '/^Mode/,$$p' $(LOGS)/exception_endpoints.log | tee $(BUILD)/exception_table.txt
+
+# The check must fail on a copy of the functional SDC with a false path to the D pin of
+# one stage 12 register of the tone map
+exception-table-fails: $(ROUTED).odb
+	@mkdir -p $(BUILD)/exceptions
+	@{ cat $(SDC_FUNC); echo '# Damaged copy: one pixel-path register cut out'; \
+	  echo 'set_false_path -to [lindex [get_pins *u_tone_map*_s12_*/D] 0]'; } > $(BUILD)/exceptions/func.sdc
+	@if EXCEPTION_DB=$(ROUTED).odb EXCEPTION_SPEF=$(ROUTED).spef SDC_FUNC=$(BUILD)/exceptions/func.sdc \
+	  $(PNR_CMD) scripts/exception_endpoints.tcl > $(LOGS)/exception_endpoints_damaged.log 2>&1; then \
+	  echo "exception check passed a false path to a pixel-path register"; exit 1; fi
+	@grep -q "^MISS func line [0-9]* covers pixel-path endpoint .*u_tone_map.*_s12_.*/D: set_false_path" \
+	  $(LOGS)/exception_endpoints_damaged.log || { echo "exception check missed the false path"; exit 1; }
+	@grep -h "^MISS\|^exception check" $(LOGS)/exception_endpoints_damaged.log
+	@echo "exception check failed on the damaged copy, as it must"

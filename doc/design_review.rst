@@ -242,3 +242,35 @@ finding below was fixed at its cause or is left open with its reason.
        what it changed. At the split the routed DEF was the same file as
        before.
      - ``make eco``; run record of the ECO stage.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit e50edca, tag ``v1.0``) was read with its sign-off
+figures and run records. The layout did not change for either finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-1
+     - minor
+     - Sign-off recorded 26,056 excepted endpoints of 43,757 timed ones from
+       15 exceptions, and no document said what they were, so nobody could
+       tell whether any pixel-path endpoint went untimed.
+     - A script counts the endpoints that each exception of both modes
+       covers on the routed layout, by class, and fails when an exception
+       other than the scan input bound covers a pixel-path endpoint. The
+       plan lists the 15 exceptions with their counts and reasons. The
+       8,570 scan enable pins make up 25,710 of the total, since three
+       exceptions cover them, and the counts add up to sign-off's figure.
+     - ``make exception-table`` on the release 1.0 layout prints the table
+       and ``exception check: passed``. ``make exception-table-fails``
+       adds a false path to a tone map stage 12 register and stops with
+       ``MISS func line 102 covers pixel-path endpoint ...``. Neither is in
+       CI.

@@ -600,6 +600,161 @@ inside a block, so the block keeps it for the top. The clock tree stage
 repairs only real misses, since the placement estimate reads hold at FF up to
 14 ps away from global routing. Setup has no margin beyond the uncertainty.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The functional constraints hold eight exceptions and the shift constraints
+seven, counting the case value that holds ``scan_en`` high. Sign-off records
+26,056 excepted endpoints of 43,757 timed ones for release 1.0, which reads
+as if most of the block went untimed. It does not. Most of that figure is
+the 8,570 scan enable pins, counted once for each of three exceptions, and
+no pixel-path endpoint is covered by any exception but the scan input bound.
+
+The table below gives every exception with the endpoints that it covers on
+the release 1.0 layout (routed DEF sha256 ``893a7c7cdb35...``), as
+``make exception-table`` printed them on that layout in a clone of commit
+28a54a1 to which the script had been added. An endpoint is a pin with a
+setup or hold check (register D, SI and SE pins, clock gate enables, SRAM
+inputs) or an output port with a delay. An exception covers an endpoint
+when it is the exception that governs at least one path into it. The script
+walks forward from the startpoints that the ``-from`` names (registers and
+input ports, each with the clocks that launch there), over the arcs that the
+timer uses, and keeps the endpoints that the ``-to`` names. Where several
+exceptions match a path, the one of highest SDC precedence takes it, which
+puts a false path before a path delay, and ``-from`` pins before ``-to``
+pins before clocks. For each exception the timer's own path search on the
+same ``-from`` and ``-to`` finds exactly the endpoints that the walk finds.
+A case value covers the endpoints that it holds constant, and the timer
+times none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 30 27
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Which
+     - Reason
+   * - func
+     - ``set_max_delay 889`` from ``scan_en`` and ``scan_in[*]``
+     - 8,587
+     - 8,570 scan enable pins (8,563 flops, 7 clock gates), the SI pins of
+       the 17 first flops of the chains
+     - The scan ports have no functional budget, and the specification
+       bounds every asynchronous input by one pclk period.
+   * - func
+     - ``set_false_path`` to ``scan_out[*]``
+     - 17
+     - the 17 scan outputs
+     - Nothing reads the last flop of a chain in functional mode. Shift mode
+       times these ports.
+   * - func
+     - ``set_max_delay 889`` from ``prst_n`` and ``cfg_rst_n``
+     - 2
+     - D pins of the first stages of the two reset synchronizers
+     - The resets reach only these synchronizers, so one pclk period bounds
+       them in place of a budget.
+   * - func
+     - ``set_false_path -hold`` from ``prst_n`` and ``cfg_rst_n``
+     - 2
+     - the same two D pins
+     - A synchronizer resolves a reset edge at any time.
+   * - func
+     - ``set_max_delay 889`` from ``cfg_clk`` to ``pclk``
+     - 40
+     - the register port's 37 pclk registers that take the held address,
+       write data and write flag, and 3 synchronizer first stages
+     - The handshake waits two synchronizer stages, so one pclk period is
+       enough.
+   * - func
+     - ``set_max_delay 889`` from ``pclk`` to ``cfg_clk``
+     - 36
+     - the 32 read data registers on ``cfg_clk`` and 4 synchronizer first
+       stages
+     - As above, for the acknowledge, read data and interrupt.
+   * - func
+     - ``set_false_path -hold`` from ``cfg_clk`` to ``pclk``
+     - 8,518
+     - the 40 above, and 8,478 scan enable pins on ``pclk``, which
+       ``scan_en`` reaches with its ``cfg_clk`` input delay
+     - The clocks are asynchronous and the receiver is a synchronizer or
+       held data.
+   * - func
+     - ``set_false_path -hold`` from ``pclk`` to ``cfg_clk``
+     - 128
+     - the 36 above, and the 92 scan enable pins on ``cfg_clk``, which
+       ``scan_en`` reaches with its ``pclk`` input delay
+     - As above.
+   * - shift
+     - ``set_case_analysis 1`` on ``scan_en``
+     - 8,570
+     - every scan enable pin
+     - Shift mode holds ``scan_en`` high, which also opens every clock
+       gate.
+   * - shift
+     - ``set_max_delay 889`` from ``prst_n`` and ``cfg_rst_n``
+     - 2
+     - as in func
+     - as in func
+   * - shift
+     - ``set_false_path -hold`` from ``prst_n`` and ``cfg_rst_n``
+     - 2
+     - as in func
+     - as in func
+   * - shift
+     - ``set_max_delay 889`` from ``cfg_clk`` to ``pclk``
+     - 40
+     - as in func
+     - No chain mixes the clocks, so the only crossings are the functional
+       ones.
+   * - shift
+     - ``set_max_delay 889`` from ``pclk`` to ``cfg_clk``
+     - 36
+     - as in func
+     - as above
+   * - shift
+     - ``set_false_path -hold`` from ``cfg_clk`` to ``pclk``
+     - 40
+     - the 40 of the path delay, since ``scan_en`` is constant
+     - as in func
+   * - shift
+     - ``set_false_path -hold`` from ``pclk`` to ``cfg_clk``
+     - 36
+     - the 36 of the path delay
+     - as in func
+
+In functional mode ``scan_en`` carries an input delay on both clocks, so its
+paths into the other clock's registers match the crossing exceptions as well
+as the scan input bound. For setup the bound from the port takes them, which
+is why the two functional path delays between the clocks cover 40 and 36
+endpoints although their ``-from`` and ``-to`` name 8,518 and 128. For hold
+the bound does not apply, and the crossing false paths take them.
+
+A pixel-path register is a flop on a register-to-register path from the
+pixel inputs to the pixel outputs through D pins. The layout has 6,379 of
+them among its 8,563 flops, all on ``pclk``. Their D pins, the 378 SRAM
+inputs that the timer checks and the 39 ``m_axis`` outputs are the
+pixel-path endpoints, and the script fails if an exception other than the
+scan input bound covers one of them. On release 1.0 none is covered, and the
+bound itself reaches only scan pins. Neither the pclk registers under the
+crossing bound (the register port's capture registers and synchronizers) nor
+the reset synchronizers are on a pixel path. ``make exception-table-fails``
+adds a false path to the D pin of one tone map stage 12 register to a copy
+of the functional constraints, and the script then stops with a ``MISS``
+that names that pin.
+
+Sign-off's documentation does not give its counting rule, but both of its
+figures come out exactly from this run. The 15 covered counts add up to
+26,056, which fits a count of pins, not registers, taken once for every
+exception that covers them in every mode, after precedence. Without
+precedence the same sum would be 34,626, and counted once per pin over both
+modes the exceptions cover 8,682 endpoints in 8,587 cells and ports. The
+43,757 timed endpoints are the pins with a check or an output delay that
+have a slack, 26,155 in functional mode and 17,602 in shift mode. That
+leaves out the 86 full-adder carry pins in each mode that the timer also
+lists as endpoints.
+
 Floorplan
 ---------
 

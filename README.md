@@ -96,7 +96,9 @@ on the layout.
 `make eco`, `make gds` and `make final` build each stage under `build/`, which
 may be a link to a cache folder. The ECO stage repairs on extracted wires and
 lists what it changed. `make worst-paths`, `make cell-growth`,
-`make stage-picture` and `make picture` report on the layout, and
+`make stage-picture` and `make picture` report on the layout,
+`make exception-table` counts the endpoints that each timing exception
+covers (plan, Timing exceptions), and
 `make bench-checks` runs the bench with its checkers. A stage is rebuilt only when the content of its
 inputs changes. `python3 tests/gen_cases.py` writes the bench's cases from
 the model, `python3 model/pq_tables.py --measure --rtl rtl` remakes the PQ
