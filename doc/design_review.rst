@@ -274,3 +274,17 @@ figures and run records. The layout did not change for either finding.
        adds a false path to a tone map stage 12 register and stops with
        ``MISS func line 102 covers pixel-path endpoint ...``. Neither is in
        CI.
+   * - R-2
+     - note
+     - The floorplan script still said that the mean SRAM row sits over the
+       columns of stages 8 to 11. The stage picture had shown no such
+       columns, and the row above the east half of the curve banks with
+       the blur window and upsample under its east end.
+     - The comment says what the picture shows, as the plan's floorplan
+       section already did. No setting changed.
+     - ``make floorplan`` redid the floorplan alone, and its DEF and
+       database came out with the sha256 of release 1.0
+       (``1e27fbd04d87...`` and ``73394e0065c9...``), so ``make eco``
+       had nothing to redo. With stages 3 to 10 forced to run again (69 s),
+       every stage's DEF and the routed DEF (``893a7c7cdb35...``),
+       database, netlist and SPEF were the same files as in release 1.0.

@@ -125,7 +125,9 @@ place_macro -macro_name [$sum_ram getName] -location [list $x $y] -orientation M
 lappend channels [list [expr {$x + $width}] $y [on_site [expr {$x + $width + $channel_width}]] $core_uy]
 set sum_ram_bottom $y
 
-# The row starts at about 55% of the width, over the columns of stages 8 to 11.
+# The row starts at about 55% of the width, above the east half of the curve banks,
+# with the local detail's blur window and upsample under its east end. The lane's
+# stages 8 to 11 lie west of it.
 # A gap under 14 um to the east edge would leave rows without taps, so the row then
 # moves to whichever of flush or 14 um from the edge is nearer.
 set mean_row_start 0.55
