@@ -1,0 +1,2 @@
++test=irq_enable
++test=irq_reset
