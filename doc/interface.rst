@@ -340,7 +340,8 @@ Unlisted bits read as zero.
    * - 6
      - ``OUTPUT_STALL``
      - W1C
-     - ``m_axis_tready`` was low with ``m_axis_tvalid`` high.
+     - ``m_axis_tready`` was low with ``m_axis_tvalid`` high. The bit is
+       set two ``pclk`` cycles after that cycle.
    * - 7
      - ``WRITE_LOCKED``
      - W1C
@@ -478,7 +479,9 @@ clears ``STATUS``, lowers ``stat_irq``.
 A reset of the register clock domain (``cfg_rst_n``) resets only the
 register port and ``stat_irq``. The registers, ``IRQ_ENABLE`` among them,
 the pixel path and the statistics carry on. ``stat_irq`` is low during the
-reset and follows the enabled ``STATUS`` bits again after it.
+reset of its domain, which acts and ends two to three ``cfg_clk`` cycles
+after the port falls and rises, and follows the enabled ``STATUS`` bits again
+after it.
 
 The two halves of the register handshake are reset together by either
 reset. No transfer is acknowledged while either domain is in reset.
@@ -506,5 +509,7 @@ Scan
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. There are 16
 chains on ``pclk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) of 529 or 530
 flops, and one on ``cfg_clk`` (``scan_in[16]`` to ``scan_out[16]``) of 91.
+Chain 4 has 538 flops from release 1.1 on, since the interrupt enable ECO put
+its nine new flops into it; in release 1.0 it has 529.
 The scan flops have an inverting output, so a chain may invert its data.
 Clock gates are transparent while ``scan_en`` is high.

@@ -195,7 +195,9 @@ set cfg_count [llength [lmap item $lengths { if {[lindex $item 2] eq "cfg_clk"} 
 check [expr {[llength $pclk_lengths] == 16 && $cfg_count == 1}] "16 chains on pclk and 1 on cfg_clk: [llength $pclk_lengths] and $cfg_count"
 if {[llength $pclk_lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$pclk_lengths] - [tcl::mathfunc::min {*}$pclk_lengths]}]
-    check [expr {$spread <= 1}] "pclk chains balanced: [tcl::mathfunc::min {*}$pclk_lengths] to [tcl::mathfunc::max {*}$pclk_lengths] flops"
+    # An ECO stitches its new flops into the nearest chain and gives its own bound.
+    set spread_limit [expr {[info exists ::env(CHAIN_SPREAD_LIMIT)] ? $::env(CHAIN_SPREAD_LIMIT) : 1}]
+    check [expr {$spread <= $spread_limit}] "pclk chains balanced: [tcl::mathfunc::min {*}$pclk_lengths] to [tcl::mathfunc::max {*}$pclk_lengths] flops (spread limit $spread_limit)"
 }
 check [expr {$stitched == $flops}] "every scan flop on a chain: $stitched of $flops"
 set plain [llength [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]]
