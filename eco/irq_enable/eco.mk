@@ -110,3 +110,20 @@ eco-bench: $(ECO_DESIGN_JSON)
 	  BENCH_FILES="$(ECO_SOURCE)/tb/bench_checks.sv $(ECO_SOURCE)/tb/sokcho_dm_tb.sv"
 eco-function: $(ECO_DESIGN_JSON)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function -j $(THREADS)
+
+# Hand-off views of the ECO's database, checked as release 1.0's are, and its abstract
+# held to release 1.0's in size and pins; that check must fail on a copy with the
+# cfg_ack pin one track over.
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+eco-handoff: $(ECO_LAYOUT).odb
+	@test -f $(HANDOFF_DIR)/sokcho_dm.lef || $(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory handoff RELEASE_DB=$(ECO_LAYOUT).odb RELEASE_DEF=$(ECO_LAYOUT).def \
+	  RELEASE_NETLIST=$(ECO_LAYOUT).v RELEASE_SPEF=$(ECO_LAYOUT).spef HANDOFF_DIR=$(ECO_HANDOFF) \
+	  HANDOFF_CHECK=$(ECO_BUILD)/handoff_check
+	@python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/sokcho_dm.lef $(ECO_HANDOFF)/sokcho_dm.lef
+	@awk '/^  PIN cfg_ack$$/ { pin = 1 } /^  END cfg_ack$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.036); $$4 = sprintf("%.3f", $$4 + 0.036); $$0 = "        " $$0 } { print }' \
+	  $(ECO_HANDOFF)/sokcho_dm.lef > $(ECO_BUILD)/handoff_check/moved_pin.lef
+	@if python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/sokcho_dm.lef $(ECO_BUILD)/handoff_check/moved_pin.lef \
+	  > $(LOGS)/compare_abstracts_damaged.log; then echo "abstract comparison passed a moved pin"; exit 1; fi
+	@grep -h "^MISS" $(LOGS)/compare_abstracts_damaged.log; echo "abstract comparison failed on a moved pin, as it must"
