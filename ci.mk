@@ -2,10 +2,13 @@
 # with its gates, the floorplan check and its failing case, equivalence, the
 # early sign-off run, sign-off's function checks on the RTL and bench (the
 # bench, coverage and mutants), the bench's own checkers and their damaged
-# copies, and the hand-off views built from the routed layout and checked.
+# copies, and the hand-off views built from the routed layout and checked. Then
+# the interrupt enable ECO: the bench with its checkers and sign-off's function
+# checks on the patched copy, the ECO's layout proved equal to the patched RTL, and
+# its hand-off views.
 
 CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function \
-	bench-checks bench-checks-fails handoff
+	bench-checks bench-checks-fails handoff eco-bench eco-function eco-equivalence eco-handoff
 
 .PHONY: ci ci-function
 
