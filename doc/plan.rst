@@ -796,3 +796,66 @@ block's supply pins. M8 and M9 belong to the SoC grid. The M5 straps cross
 the SRAMs' M4 supply pins. The SoC's M8 straps are assumed at a pitch of
 24 um for each net, and the IR drop is judged with the crossings of those
 straps with our M7 straps as the only feed points. SRAMs count 2 mW each.
+
+Release 1.1: interrupt enable ECO
+---------------------------------
+
+Release 1.1 adds ``IRQ_ENABLE`` (see the interface) as a functional ECO on
+release 1.0's routed database. Release 1.0's RTL, flow scripts and sign-off
+configuration stay as they are, so the flow still rebuilds release 1.0, and
+the ECO is one more stage on its last database.
+
+RTL change
+~~~~~~~~~~
+
+The register file gains eight enable flops (reset 0x01, loaded on a write to
+0x004) and one flop ``irq_q`` that ORs the enabled ``STATUS`` bits. ``irq_q``
+replaces ``stat_ready_q`` at the input of the ``stat_irq`` synchronizer, so
+the crossing still has a glitch-free source, and the read mux gains one
+address. The synchronizer keeps its instance name, so its flops keep theirs
+and pair with release 1.0's. The patches in ``eco/irq_enable`` change the RTL,
+the model, the bench and the case generator; make applies them to a copy under
+``build/eco_irq_enable/src`` and generates the cases there.
+
+How the change goes in
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized as release 1.0 was. The ECO script then reads
+release 1.0's routed database and works in these steps:
+
+#. It reads the scan chains out of the database (each flop's scan source and
+   each chain's end) and writes them into a copy of the patched netlist, so
+   that the two differ only in function.
+#. The database takes on that netlist. Registers pair by name, nets are
+   proved equal, and only gates whose signals change come in: 59 gates and
+   the nine new flops. The inverter pair that carried ``STAT_READY`` to the
+   synchronizer now drives nothing and is removed.
+#. The new flops become scan flops on the clock leaf that the netlist update
+   chose (``clknet_leaf_20_pclk``, the register file's), and each is stitched
+   into its chain ahead of the nearest flop on the same leaf, so no new scan
+   link crosses a leaf. All nine join chain 4, which grows from 529 to 538.
+#. The new cells are legalized with every cell of release 1.0 locked, filler
+   making room where needed, and only the changed nets are routed.
+#. Repair on extracted wires runs with release 1.0's 6 ps hold margin, then
+   filler closes the rows again.
+
+Release 1.0 has no spare cells, so the ECO adds cells and changes the base
+layers. A metal-only change would need spares near the logic it touches. The
+change that came here needed nine flops and 59 gates next to the register
+file, so a later base should carry a spare group beside the register file (16
+scan flops and about 64 gates of the common kinds), plus a thin scatter of
+spare gates for logic fixes elsewhere.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The bounds are taken from the synthesized netlists before any layout run
+(``make eco-difference``). The registers that the patch changes or adds are
+the eight enable flops, ``irq_q``, bits 7 to 0 of the first read stage (the
+new address and the new ``ID`` value) and the synchronizer's first stage.
+Their fan-in cones hold 219 cells and 449 nets in the patched netlist, and
+the cones of the changed ones hold 181 cells and 391 nets in release 1.0's.
+So the ECO adds at most 219 cells plus one hold buffer for each of the 18
+register inputs (237), removes at most 181, and reroutes at most the nets of
+both cones (840). The sign-off configuration of release 1.1 holds these as
+goals, with the latency of 15 cycles.
