@@ -18,3 +18,22 @@ sokcho_dm,synth_cells,40916
 sokcho_dm,throughput_gpixel_s,1.12486
 sokcho_dm,timed_endpoints,43757
 sokcho_dm,wire_length_um,244847
+sokcho_dm_eco1,bench_cycles,98798
+sokcho_dm_eco1,bench_lanes,1
+sokcho_dm_eco1,bench_latency_cycles,15
+sokcho_dm_eco1,bench_pixels_per_cycle,1
+sokcho_dm_eco1,cell_area_um2,6802.46
+sokcho_dm_eco1,core_area_um2,20176.4
+sokcho_dm_eco1,die_area_um2,20831.9
+sokcho_dm_eco1,excepted_endpoints,26083
+sokcho_dm_eco1,exceptions,15
+sokcho_dm_eco1,hold_slack_ns,0.00966
+sokcho_dm_eco1,max_delays_ns,0.889
+sokcho_dm_eco1,period_ns,0.889
+sokcho_dm_eco1,pixels_per_lane_cycle,1
+sokcho_dm_eco1,power_mw,36.9244
+sokcho_dm_eco1,setup_slack_ns,0.046325
+sokcho_dm_eco1,synth_cells,40840
+sokcho_dm_eco1,throughput_gpixel_s,1.12486
+sokcho_dm_eco1,timed_endpoints,43802
+sokcho_dm_eco1,wire_length_um,245355

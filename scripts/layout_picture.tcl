@@ -1,4 +1,5 @@
-# Layout picture with the pipeline stages highlighted (PICTURE_DEF, PICTURE_PNG)
+# Layout picture with the pipeline stages highlighted (PICTURE_DEF, PICTURE_PNG), or with
+# the cells that PICTURE_MARK's patterns name, within PICTURE_AREA (x0 y0 x1 y1 in um)
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,10 +9,26 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Stage registers, two stages to a highlight colour
+# Stage registers, two stages to a highlight colour, or the marked cells
+set marked 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_s(\d\d)_} [$inst getName] -> stage]} {
-        gui::highlight_inst [$inst getName] [expr {([scan $stage %d] / 2) % 8}]
+    set name [$inst getName]
+    if {[info exists ::env(PICTURE_MARK)]} {
+        foreach pattern $::env(PICTURE_MARK) {
+            if {[string match $pattern $name]} {
+                gui::highlight_inst $name 0
+                incr marked
+                break
+            }
+        }
+    } elseif {[regexp {_s(\d\d)_} $name -> stage]} {
+        gui::highlight_inst $name [expr {([scan $stage %d] / 2) % 8}]
+    }
+}
+if {[info exists ::env(PICTURE_MARK)]} {
+    puts "picture: $marked cells marked"
+    if {$marked == 0} {
+        error "no cell matches $::env(PICTURE_MARK)"
     }
 }
 
@@ -22,5 +39,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 gui::fit
-save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width 600 $::env(PICTURE_PNG)
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area $::env(PICTURE_AREA)
+}
+save_image -area $area -width 600 $::env(PICTURE_PNG)
 exit

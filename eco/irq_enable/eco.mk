@@ -127,3 +127,12 @@ eco-handoff: $(ECO_LAYOUT).odb
 	@if python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/sokcho_dm.lef $(ECO_BUILD)/handoff_check/moved_pin.lef \
 	  > $(LOGS)/compare_abstracts_damaged.log; then echo "abstract comparison passed a moved pin"; exit 1; fi
 	@grep -h "^MISS" $(LOGS)/compare_abstracts_damaged.log; echo "abstract comparison failed on a moved pin, as it must"
+
+# Pictures of the ECO's layout: the whole block, and the register file's corner with
+# the ECO's cells marked
+eco-picture: $(ECO_LAYOUT).odb
+	@$(MAKE) --no-print-directory picture ROUTED=$(ECO_LAYOUT)
+	@PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_PNG=$(abspath $(ECO_BUILD)/eco_cells.png) \
+	  PICTURE_MARK="eco* *__eco* u_registers.irq*" PICTURE_AREA="55 10 95 50" \
+	  $(call run_picture,scripts/layout_picture.tcl,$(LOGS)/eco_picture.log)
+	@grep -h "^picture:" $(LOGS)/eco_picture.log
