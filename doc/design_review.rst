@@ -288,3 +288,79 @@ figures and run records. The layout did not change for either finding.
        had nothing to redo. With stages 3 to 10 forced to run again (69 s),
        every stage's DEF and the routed DEF (``893a7c7cdb35...``),
        database, netlist and SPEF were the same files as in release 1.0.
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan's release 1.1 section and the interface text for ``IRQ_ENABLE``
+were read by a reviewer who had no part in them, with the requirements and
+without the RTL, bench or runs. The layout did not change for any finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - minor
+     - The write acknowledge and ``irq_q`` cross on separate synchronizers.
+       A W1C that clears the last enabled bit can be acknowledged while
+       ``stat_irq`` is still high for up to two ``cfg_clk`` cycles, and an
+       event followed by such a write can pulse ``stat_irq`` for one cycle
+       while ``STATUS`` reads no enabled bit. The interface gave the
+       latency only from ``STATUS``.
+     - The interface says that ``stat_irq`` is not ordered with ``cfg_ack``,
+       gives the two cycles, and tells the handler to return when it finds
+       no enabled bit.
+     - The bench's irq checks judge the level two ``cfg_clk`` edges after
+       an acknowledge and allow the lag (``+test=irq_enable``).
+   * - E-2
+     - minor
+     - After a register clock reset, ``stat_irq`` could be read to return
+       when the output flop, the synchronizer or the handshake's hold
+       ends, three different times.
+     - The interface names the flop that the reset clears, says the
+       synchronizer is not reset and the hold does not touch it, and gives
+       the return from the first edge after the domain's reset ends.
+     - ``+test=irq_reset`` and ``+test=reset_config`` (stat_irq low from
+       the reset acting to its end).
+   * - E-3
+     - note
+     - A pixel clock reset just after an event clears ``STATUS`` within a
+       cycle, so ``stat_irq`` may not pulse. The interface said a short
+       source comes only from the host's clears.
+     - The sentence names the pixel clock reset too.
+     - Text only.
+   * - E-4
+     - minor
+     - Stitching a new flop ahead of the nearest flop on its leaf moves the
+       end of that flop's incoming link. If that link came from another
+       leaf, it now ends on a new scan input, which the plan said could not
+       happen.
+     - The plan says what happens: ``irq_enable_q[5]`` took the end of the
+       crossing link from ``width_q[4]``, the count of crossing links stays
+       as in release 1.0, and no other new link crosses a leaf.
+     - Sign-off's shift-mode hold passes at every corner on release 1.1's
+       layout; scan shift passes in both simulators (``make eco-steps``).
+   * - E-5
+     - minor
+     - The bounds on the change counted only the fan-in cones of the
+       changed registers, while stitching also changes each new flop's
+       clock leaf, scan enable net and scan link, and a new scan link may
+       need a hold buffer.
+     - The bounds add one hold buffer for each new link (246 cells) and the
+       27 nets that stitching touches (867 nets). Nets that the router moves
+       as neighbours are not in the count.
+     - ``make eco-difference``; sign-off's goals on release 1.1.
+   * - E-6
+     - note
+     - Chain 4 grows to 538 flops, so the plan's 529 or 530 no longer holds
+       and the chain's inversion changes. The longest shift grows by 8
+       cycles (5.30 to 5.38 us at 10 ns).
+     - The plan's Scan section and the integration notes give chain 4's
+       length and inversion in release 1.1.
+     - ``make scan-sim`` on the ECO layout prints 538 flops, no inversion.

@@ -93,6 +93,40 @@ Each model is written in a session of its own, from its mode's SDC without
 ``set_driving_cell``. Those SDC files, and everything else the checks read
 or write, stay in ``build/handoff_check/``.
 
+Release 1.1 views
+-----------------
+
+``make eco-handoff`` writes release 1.1's views into
+``build/eco_irq_enable/handoff/`` from the ECO's database
+(``build/eco_irq_enable/layout.odb``) and checks them as above. It also holds
+the abstract to release 1.0's, pin by pin and in size, so a top placed and
+routed around release 1.0 takes release 1.1 without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against release 1.0
+   * - ``sokcho_dm.lef``
+     - The same file: same size, pins and obstructions.
+   * - ``sokcho_dm_func.sdc``, ``sokcho_dm_shift.sdc``
+     - The same files.
+   * - ``sokcho_dm.gds``, ``sokcho_dm.v``, ``sokcho_dm.spef``
+     - Changed: 68 cells added and 2 removed next to the register file, 61
+       nets rerouted and 68 new.
+   * - Timing models
+     - Changed by the layout. ``s_axis_tready`` leaves 4.0 ps later at SS
+       and 2.0 ps later at FF, because its flop shares the clock leaf that
+       took the nine new flops. Every other port moves by less than 1 ps.
+   * - ``sokcho_dm_stage_slack.txt``
+     - Within 0.6 ps of release 1.0's in every row.
+
+For the top, release 1.1 changes the register map (``IRQ_ENABLE``, ``ID``),
+the meaning of ``stat_irq`` and the length of scan chain 4 (538 flops), as
+the interface says. The clock latency and skew stay within 0.1 ps of release
+1.0's, so the top's balancing of ``pclk`` stays as it is.
+
 Timing models against the block
 -------------------------------
 
@@ -301,7 +335,8 @@ There are 17 chains. Sixteen run on ``pclk`` from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, with 529 or 530 flops each, and one runs on ``cfg_clk``
 from ``scan_in[16]`` to ``scan_out[16]`` with 91 flops. The scan flops have
 an inverting output, so a chain may invert its data: chains 0, 2, 4 and so
-on to 14, and 16, invert (``make scan-sim`` prints the table). Within each
+on to 14, and 16, invert (``make scan-sim`` prints the table). In release
+1.1 chain 4 has 538 flops and does not invert. Within each
 chain the flops follow the clock tree's leaves. ``scan_en`` is high in shift
 mode, which also opens every clock gate. The SoC must hold it low in
 functional operation. In shift mode both clocks run at 10 ns, and the chain

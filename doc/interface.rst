@@ -392,8 +392,17 @@ bit of ``IRQ_ENABLE`` set. The OR of these bits is made in one flop on
 more flop, so ``stat_irq`` follows a change of ``STATUS`` or ``IRQ_ENABLE``
 one ``pclk`` cycle plus two to three ``cfg_clk`` cycles later, and never
 glitches. A source that stays set for less than a ``cfg_clk`` cycle may not
-be seen at ``stat_irq``; the ``STATUS`` bits hold until they are cleared, so
-this happens only when the host clears a bit or its enable that quickly.
+be seen at ``stat_irq``. The ``STATUS`` bits hold until they are cleared, so
+this happens only when the host clears a bit or its enable that quickly, or
+when a pixel clock reset clears ``STATUS`` just after an event.
+
+The acknowledge of a register write crosses back to ``cfg_clk`` on its own
+synchronizer, so ``stat_irq`` is not ordered with ``cfg_ack``. After the
+``cfg_ack`` of a write that clears the last enabled bit, or its enable,
+``stat_irq`` can stay high for up to two more ``cfg_clk`` cycles. An event
+followed by such a write can also give a pulse of one ``cfg_clk`` cycle
+while ``STATUS`` already reads no enabled bit. A handler that finds no
+enabled bit set simply returns.
 
 ``IRQ_ENABLE`` is not a shadow register: a write takes effect in the
 ``pclk`` cycle in which the register port carries it out. A disabled bit is
@@ -474,14 +483,17 @@ the domain is in reset and rises when it is out. The first accepted beat is
 outside a frame unless it has ``tuser`` high.
 
 A pixel clock reset also returns ``IRQ_ENABLE`` to 0x01 and, since it
-clears ``STATUS``, lowers ``stat_irq``.
+clears ``STATUS``, lowers ``stat_irq``. It does so only through ``STATUS``:
+the handshake's hold does not touch ``stat_irq``.
 
 A reset of the register clock domain (``cfg_rst_n``) resets only the
 register port and ``stat_irq``. The registers, ``IRQ_ENABLE`` among them,
-the pixel path and the statistics carry on. ``stat_irq`` is low during the
-reset of its domain, which acts and ends two to three ``cfg_clk`` cycles
-after the port falls and rises, and follows the enabled ``STATUS`` bits again
-after it.
+the pixel path and the statistics carry on. The ``stat_irq`` output flop is
+cleared by that domain's reset once it has passed its synchronizer, not by
+the handshake's hold, and the two synchronizer flops in front of it are not
+reset. So ``stat_irq`` is low while the register clock domain is in reset
+and follows the enabled ``STATUS`` bits again from the first ``cfg_clk``
+edge after that reset ends.
 
 The two halves of the register handshake are reset together by either
 reset. No transfer is acknowledged while either domain is in reset.

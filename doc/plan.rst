@@ -571,7 +571,9 @@ Scan
 Mux-D scan flops, 16 chains on ``pclk`` of 529 or 530 flops and 1 on
 ``cfg_clk`` of 91, stitched by location after the first global placement.
 The pixel clock chains are balanced among themselves, and the register clock
-chain holds all 91 flops of its domain.
+chain holds all 91 flops of its domain. Release 1.1 adds nine flops to chain
+4, which then has 538 and no longer inverts (see Release 1.1); its longest
+shift grows by 8 cycles.
 No chain mixes the clocks, and none ends on a synchronizer's first stage.
 Once the clock tree stands, each chain is put in leaf order: its flops are
 visited leaf net by leaf net, so that almost every link joins two flops of
@@ -832,8 +834,14 @@ release 1.0's routed database and works in these steps:
    synchronizer now drives nothing and is removed.
 #. The new flops become scan flops on the clock leaf that the netlist update
    chose (``clknet_leaf_20_pclk``, the register file's), and each is stitched
-   into its chain ahead of the nearest flop on the same leaf, so no new scan
-   link crosses a leaf. All nine join chain 4, which grows from 529 to 538.
+   into its chain ahead of the nearest flop on the same leaf. The link into
+   that flop then ends on the new flop instead, so a link that already
+   crossed leaves still does and no other link does: one of the nine,
+   ``irq_enable_q[5]``, took the end of the crossing link from
+   ``width_q[4]`` on a gated leaf, and the count of crossing links stays as
+   in release 1.0. Shift-mode hold on it is met at every corner. All nine
+   join chain 4, which grows from 529 to 538 and, with an even count of
+   inverting links, no longer inverts.
 #. The new cells are legalized with every cell of release 1.0 locked, filler
    making room where needed, and only the changed nets are routed.
 #. Repair on extracted wires runs with release 1.0's 6 ps hold margin, then
@@ -855,7 +863,15 @@ the eight enable flops, ``irq_q``, bits 7 to 0 of the first read stage (the
 new address and the new ``ID`` value) and the synchronizer's first stage.
 Their fan-in cones hold 219 cells and 449 nets in the patched netlist, and
 the cones of the changed ones hold 181 cells and 391 nets in release 1.0's.
-So the ECO adds at most 219 cells plus one hold buffer for each of the 18
-register inputs (237), removes at most 181, and reroutes at most the nets of
-both cones (840). The sign-off configuration of release 1.1 holds these as
-goals, with the latency of 15 cycles.
+Stitching adds to each new flop a clock pin, a scan enable pin and a scan
+link, which lie outside the cones.
+
+* Cells added: the patched cones (219), one hold buffer for each of the 18
+  register inputs and one for each of the 9 new scan links, 246 in all.
+* Cells removed: the release cones, 181.
+* Nets rerouted: the nets of both cones (840), and for each new flop its
+  clock leaf, scan enable net and scan link (27), 867 in all.
+
+Neighbours that the router moves are not in this count, and filler is not
+counted at all. The sign-off configuration of release 1.1 holds these bounds
+as goals, with the latency of 15 cycles.

@@ -37,7 +37,7 @@ max = 15
 
 [[goal]]
 figure = "cells_added"
-max = 237
+max = 246
 
 [[goal]]
 figure = "cells_removed"
@@ -45,7 +45,7 @@ max = 181
 
 [[goal]]
 figure = "nets_rerouted"
-max = 840
+max = 867
 
 [[mode]]
 name = "func"

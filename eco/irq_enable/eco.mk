@@ -66,9 +66,9 @@ eco-final: $(ECO_FINAL)/sokcho_dm.gds
 
 # Size of the change from the synthesized difference, before the layout: the fan-in
 # cones of the registers that the patch changes or adds, in the patched netlist (at
-# most what the ECO can add, with one hold buffer for each register input on top) and
-# in release 1.0's (at most what can go). Every net of both cones is a net that the
-# ECO can reroute.
+# most what the ECO can add, with one hold buffer for each register input and new
+# scan link on top) and in release 1.0's (at most what can go). The ECO can reroute
+# every net of both cones, and each new flop's clock leaf, scan enable and scan link.
 ECO_CHANGED_REGISTERS := 'u_registers.irq_enable_q*' 'u_registers.irq_q*' \
 	'u_registers.register_word_q[[][0-7][]]*' 'u_port.u_sync_stat_ready.stage1_q*'
 ECO_RELEASE_REGISTERS := 'u_registers.register_word_q[[][0-7][]]*' 'u_port.u_sync_stat_ready.stage1_q*'
@@ -78,7 +78,8 @@ eco-difference: $(ECO_BUILD)/1_synth/sokcho_dm.v $(BUILD)/1_synth/sokcho_dm.v
 	@set -- $$(tail -1 $(ECO_BUILD)/cones_patched.txt | tr -d ',' | awk '{print $$2, $$5, $$8}'); registers=$$1; cells=$$2; nets=$$3; \
 	set -- $$(tail -1 $(ECO_BUILD)/cones_release.txt | tr -d ',' | awk '{print $$5, $$8}'); \
 	echo "patched cones: $$registers registers, $$cells cells, $$nets nets; release cones: $$1 cells, $$2 nets"; \
-	echo "bounds: cells_added $$((cells + registers)), cells_removed $$1, nets_rerouted $$((nets + $$2))"
+	new=$$(grep -c '^u_registers.irq' $(ECO_BUILD)/cones_patched.txt); \
+	echo "bounds: cells_added $$((cells + registers + new)), cells_removed $$1, nets_rerouted $$((nets + $$2 + 3 * new))"
 
 # The ECO's netlist against the patched RTL
 ECO_EQUIV_DIR := $(ECO_BUILD)/equivalence
