@@ -107,8 +107,43 @@ reached.
      - 43,963
      - 6,794 + 4,213 SRAM
      - Release 1.0: SIGNOFF PASS with the release bars, hand-off checks, CI
+   * - interrupt enable ECO, first whole run
+     - d3b287a
+     - sign-off
+     - +46.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 44,029
+     - 6,802 + 4,213 SRAM
+     - ECO on release 1.0: seven checks failed on the bench's case folder, fixed
+   * - interrupt enable ECO, recorded
+     - e9ea19c
+     - sign-off
+     - +46.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 44,029
+     - 6,802 + 4,213 SRAM
+     - ECO on release 1.0: SIGNOFF PASS with --record, frozen and goals pass
+   * - release 1.1
+     - 299b3b9
+     - sign-off
+     - +46.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 44,029
+     - 6,802 + 4,213 SRAM
+     - Release 1.1: both configurations SIGNOFF PASS with the release bars, own checks on both layouts, hand-off checks, CI
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
 picture of the layout, the ECO stage and tool hooks, and the scan shift in
-both simulators.
+both simulators. The interrupt enable ECO has its own record
+(``eco_irq_enable.rst``), and release 1.1 its release record
+(``release_1.1.rst``).

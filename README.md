@@ -8,7 +8,7 @@ per-frame tone curve fitted from the frame statistics plus local detail from
 It is one flat ASAP7 block on a 1.125 GHz pixel clock with a fixed latency of
 15 cycles, five SRAMs and one pixel lane, about 44,000 placed cells.
 
-![Routed layout of release 1.0 (commit e50edca): the block sums SRAM in the north-west corner, the four mean SRAMs along the north edge, stage registers highlighted](runs/layout.png)
+![Routed layout of release 1.1: the block sums SRAM in the north-west corner, the four mean SRAMs along the north edge, stage registers highlighted](runs/layout.png)
 
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
@@ -17,42 +17,54 @@ registers and their timing rules). The design review is
 `doc/integration.rst`, and `runs/` keeps the table of runs and their
 records.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit e50edca (tag `v1.0`). From a clean clone at that commit,
-`make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** with the release
-bars and nothing open (29 checks, the record of `runs/signoff.csv` among
-them), every own check passes, `make handoff` builds and checks every view,
-and CI passes (`runs/release_1.0.rst`). Later commits change records and
-documents only; a change to the design comes as an ECO stage or a derivative
-with its own configuration.
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.1 | 299b3b9 | Release 1.0 with the interrupt enable (`IRQ_ENABLE`, `ID` 0x5344_4D02) as a functional ECO on its routed database | `runs/release_1.1.rst`, `runs/eco_irq_enable.rst` |
+| 1.0 | e50edca (tag `v1.0`) | The design as first signed off | `runs/release_1.0.rst` |
+
+Release 1.0's RTL, flow scripts and sign-off configuration
+(`signoff/sokcho_dm.toml`) stay as they were, so every later commit still
+rebuilds and signs off release 1.0. Release 1.1 is the ECO in
+`eco/irq_enable/`: patches of the RTL, model, bench and case generator that
+make applies to a copy under `build/eco_irq_enable/`, and a script that
+brings the patched netlist into release 1.0's routed database (plan, Release
+1.1). Its configuration is `signoff/sokcho_dm_eco1.toml`, with the same
+locked limits, a frozen table against release 1.0's layout and goals on the
+size of the change. From a clean clone at the release 1.1 commit,
+`make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** for both
+configurations with the release bars, and every own check passes on both
+layouts.
 
 ## Targets and results
 
-The figures below come from the release run at e50edca, which equal those of
-the whole sign-off run at 9bd5ec6 (`runs/signoff_closure.rst`) on the same
-routed layout. The first sign-off pass, at commit 513c9f5, is kept in
-`runs/signoff_pass.rst`.
+The figures below come from the release 1.1 run at 299b3b9, whose layout
+is release 1.0's with the ECO on it (`runs/release_1.1.rst`). Release 1.0's
+own figures are in `runs/release_1.0.rst` and beside these in
+`runs/eco_irq_enable.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pixels per lane and cycle | at least 1.0 | 1.0 | bench `workload`, e50edca |
-| Throughput | recorded | 1.125 Gpixel/s (one lane) | bench `workload`, e50edca |
-| Latency, input to output register | constant, at most 28 | 15 in every run, RTL and gate level | bench and gate-level runs, e50edca |
-| Setup at 0.889 ns (SS, OCV 5%) | no violation | +46.3 ps | sign-off, e50edca |
-| Hold (SS, TT, FF) | no violation | +26.1, +14.3, +9.7 ps | sign-off, e50edca |
-| pclk insertion and skew | 350 ps and 80 ps | 201 ps and 23 ps at SS, 123 ps and 18 ps at FF | `make clock-check`, e50edca |
-| Per-stage routed setup spread | within 120 ps of the worst | 84 ps (stage 5) | `make routed-slack`, e50edca |
-| Placed cells | about 50,000, at most 100,000 | 43,963 | sign-off, e50edca |
-| Outline | 2:1, 53% at the start, fixed at RTL freeze | 203.04 x 102.60 um die (20,831.9 um2), 54.9% when routed | sign-off, e50edca |
-| SLVT share | at most 35% of cells | 0% | `make routed-slack`, e50edca |
-| Static IR drop | at most 3% per rail | 1.48% (10.3 mV), 36.9 mW | sign-off, e50edca |
-| Signal layers | M1 to M7; M8, M9 for the SoC | M2 to M7 used, nothing on M8 or M9 | sign-off, e50edca |
-| Coverage | 90% of lines and branches | 99.7% and 98.8% | sign-off, e50edca |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, e50edca |
-| Scan chains | 16 on pclk, 1 on cfg_clk | 17 of 17 shift clean in both simulators | `make scan-sim`, `make scan-sim-verilator`, e50edca |
-| Outputs after reset | none unknown | all known | `make reset-sim`, e50edca |
-| Hand-off views | each checked against the block | models within 2.3 ps of flat timing, abstract equal to the DEF | `make handoff`, e50edca |
+| Pixels per lane and cycle | at least 1.0 | 1.0 | bench `workload`, 299b3b9 |
+| Throughput | recorded | 1.125 Gpixel/s (one lane) | bench `workload`, 299b3b9 |
+| Latency, input to output register | 15 cycles, as in release 1.0 | 15 in every run, RTL and gate level | bench and gate-level runs, 299b3b9 |
+| Setup at 0.889 ns (SS, OCV 5%) | no violation | +46.3 ps | sign-off, 299b3b9 |
+| Hold (SS, TT, FF) | no violation | +26.2, +14.3, +9.7 ps | sign-off, 299b3b9 |
+| pclk insertion and skew | 350 ps and 80 ps | 201 ps and 23 ps at SS, 123 ps and 18 ps at FF | `make clock-check` on the ECO layout, 299b3b9 |
+| Per-stage routed setup spread | within 120 ps of the worst | 84 ps (stage 5) | `make routed-slack` on the ECO layout, 299b3b9 |
+| Placed cells | about 50,000, at most 100,000 | 44,029 | sign-off, 299b3b9 |
+| Outline | 2:1, fixed at RTL freeze | 203.04 x 102.60 um die (20,831.9 um2), 54.9% when routed | sign-off, 299b3b9 |
+| SLVT share | at most 35% of cells | 0% | `make routed-slack` on the ECO layout, 299b3b9 |
+| Static IR drop | at most 3% per rail | 1.48% (10.3 mV), 36.9 mW | sign-off, 299b3b9 |
+| Signal layers | M1 to M7; M8, M9 for the SoC | M2 to M7 used, nothing on M8 or M9 | sign-off, 299b3b9 |
+| Coverage | 90% of lines and branches | 99.7% and 98.8% | sign-off, 299b3b9 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, 299b3b9 |
+| ECO size | bounds from the synthesized cones: 237 added, 181 removed, 840 nets | 68 cells added, 2 removed, 0 moved or resized, 128 nets rerouted | sign-off's frozen check, 299b3b9 |
+| Frozen | ports, pins, pin order, outline, placement and clock tree of release 1.0 | unchanged but for the 2 removed inverters and 9 added flops listed | sign-off's frozen check, 299b3b9 |
+| Scan chains | 16 on pclk, 1 on cfg_clk | 17 of 17 shift clean in both simulators, chain 4 at 538 flops | `make scan-sim`, `make scan-sim-verilator` on the ECO layout, 299b3b9 |
+| Outputs after reset | none unknown | all known | `make reset-sim` on the ECO layout, 299b3b9 |
+| Hand-off views | each checked against the block | models within 2.3 ps of flat timing, abstract equal to the DEF and to release 1.0's in size and pins | `make eco-handoff`, 299b3b9 |
 
 SRAM timing, power and IR drop rest on the typical-only SRAM views and the
 2 mW a macro of the specification, so they are estimates. The design is flat,
@@ -68,13 +80,19 @@ its failing case, the equivalence proof of the placed netlist against the
 RTL, the early sign-off run on the placed layout, the sign-off checks `lock`,
 `design`, `bench`, `coverage` and `mutants`, the bench's own checkers (clock
 gating, PQ encode table index, local detail reads) and the damaged RTL copies
-that each must fail, and `make handoff`. It ends with a line
-`N passed, N failed`. `.ci/run` installs what it needs and runs it.
+that each must fail, and `make handoff`. For release 1.1 it then applies the
+ECO's patches and runs the bench with its checkers and sign-off's function
+checks on the patched copy, builds the ECO stage and proves its netlist equal
+to the patched RTL, and builds and checks the ECO's hand-off views. It ends
+with a line `N passed, N failed` (14 steps, 18.8 minutes on a clean clone of
+e9ea19c). `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
-and then the project's own checks (per-stage slack and SLVT share, floorplan
-and pins on the routed layout, scan shift in both simulators, reset, each
-with a case that must fail), about 21 minutes together. `make handoff` writes
+of release 1.0 and then the project's own checks (per-stage slack and SLVT
+share, floorplan and pins on the routed layout, scan shift in both
+simulators, reset, each with a case that must fail), and then the same for
+release 1.1: the ECO stage, its sign-off configuration and the same checks
+with the clock check on its layout. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
 slack table) and checks each against the routed block; the list is in the
@@ -95,7 +113,12 @@ on the layout.
 `make synth`, `make floorplan`, `make place`, `make clock-tree`, `make route`,
 `make eco`, `make gds` and `make final` build each stage under `build/`, which
 may be a link to a cache folder. The ECO stage repairs on extracted wires and
-lists what it changed. `make worst-paths`, `make cell-growth`,
+lists what it changed. For release 1.1, `make eco-source` applies the
+patches, `make eco-synth` and `make eco-layout` build the functional ECO,
+`make eco-final` its views, `make eco-difference` prints the bounds on the
+change from the synthesized cones, and `make eco-equivalence`,
+`make eco-bench`, `make eco-steps`, `make eco-handoff` and `make eco-picture`
+check and draw it. `make worst-paths`, `make cell-growth`,
 `make stage-picture` and `make picture` report on the layout,
 `make exception-table` counts the endpoints that each timing exception
 covers (plan, Timing exceptions), and
@@ -117,12 +140,14 @@ needs a reason from a report, a review or a failing test.
 ## Closed and open
 
 Closed: the specification and review tables, the reference model, the RTL at
-one lane, the testbench (nine runs) and its checkers, the constraints of both
+one lane, the testbench (nine runs in release 1.0) and its checkers, the constraints of both
 modes, the flow to GDS with its ECO stage, a whole sign-off run that passes,
 the scan shift (both simulators), reset, clock, per-stage and floorplan
-checks, and the hand-off views checked against the block. The findings of
-the review of the routed design (C-1 to C-8) are closed as its table says,
-with the exceptions below.
+checks, and the hand-off views checked against the block. Release 1.1 adds
+the interrupt enable ECO with its eleven-run bench, its own sign-off
+configuration and the same checks on its layout. The findings of the review
+of the routed design (C-1 to C-8) and of the review of release 1.0 (R-1,
+R-2) are closed as their tables say, with the exceptions below.
 
 Open and known weaknesses:
 
@@ -144,3 +169,11 @@ Open and known weaknesses:
   integration notes for the top to add.
 - The first global routing of scan nets after placement is not what is
   routed, since the chains are put in leaf order only at the clock tree.
+- Release 1.0 has no spare cells, so the ECO changes the base layers; the plan
+  says what spares a later base should carry.
+- The interface's meeting rows where an `IRQ_ENABLE` write or a W1C falls in
+  the same pixel cycle as an event are tested by sweeping the write across
+  the event one pixel cycle a step, since the register port's crossing does
+  not let the bench pick the cycle.
+- The nine ECO flops load one clock leaf, so `s_axis_tready` leaves 4.0 ps
+  later at SS than in release 1.0 (296.6 ps of slack).
