@@ -92,7 +92,7 @@ of release 1.0 and then the project's own checks (per-stage slack and SLVT
 share, floorplan and pins on the routed layout, scan shift in both
 simulators, reset, each with a case that must fail), and then the same for
 release 1.1: the ECO stage, its sign-off configuration and the same checks
-with the clock check on its layout. `make handoff` writes
+with the clock check on its layout, 41 minutes together. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
 slack table) and checks each against the routed block; the list is in the
