@@ -24,7 +24,8 @@ ECO's, and checked both.
 CI (``.ci/run``, which runs ``make ci``) on a clean clone of e9ea19c with an
 empty ``HOME`` ended ``14 passed, 0 failed`` in 18.8 minutes. The release
 commit differs from e9ea19c in documents, the goals' bounds and one message
-of ``make eco-difference``, none of which CI reads.
+of ``make eco-difference``, none of which CI reads. On f640b80, which adds
+this record, CI again ended ``14 passed, 0 failed``, in 20.3 minutes.
 
 Verdicts
 --------

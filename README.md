@@ -84,8 +84,8 @@ that each must fail, and `make handoff`. For release 1.1 it then applies the
 ECO's patches and runs the bench with its checkers and sign-off's function
 checks on the patched copy, builds the ECO stage and proves its netlist equal
 to the patched RTL, and builds and checks the ECO's hand-off views. It ends
-with a line `N passed, N failed` (14 steps, 18.8 minutes on a clean clone of
-e9ea19c). `.ci/run` installs what it needs and runs it.
+with a line `N passed, N failed` (14 steps; 18.8 minutes on a clean clone of
+e9ea19c and 20.3 on f640b80, the two mutant runs taking 6 minutes each). `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
 of release 1.0 and then the project's own checks (per-stage slack and SLVT
