@@ -12,6 +12,9 @@ COMBINATIONAL_MODELS = $(addprefix -v $(KIT_MODELS), \
 	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
 CELL_MODELS = $(COMBINATIONAL_MODELS) -v $(KIT_MODELS)SEQ_RVT_TT_220101.v
 SRAM_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+# Netlist benches, which instantiate the top by name
+SCAN_TB ?= tb/scan_shift_tb.sv
+RESET_TB ?= tb/reset_known_tb.sv
 
 .PHONY: scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails \
 	sim-netlist scan-chains bench-checks bench-gates bench-checks-fails
@@ -34,7 +37,7 @@ scan-chains: sim-netlist
 
 # $(call run_scan_sim,NETLIST,LOG)
 run_scan_sim = /usr/bin/time -f "scan shift: %e s" -o $(2:.log=.time) \
-	$(SIM_CMD) +incdir+$(SIM_DIR)/scan --top scan_shift_tb $(CELL_MODELS) $(SRAM_MODELS) $(1) tb/scan_shift_tb.sv > $(2) 2>&1
+	$(SIM_CMD) +incdir+$(SIM_DIR)/scan --top scan_shift_tb $(CELL_MODELS) $(SRAM_MODELS) $(1) $(SCAN_TB) > $(2) 2>&1
 
 scan-sim: scan-chains
 	@echo "scan shift, $(SIM_NETLIST)"; cat $(SIM_DIR)/scan/chains.txt
@@ -68,7 +71,7 @@ VERILATOR_CELL_MODELS = $(COMBINATIONAL_MODELS) tb/models/asap7_sequential_cells
 # $(call run_scan_verilator,NETLIST,DIR)
 run_scan_verilator = rm -rf $(2)/obj && mkdir -p $(2) && \
 	$(VERILATOR_CMD) -Mdir $(2)/obj +incdir+$(SIM_DIR)/scan --top-module scan_shift_tb \
-	  $(VERILATOR_CELL_MODELS) $(SRAM_MODELS) $(1) tb/scan_shift_tb.sv > $(2)/build.log 2>&1 \
+	  $(VERILATOR_CELL_MODELS) $(SRAM_MODELS) $(1) $(SCAN_TB) > $(2)/build.log 2>&1 \
 	|| { grep -A3 "%Error" $(2)/build.log | head -20; echo "Verilator build failed, see $(2)/build.log"; exit 2; }; \
 	/usr/bin/time -f "scan shift: %e s" -o $(2)/scan_shift.time \
 	  $(2)/obj/Vscan_shift_tb +verilator+rand+reset+2 > $(2)/scan_shift.log 2>&1
@@ -95,7 +98,7 @@ scan-sim-verilator-fails: scan-chains
 
 # $(call run_reset_sim,LOG,PLUSARGS)
 run_reset_sim = mkdir -p $(SIM_DIR)/reset && /usr/bin/time -f "reset: %e s" -o $(1:.log=.time) \
-	$(SIM_CMD) --top reset_known_tb $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/netlist.v tb/reset_known_tb.sv $(2) > $(1) 2>&1
+	$(SIM_CMD) --top reset_known_tb $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/netlist.v $(RESET_TB) $(2) > $(1) 2>&1
 
 reset-sim: sim-netlist
 	@echo "reset, $(SIM_NETLIST)"
@@ -118,6 +121,7 @@ reset-sim-fails: sim-netlist
 # of the RTL names that twin.
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES = tb/bench_checks.sv tb/sokcho_dm_tb.sv
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_CELL_MODELS = -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
@@ -128,7 +132,7 @@ copy_rtl = rm -rf $(1) && for file in $(RTL_FILES); do mkdir -p $(1)/$$(dirname 
 	$(if $(2),&& sed -i "$(3)" $(1)/$(2) && { ! cmp -s $(2) $(1)/$(2) || { echo "damage to $(2) matched nothing"; exit 1; }; })
 
 # $(call run_bench,DIR,PLUSARGS,LOG): passes on exit 0, no error and BENCH PASS as the bench's verdict
-run_bench = $(SIM_CMD) --timescale $(BENCH_TIMESCALE) --top sokcho_dm_tb $(BENCH_CELL_MODELS) $(SRAM_MODELS) \
+run_bench = $(SIM_CMD) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) $(BENCH_CELL_MODELS) $(SRAM_MODELS) \
 	$(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) $(2) +period_ns=$(BENCH_PERIOD) < /dev/null > $(3) 2>&1 \
 	&& ! grep -q "^ERROR" $(3) && grep "^BENCH " $(3) | tail -1 | grep -q "^BENCH PASS$$"
 

@@ -1,8 +1,9 @@
-# Synthesis of sokcho_dm with gatesyn
-# Words: output folder, LANES, thread count, SDC, then the RTL files.
+# Synthesis of the top with gatesyn
+# Words: output folder, top, its parameters (one word of NAME=VALUE items, empty for
+# none), thread count, SDC, then the RTL files.
 
-lassign $argv out_dir lanes threads sdc_file
-set rtl_files [lrange $argv 4 end]
+lassign $argv out_dir top parameters threads sdc_file
+set rtl_files [lrange $argv 5 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 set_thread_count $threads
@@ -23,7 +24,11 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
 read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-read_rtl -top sokcho_dm -parameter LANES=$lanes {*}$rtl_files
+set parameter_options {}
+foreach parameter $parameters {
+    lappend parameter_options -parameter $parameter
+}
+read_rtl -top $top {*}$parameter_options {*}$rtl_files
 
 # Registers follow the RTL so that sign-off's register-by-register check can pair them.
 set_register_policy keep
@@ -39,4 +44,4 @@ report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_design_area > $out_dir/synth_area.txt
 report_estimate > $out_dir/synth_estimate.txt
-write_netlist $out_dir/sokcho_dm.v
+write_netlist $out_dir/$top.v

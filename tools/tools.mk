@@ -21,11 +21,12 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The reference leaves scan_out out, since eqcheck compares the functional mode only.
 LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
 SRAM_LIBERTY = $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
-run_synth = $(SYNTH_CMD) tools/synth.tcl $(1) $(LANES) $(THREADS) $(SDC_FUNC) $(RTL_FILES) > $(2) 2>&1 \
+# The top is TOP, with the parameters SYNTH_PARAMETERS (NAME=VALUE words, none for a top without any).
+run_synth = $(SYNTH_CMD) tools/synth.tcl $(1) $(TOP) "$(SYNTH_PARAMETERS)" $(THREADS) $(SDC_FUNC) $(RTL_FILES) > $(2) 2>&1 \
 	&& mkdir -p $(1)/reference \
-	&& $(SYNTH_CMD) ref --top sokcho_dm -G LANES=$(LANES) \
+	&& $(SYNTH_CMD) ref --top $(TOP) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
 	  --lib $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(addprefix --lib ,$(SRAM_LIBERTY)) \
-	  --remove-port scan_out --findings $(1)/reference/findings.txt -o $(1)/reference/sokcho_dm.v \
+	  --remove-port scan_out --findings $(1)/reference/findings.txt -o $(1)/reference/$(TOP).v \
 	  $(RTL_FILES) >> $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
@@ -46,7 +47,7 @@ EQUIV_LIBERTY = $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.li
 	$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(SRAM_LIBERTY)
 run_equivalence = golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/inputs/reference.findings && golden_x=dont_care; \
-	sed -e 's|@DIR@|inputs|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY)))|' \
+	sed -e 's|@DIR@|inputs|g' -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY)))|' \
 	  -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_job.yaml.in > $(1)/job.yaml \
 	&& cd $(1) && cd "$$(pwd -P)" && /usr/bin/time -f "equivalence: %e s" -o $(2:.log=.time) \
 	$(EQUIV_CMD) --config job.yaml > $(2) 2>&1; \
