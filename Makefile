@@ -1,6 +1,10 @@
 # Sokcho-DM build: synthesis to GDS, and the checks along the way
 
+# The design's top and its parameters; the two-lane derivative sets its own (x2/x2.mk).
+TOP ?= sokcho_dm
 LANES ?= 1
+SYNTH_PARAMETERS ?= LANES=$(LANES)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/sokcho_dm.toml
@@ -15,12 +19,14 @@ SDC_SHIFT := constraints/shift.sdc
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 export BUILD_DIR := $(BUILD)
+export DESIGN_TOP := $(TOP)
 export SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
 include tools/sim.mk
 include ci.mk
 include eco/irq_enable/eco.mk
+include x2/x2.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
@@ -42,31 +48,31 @@ SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl
 $(BUILD)/1_synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files listed in $(DESIGN_JSON)"; exit 1; }
 	@$(call inputs_hash,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
-$(BUILD)/1_synth/sokcho_dm.v: $(BUILD)/1_synth.sha
+$(BUILD)/1_synth/$(TOP).v: $(BUILD)/1_synth.sha
 	@mkdir -p $(@D)
 	@echo "synthesis, LANES=$(LANES)"
 	@/usr/bin/time -f "synthesis: %e s" -o $(LOGS)/1_synth.time $(call run_synth,$(@D),$(LOGS)/1_synth.log)
 	@grep -h "FLOW-040" $(LOGS)/1_synth.log; cat $(LOGS)/1_synth.time
-synth: $(BUILD)/1_synth/sokcho_dm.v
+synth: $(BUILD)/1_synth/$(TOP).v
 
 # Layout stages: $(call layout_stage,NUMBER_NAME,SCRIPT,PREVIOUS)
 define layout_stage
 $(BUILD)/$(1).sha: $(3) FORCE
-	@$$(call inputs_hash,$(3) flow/$(2).tcl $(SHARED_SCRIPTS) $(SDC_FUNC) tools/tools.mk,LANES=$(LANES))
+	@$$(call inputs_hash,$(3) $(2) $(SHARED_SCRIPTS) $(SDC_FUNC) tools/tools.mk,LANES=$(LANES))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
-	@echo "$(2)"
-	@/usr/bin/time -f "$(2): %e s" -o $(LOGS)/$(1).time $$(call run_pnr,flow/$(2).tcl,$(LOGS)/$(1).log)
+	@echo "$(basename $(notdir $(2)))"
+	@/usr/bin/time -f "$(basename $(notdir $(2))): %e s" -o $(LOGS)/$(1).time $$(call run_pnr,$(2),$(LOGS)/$(1).log)
 	@cat $(LOGS)/$(1).time
 endef
-$(eval $(call layout_stage,2_floorplan,floorplan,$(BUILD)/1_synth/sokcho_dm.v))
-$(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_floorplan.odb))
-$(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb))
-$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb))
-$(eval $(call layout_stage,6_place,place,$(BUILD)/5_scan_stitch.odb))
-$(eval $(call layout_stage,7_clock_tree,clock_tree,$(BUILD)/6_place.odb flow/scan_reorder.tcl))
-$(eval $(call layout_stage,8_global_route,global_route,$(BUILD)/7_clock_tree.odb))
-$(eval $(call layout_stage,9_route,route,$(BUILD)/8_global_route.odb))
-$(eval $(call layout_stage,10_eco,eco,$(BUILD)/9_route.odb))
+$(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT),$(BUILD)/1_synth/$(TOP).v))
+$(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_floorplan.odb))
+$(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(BUILD)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))
+$(eval $(call layout_stage,6_place,flow/place.tcl,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_clock_tree,flow/clock_tree.tcl,$(BUILD)/6_place.odb flow/scan_reorder.tcl))
+$(eval $(call layout_stage,8_global_route,flow/global_route.tcl,$(BUILD)/7_clock_tree.odb))
+$(eval $(call layout_stage,9_route,flow/route.tcl,$(BUILD)/8_global_route.odb))
+$(eval $(call layout_stage,10_eco,flow/eco.tcl,$(BUILD)/9_route.odb))
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan-swap: $(BUILD)/3_scan_swap.odb
@@ -80,19 +86,19 @@ eco: $(ROUTED).odb
 
 # Routed views under the names that sign-off reads
 FINAL := $(BUILD)/final
-$(FINAL)/sokcho_dm.def: $(ROUTED).odb
+$(FINAL)/$(TOP).def: $(ROUTED).odb
 	@mkdir -p $(@D)
-	@for view in def v spef; do cp $(ROUTED).$$view $(FINAL)/sokcho_dm.$$view; done
+	@for view in def v spef; do cp $(ROUTED).$$view $(FINAL)/$(TOP).$$view; done
 
 # GDS from the routed DEF and the kit's cell layouts
-gds: $(FINAL)/sokcho_dm.gds
-$(FINAL)/sokcho_dm.gds: $(FINAL)/sokcho_dm.def flow/stream_gds.py
+gds: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 	@echo "gds"
 	@/usr/bin/time -f "gds: %e s" -o $(LOGS)/11_gds.time $(call run_stream,$<,$@,$(LOGS)/10_gds.log)
 	@cat $(LOGS)/11_gds.time
 
 # Routed views and their checks
-final: $(FINAL)/sokcho_dm.gds clock-check
+final: $(FINAL)/$(TOP).gds clock-check
 	@STAGE_DB=$(ROUTED).odb STAGE_TREE=1 STAGE_SPEF=$(ROUTED).spef \
 	  $(call run_pnr,scripts/stage_corners.tcl,$(LOGS)/final_corners.log)
 	@grep -h "worst slack" $(LOGS)/final_corners.log
@@ -125,8 +131,8 @@ EQUIV_DIR := $(BUILD)/equivalence
 equivalence: $(BUILD)/6_place.odb
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	@cp -r $(BUILD)/1_synth/stages $(EQUIV_DIR)/inputs/stages
-	@cp $(BUILD)/1_synth/reference/sokcho_dm.v $(EQUIV_DIR)/inputs/reference.v
-	@cp $(BUILD)/1_synth/reference/sokcho_dm.v.boxes $(EQUIV_DIR)/inputs/reference.v.boxes
+	@cp $(BUILD)/1_synth/reference/$(TOP).v $(EQUIV_DIR)/inputs/reference.v
+	@cp $(BUILD)/1_synth/reference/$(TOP).v.boxes $(EQUIV_DIR)/inputs/reference.v.boxes
 	@cp $(BUILD)/1_synth/reference/findings.txt $(EQUIV_DIR)/inputs/reference.findings
 	@NETLIST_DB=$(BUILD)/6_place.odb NETLIST_V=$(EQUIV_DIR)/inputs/netlist.v \
 	  $(call run_pnr,scripts/equivalence_netlist.tcl,$(LOGS)/equivalence_netlist.log)
@@ -236,11 +242,11 @@ HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_CORNERS := ss ff
 handoff: $(RELEASE_DB)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_CHECK)
-	@cp $(RELEASE_NETLIST) $(HANDOFF_DIR)/sokcho_dm.v
-	@cp $(RELEASE_SPEF) $(HANDOFF_DIR)/sokcho_dm.spef
-	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do cp $$sdc $(HANDOFF_DIR)/sokcho_dm_$$(basename $$sdc); done
+	@cp $(RELEASE_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+	@cp $(RELEASE_SPEF) $(HANDOFF_DIR)/$(TOP).spef
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do cp $$sdc $(HANDOFF_DIR)/$(TOP)_$$(basename $$sdc); done
 	@echo "gds"
-	@$(call run_stream,$(RELEASE_DEF),$(HANDOFF_DIR)/sokcho_dm.gds,$(LOGS)/handoff_gds.log)
+	@$(call run_stream,$(RELEASE_DEF),$(HANDOFF_DIR)/$(TOP).gds,$(LOGS)/handoff_gds.log)
 	@echo "abstract LEF"
 	@$(call run_pnr,flow/handoff_lef.tcl,$(LOGS)/handoff_lef.log)
 	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
@@ -259,7 +265,7 @@ handoff: $(RELEASE_DB)
 	    $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/handoff_slack_$$corner.log); \
 	done
 	@SETUP_ROWS=$(HANDOFF_CHECK)/stage_slack_ss.rows HOLD_ROWS=$(HANDOFF_CHECK)/stage_slack_ff.rows \
-	  SLACK_TABLE=$(HANDOFF_DIR)/sokcho_dm_stage_slack.txt SLACK_SOURCE=$(RELEASE_DB) \
+	  SLACK_TABLE=$(HANDOFF_DIR)/$(TOP)_stage_slack.txt SLACK_SOURCE=$(RELEASE_DB) \
 	  $(call run_timer,scripts/slack_table.tcl,$(LOGS)/handoff_slack_table.log)
 	@echo "views in $(HANDOFF_DIR): $$(ls $(HANDOFF_DIR) | tr '\n' ' ')"
 	@$(MAKE) --no-print-directory handoff-check
@@ -272,7 +278,7 @@ handoff: $(RELEASE_DB)
 # mode) with it. The wrapper takes the false path to scan_out from the integration notes,
 # in place of the SDC's own, which names ports that a top does not have.
 handoff-check:
-	@CHECK_DIR=$(HANDOFF_CHECK) ABSTRACT_LEF=$(HANDOFF_DIR)/sokcho_dm.lef \
+	@CHECK_DIR=$(HANDOFF_CHECK) ABSTRACT_LEF=$(HANDOFF_DIR)/$(TOP).lef \
 	  $(call run_pnr,scripts/check_abstract.tcl,$(LOGS)/check_abstract.log)
 	@grep -h "^ok\|^MISS\|^abstract check" $(LOGS)/check_abstract.log
 	@status=0; \
@@ -284,7 +290,7 @@ handoff-check:
 	  for corner in $(HANDOFF_CORNERS); do \
 	    PORT_CORNER=$$corner PORT_SDC=$(HANDOFF_CHECK)/$${mode}_block.sdc PORT_TIMING=$(HANDOFF_CHECK)/block_$${mode}_$$corner.ports \
 	      $(call run_pnr,scripts/block_port_timing.tcl,$(LOGS)/block_ports_$${mode}_$$corner.log); \
-	    TIMING_MODEL=$(HANDOFF_DIR)/sokcho_dm_$${mode}_$$corner.lib TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    TIMING_MODEL=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.lib TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 	      TIMING_SDC=$(HANDOFF_CHECK)/$${mode}_wrapper.sdc PORT_TIMING=$(HANDOFF_CHECK)/block_$${mode}_$$corner.ports \
 	      CHECK_DIR=$(HANDOFF_CHECK) $(TIMER_CMD) scripts/check_timing_models.tcl > $(LOGS)/check_model_$${mode}_$$corner.log 2>&1 \
 	      || status=1; \
@@ -298,17 +304,17 @@ handoff-check:
 HANDOFF_DAMAGED := $(HANDOFF_CHECK)/damaged
 handoff-check-fails:
 	@mkdir -p $(HANDOFF_DAMAGED)
-	@DAMAGE_LEF=$(HANDOFF_DIR)/sokcho_dm.lef DAMAGED_LEF=$(HANDOFF_DAMAGED)/sokcho_dm.lef \
-	  DAMAGE_MODEL=$(HANDOFF_DIR)/sokcho_dm_func_ss.lib DAMAGED_MODEL=$(HANDOFF_DAMAGED)/sokcho_dm_func_ss.lib \
+	@DAMAGE_LEF=$(HANDOFF_DIR)/$(TOP).lef DAMAGED_LEF=$(HANDOFF_DAMAGED)/$(TOP).lef \
+	  DAMAGE_MODEL=$(HANDOFF_DIR)/$(TOP)_func_ss.lib DAMAGED_MODEL=$(HANDOFF_DAMAGED)/$(TOP)_func_ss.lib \
 	  $(call run_timer,scripts/damage_views.tcl,$(LOGS)/damage_views.log)
-	@if CHECK_DIR=$(HANDOFF_DAMAGED) ABSTRACT_LEF=$(HANDOFF_DAMAGED)/sokcho_dm.lef \
+	@if CHECK_DIR=$(HANDOFF_DAMAGED) ABSTRACT_LEF=$(HANDOFF_DAMAGED)/$(TOP).lef \
 	  $(PNR_CMD) scripts/check_abstract.tcl > $(LOGS)/check_abstract_damaged.log 2>&1; then \
 	  echo "abstract check passed a damaged abstract"; exit 1; fi
 	@for symptom in "port s_axis_tdata.5.:" "obstructions also on M8"; do \
 	  grep -q "^MISS $$symptom" $(LOGS)/check_abstract_damaged.log || { echo "abstract check missed: $$symptom"; exit 1; }; \
 	done
 	@grep -h "^MISS" $(LOGS)/check_abstract_damaged.log; echo "abstract check failed on the damaged copy, as it must"
-	@if TIMING_MODEL=$(HANDOFF_DAMAGED)/sokcho_dm_func_ss.lib TIMING_MODE=func TIMING_CORNER=ss \
+	@if TIMING_MODEL=$(HANDOFF_DAMAGED)/$(TOP)_func_ss.lib TIMING_MODE=func TIMING_CORNER=ss \
 	  TIMING_SDC=$(HANDOFF_CHECK)/func_wrapper.sdc PORT_TIMING=$(HANDOFF_CHECK)/block_func_ss.ports CHECK_DIR=$(HANDOFF_CHECK) \
 	  $(TIMER_CMD) scripts/check_timing_models.tcl > $(LOGS)/check_model_damaged.log 2>&1; then \
 	  echo "timing model check passed a damaged model"; exit 1; fi
@@ -334,7 +340,7 @@ $(BUILD)/6_place.v: $(BUILD)/6_place.odb
 stage-picture: $(BUILD)/stage_columns.png
 $(BUILD)/stage_columns.png: $(BUILD)/6_place.v scripts/stage_picture.py
 	@$(call stage_picture,$(BUILD)/6_place.def,$<) --png $@ \
-	  --title "sokcho_dm, placed: standard cells by pipeline stage" > $(BUILD)/stage_columns.txt
+	  --title "$(TOP), placed: standard cells by pipeline stage" > $(BUILD)/stage_columns.txt
 	@cat $(BUILD)/stage_columns.txt
 
 # The same script must stop on a layout whose registers carry no stage in their names
@@ -364,7 +370,7 @@ worst-paths: $(ROUTED).odb
 
 # Cells that placement, the clock tree and repair added to the synthesized netlist, by class
 cell-growth: $(ROUTED).odb
-	@python3 scripts/cell_growth.py $(BUILD)/1_synth/sokcho_dm.v $(ROUTED).v | tee $(BUILD)/cell_growth.txt
+	@python3 scripts/cell_growth.py $(BUILD)/1_synth/$(TOP).v $(ROUTED).v | tee $(BUILD)/cell_growth.txt
 
 # Endpoints that each exception of both modes covers on the routed layout, by class;
 # only the scan input bound may cover a pixel-path endpoint

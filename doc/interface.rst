@@ -12,9 +12,11 @@ design is in the plan.
 Ports
 -----
 
-``LANES`` is 1 in this design, chosen at the first synthesis (see the plan).
-A lane carries one pixel a cycle, so the block takes 1.125 Gpixel/s, which
-carries 3840 x 2160 at 120 Hz.
+``LANES`` is 1 in releases 1.0 and 1.1, chosen at the first synthesis (see
+the plan). A lane carries one pixel a cycle, so the block takes 1.125
+Gpixel/s, which carries 3840 x 2160 at 120 Hz. Release 2.0, the derivative
+``sokcho_dm_x2``, has two lanes; its differences are listed at the end of
+this document.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +527,61 @@ Chain 4 has 538 flops from release 1.1 on, since the interrupt enable ECO put
 its nine new flops into it; in release 1.0 it has 529.
 The scan flops have an inverting output, so a chain may invert its data.
 Clock gates are transparent while ``scan_en`` is high.
+
+Two-lane derivative for 8K60 (``sokcho_dm_x2``)
+-----------------------------------------------
+
+Release 2.0 is a block of its own, ``sokcho_dm_x2``, for the 8K60 products. It
+has the function of release 1.1 (with ``IRQ_ENABLE``) at two lanes: a beat
+carries two pixels, so the block takes 2.25 Gpixel/s at the same 1.125 GHz.
+An 8K frame (7680 x 4320) then takes 16.59 M of the 18.75 M ``pclk`` cycles of
+a 60 Hz frame. Two lanes are its only setting. Everything above holds for it
+with ``LANES`` = 2, and with these differences, which are all that software or
+the SoC can see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Releases 1.0 and 1.1 (``sokcho_dm``)
+     - Release 2.0 (``sokcho_dm_x2``)
+   * - ``s_axis_tdata``, ``m_axis_tdata``
+     - [35:0], one pixel a beat
+     - [71:0], two pixels a beat: pixel 0, the first in raster order, in
+       [35:0] and pixel 1, the next, in [71:36], each laid out as above
+   * - Beats per line
+     - ``width``: 128 to 7680
+     - ``width / 2``: 64 to 3840
+   * - Throughput
+     - 1.125 Gpixel/s (3840 x 2160 at 120 Hz)
+     - 2.25 Gpixel/s (7680 x 4320 at 60 Hz)
+   * - ``ID``
+     - 0x5344_4D01 (release 1.0), 0x5344_4D02 (release 1.1)
+     - 0x5344_4D12
+   * - Scan chains
+     - 16 on ``pclk`` of 529 or 530 flops (chain 4: 538 from release 1.1
+       on), one on ``cfg_clk`` of 91
+     - 16 on ``pclk`` of 616 or 617 flops, one on ``cfg_clk`` of 91
+
+The low byte of ``ID`` tells the releases apart: bits [3:0] are the register
+map's revision (1 without ``IRQ_ENABLE``, 2 with it) and bits [7:4] are the
+number of lanes less one. Software that looks for ``IRQ_ENABLE`` should test
+``ID[3:0]`` >= 2 rather than one ``ID`` value; the derivative has
+``IRQ_ENABLE`` with the reset value, access and behaviour given above.
+
+What is the same: the register map and every register's reset value and
+access (but ``ID``), the commit rules, the statistics (minimum, maximum and
+sum over all pixels of a frame, of both lanes), the tone fit and its
+deadline, the vertical blanking of at least 4,200 cycles, the latency of 15
+cycles from the input port register to the output port register, the
+interrupt, the resets and where requests meet, the clocks, the port timing
+budgets and the pin edges. Each pixel is mapped as one lane maps it: local
+detail, block sums and means are taken over the same pixels of the frame,
+whichever lane carries them. The geometry's rules are unchanged, so a line
+has an even number of beats and ``tlast`` falls on the beat that carries its
+last two pixels.
+
+The derivative also carries spare cells for later metal-only changes. They
+are connected to nothing that software or a port can reach, and are in no
+scan chain.

@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "sokcho_dm"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -10,8 +11,8 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 source [file dirname [info script]]/libraries.tcl
 
-read_verilog $build/1_synth/sokcho_dm.v
-link_design sokcho_dm
+read_verilog $build/1_synth/$top.v
+link_design $top
 read_sdc $::env(SDC_FUNC)
 
 set db [ord::get_db]

@@ -1,10 +1,11 @@
 # Abstract LEF of the release database
 
 read_db $::env(RELEASE_DB)
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "sokcho_dm"}]
 
 # Each layer that the block uses (M1 to M7) is closed over the whole die rather than
 # around its shapes, so the top routes over the block on M8 and M9 only.
-set lef $::env(HANDOFF_DIR)/sokcho_dm.lef
+set lef $::env(HANDOFF_DIR)/$top.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # Implant obstructions

@@ -3,6 +3,7 @@
 set handoff $::env(HANDOFF_DIR)
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set mode $::env(HANDOFF_MODE)
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "sokcho_dm"}]
 
 # One corner a session
 # With both corners loaded, the fast model takes the slow clock-to-output delays,
@@ -20,5 +21,5 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RELEASE_SPEF)
 
-set name sokcho_dm_${mode}_[string tolower $corner]
-write_timing_model -library_name $name -cell_name sokcho_dm $handoff/$name.lib
+set name ${top}_${mode}_[string tolower $corner]
+write_timing_model -library_name $name -cell_name $top $handoff/$name.lib

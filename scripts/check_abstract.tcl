@@ -8,12 +8,13 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(RELEASE_DEF)
 read_lef -library $::env(ABSTRACT_LEF)
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "sokcho_dm"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster sokcho_dm]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-    puts "MISS no macro sokcho_dm in $::env(ABSTRACT_LEF)"
+    puts "MISS no macro $top in $::env(ABSTRACT_LEF)"
     exit 1
 }
 
@@ -164,8 +165,8 @@ foreach mterm [$master getMTerms] {
     dict set directions $base [string tolower [$mterm getIoType]]
     dict lappend buses $base $bit
 }
-set file [open $::env(CHECK_DIR)/sokcho_dm_check.v w]
-puts $file "module sokcho_dm_check ([join [dict keys $buses] ", "]);"
+set file [open $::env(CHECK_DIR)/${top}_check.v w]
+puts $file "module ${top}_check ([join [dict keys $buses] ", "]);"
 dict for {base bits} $buses {
     set range ""
     if {[lindex $bits 0] ne ""} {
@@ -173,7 +174,7 @@ dict for {base bits} $buses {
     }
     puts $file "  [dict get $directions $base] $range$base;"
 }
-puts $file "  sokcho_dm block ([join [lmap base [dict keys $buses] { format ".%s(%s)" $base $base }] ", "]);"
+puts $file "  $top block ([join [lmap base [dict keys $buses] { format ".%s(%s)" $base $base }] ", "]);"
 puts $file "endmodule"
 close $file
 

@@ -4,6 +4,7 @@
 set corner [string toupper $::env(TIMING_CORNER)]
 set mode $::env(TIMING_MODE)
 set label "$mode $corner"
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "sokcho_dm"}]
 set tolerance [expr {[info exists ::env(TIMING_TOLERANCE)] ? $::env(TIMING_TOLERANCE) : 5.0}]
 
 # Wrapper
@@ -14,8 +15,8 @@ read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib.gz]
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $::env(TIMING_MODEL)
-read_verilog $::env(CHECK_DIR)/sokcho_dm_check.v
-link_design sokcho_dm_check
+read_verilog $::env(CHECK_DIR)/${top}_check.v
+link_design ${top}_check
 
 set failures 0
 proc verdict {ok text} {
@@ -25,7 +26,7 @@ proc verdict {ok text} {
 
 # Pins
 # Every signal pin of the abstract, with its direction
-set cell [get_lib_cells */sokcho_dm]
+set cell [get_lib_cells */$top]
 set missing {}
 set turned {}
 foreach port [get_ports *] {

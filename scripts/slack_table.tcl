@@ -27,7 +27,7 @@ set spread_limit 120.0
 set spread 0.0
 set spread_stage ""
 set lines [list \
-    "# Slack by pipeline stage of sokcho_dm, written by scripts/stage_slack.tcl and scripts/slack_table.tcl (make handoff) from $::env(SLACK_SOURCE)" \
+    "# Slack by pipeline stage of [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "sokcho_dm"}], written by scripts/stage_slack.tcl and scripts/slack_table.tcl (make handoff) from $::env(SLACK_SOURCE)" \
     "# Functional mode, routed parasitics, propagated clocks, one corner a session, times in ps" \
     "" \
     [format "%-26s %9s %14s %14s %13s" Stage Endpoints "Setup at SS" "Behind worst" "Hold at FF"]]
