@@ -42,7 +42,11 @@ all: final
 inputs_hash = mkdir -p $(LOGS); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS)
+# Spare cells, which the derivative places before global routing
+SPARE_CELLS ?=
+export SPARE_CELLS
+
+SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS) $(SPARE_CELLS)
 
 # Synthesis
 $(BUILD)/1_synth.sha: FORCE

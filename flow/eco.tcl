@@ -45,8 +45,16 @@ foreach line [concat $added $resized] { puts "eco:   $line" }
 foreach name $removed { puts "eco:   $name removed" }
 
 # Filler
-# Taps stay where they are, and filler closes every other gap in the rows.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Taps stay where they are, and filler closes every other gap in the rows. A gap
+# beside an SLVT cell takes SLVT filler, so that the implant stays whole.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+        break
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -15,6 +15,11 @@ set_wire_rc -clock -layer M5
 # Signal on M2 to M7, clock trunks on M5 and M6
 set_routing_layers -signal M2-M7 -clock M5-M6
 
+# Spare cells, where the design has them
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    source $::env(SPARE_CELLS)
+}
+
 # Capacity adjustments
 # Set from the congestion report of a route at a flat 0.25, where M4 carried the
 # most demand (26%) and M5 and M7 under 10%. M2 gets the largest cut, since its

@@ -9,6 +9,17 @@ read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7
 
+# Placement fences steer global placement only. They are removed before repair, since
+# the placer keeps every cell that is not a member out of them, buffers and the clock
+# tree's cells included.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Port buffers and electrical repair, in LVT
 # The stitch left the scan_in nets unbuffered, and scan_en reaches every scan flop and clock gate; repair_design gives both their trees.
 buffer_ports

@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
     set orient [$inst getOrient]
     lassign [$inst getLocation] x y
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -36,6 +37,9 @@ foreach inst [$block getInsts] {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus $status
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$inst findITerm $pin] connect $net

@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 STAGE_NAME = re.compile(r"_s(\d\d)_")
+LANE_UNIT = re.compile(r"g_lane\[(\d+)\]")
 SCAN_PINS = {"SE", "SI"}
 BUS_BIT = re.compile(r"\[\d+\]$")
 
@@ -301,7 +302,29 @@ def assign_stages(instances, drivers):
             shared += 1
             if best != min(by_stage):
                 moved += 1
-    return stages, registers, stage_of, unit_of, shared, moved
+    lanes_of = {name: {LANE_UNIT.search(unit).group(1) if LANE_UNIT.search(unit) else None
+                       for _, unit in counts} for name, counts in reached.items()}
+    return stages, registers, stage_of, unit_of, shared, moved, lanes_of
+
+
+# A lane's cells are its registers and the logic that only its own registers read;
+# logic that also feeds the other lane or a shared unit is left grey.
+def lane_cells(lane, stage_of, unit_of, registers, stages, lanes_of):
+    def in_lane(name):
+        if name in lanes_of:
+            return lanes_of[name] == {str(lane)}
+        match = LANE_UNIT.search(unit_of[name])
+        return match is not None and int(match.group(1)) == lane
+
+    stage_of = {name: stage for name, stage in stage_of.items() if in_lane(name)}
+    if not stage_of:
+        raise InputError(f"no cell belongs to a unit of lane {lane} (g_lane[{lane}])")
+    unit_of = {name: unit_of[name] for name in stage_of}
+    registers = {stage: [register for register in registers[stage] if register.name in stage_of]
+                 for stage in stages}
+    stages = [stage for stage in stages if registers[stage]]
+    stage_of = {name: stage for name, stage in stage_of.items() if stage in stages}
+    return stages, stage_of, unit_of, registers
 
 
 def unit_name(register):
@@ -326,6 +349,8 @@ def position_row(cells):
         "y": sum(ys) / len(ys),
         "x_low": percentile(xs, 0.1),
         "x_high": percentile(xs, 0.9),
+        "y_low": percentile(ys, 0.1),
+        "y_high": percentile(ys, 0.9),
     }
 
 
@@ -354,13 +379,21 @@ def unit_table(stage_of, unit_of, instances):
     return sorted(rows, key=lambda row: (row["stage"], -row["cells"]))
 
 
-def print_table(rows, counts):
+def print_table(rows, counts, lane=None):
     print("Placed cells                   %6d" % counts["placed"])
     print("  with a stage                 %6d" % counts["staged"])
     print("  without a stage              %6d" % (counts["placed"] - counts["staged"]))
     print("Logic reaching several stages  %6d, %d of them drawn later than their earliest stage" % (
         counts["shared"], counts["moved"]))
     print()
+    if lane is not None:
+        print("Lane %d: the cells of its own units (g_lane[%d]) by stage" % (lane, lane))
+        print("Stage  Registers  Logic  Cells  Centroid x  Centroid y  80% of cells in x  80% of cells in y")
+        for row in rows:
+            print("s%02d    %9d  %5d  %5d  %10.1f  %10.1f  %6.1f to %6.1f    %6.1f to %6.1f" % (
+                row["stage"], row["registers"], row["logic"], row["cells"], row["x"], row["y"],
+                row["x_low"], row["x_high"], row["y_low"], row["y_high"]))
+        return
     print("Stage  Registers  Logic  Cells  Centroid x  Centroid y  80% of cells in x")
     for row in rows:
         print("s%02d    %9d  %5d  %5d  %10.1f  %10.1f  %6.1f to %6.1f" % (
@@ -501,6 +534,7 @@ def main():
     parser.add_argument("--png", help="picture to write")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--title", default="", help="line above the die")
+    parser.add_argument("--lane", type=int, help="colour only the cells of this lane's units (g_lane[N])")
     args = parser.parse_args()
 
     try:
@@ -512,7 +546,9 @@ def main():
             raise InputError(f"{len(unplaced)} cells are not placed, for example {unplaced[0]}")
         connections = read_netlist(args.netlist)
         drivers = connect(instances, connections, masters)
-        stages, registers, stage_of, unit_of, shared, moved = assign_stages(instances, drivers)
+        stages, registers, stage_of, unit_of, shared, moved, lanes_of = assign_stages(instances, drivers)
+        if args.lane is not None:
+            stages, stage_of, unit_of, registers = lane_cells(args.lane, stage_of, unit_of, registers, stages, lanes_of)
     except (InputError, OSError) as error:
         print(f"stage picture: {error}", file=sys.stderr)
         return 1
@@ -520,7 +556,7 @@ def main():
     rows = stage_table(stages, registers, stage_of, instances)
     placed = sum(1 for instance in instances.values()
                  if not instance.master.is_physical() and not instance.master.is_block())
-    print_table(rows, {"placed": placed, "staged": len(stage_of), "shared": shared, "moved": moved})
+    print_table(rows, {"placed": placed, "staged": len(stage_of), "shared": shared, "moved": moved}, args.lane)
     print()
     print_units(unit_table(stage_of, unit_of, instances))
     if args.png:
