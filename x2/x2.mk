@@ -17,11 +17,11 @@ X2_CONFIG := signoff/sokcho_dm_x2.toml
 
 # The derivative's settings for a run of this Makefile on its build folder
 X2_MAKE = $(MAKE) --no-print-directory BUILD=$(X2_BUILD) TOP=sokcho_dm_x2 LANES=2 SYNTH_PARAMETERS= \
-	DESIGN_JSON=$(X2_DESIGN_JSON) SIGNOFF_CONFIG=$(X2_CONFIG) FLOORPLAN_SCRIPT=$(X2_DIR)/floorplan.tcl \
+	DESIGN_JSON=$(X2_DESIGN_JSON) SIGNOFF_CONFIG=$(X2_CONFIG) FLOORPLAN_SCRIPT=$(X2_DIR)/floorplan.tcl SPARE_CELLS=$(X2_DIR)/spares.tcl \
 	BENCH_FILES="$(X2_SOURCE)/tb/bench_checks.sv $(X2_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(X2_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(X2_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: x2-source x2-bench x2-function
+.PHONY: x2-source x2-bench x2-function x2-lane-pictures
 
 # Patched copy, with its cases and its design description
 $(X2_BUILD)/source.sha: FORCE
@@ -48,3 +48,13 @@ x2-function: $(X2_DESIGN_JSON)
 # Any other target of this Makefile on the derivative: make x2-synth, x2-place, x2-route ...
 x2-%: $(X2_DESIGN_JSON) FORCE
 	@$(X2_MAKE) $*
+
+# Placed cells of each lane coloured by stage, with the table of each lane's stages
+x2-lane-pictures: $(X2_DESIGN_JSON)
+	@$(X2_MAKE) $(X2_BUILD)/6_place.v
+	@for lane in 0 1; do \
+	  $(call stage_picture,$(X2_BUILD)/6_place.def,$(X2_BUILD)/6_place.v) --lane $$lane \
+	    --png $(X2_BUILD)/stage_lane$$lane.png --title "sokcho_dm_x2, placed: lane $$lane's cells by pipeline stage" \
+	    > $(X2_BUILD)/stage_lane$$lane.txt || exit 1; \
+	  sed -n '/^Lane/,/^$$/p' $(X2_BUILD)/stage_lane$$lane.txt; \
+	done
