@@ -10,7 +10,7 @@
 X2_DIR := x2
 X2_BUILD := $(BUILD)/x2
 X2_SOURCE := $(X2_BUILD)/src
-X2_PATCHES := $(ECO_PATCHES) $(X2_DIR)/rtl.patch $(X2_DIR)/model.patch $(X2_DIR)/tb.patch
+X2_PATCHES := $(ECO_PATCHES) $(X2_DIR)/rtl.patch $(X2_DIR)/model.patch $(X2_DIR)/tb.patch $(X2_DIR)/runs.patch
 X2_RUNS := $(ECO_DIR)/bench_runs.txt $(X2_DIR)/bench_runs.txt
 X2_DESIGN_JSON := $(X2_BUILD)/design.json
 X2_CONFIG := signoff/sokcho_dm_x2.toml
