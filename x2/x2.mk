@@ -21,7 +21,7 @@ X2_MAKE = $(MAKE) --no-print-directory BUILD=$(X2_BUILD) TOP=sokcho_dm_x2 LANES=
 	BENCH_FILES="$(X2_SOURCE)/tb/bench_checks.sv $(X2_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(X2_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(X2_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: x2-source x2-bench x2-function x2-lane-pictures
+.PHONY: x2-source x2-bench x2-bench-fails bench-lane-fails x2-function x2-lane-pictures
 
 # Patched copy, with its cases and its design description
 $(X2_BUILD)/source.sha: FORCE
@@ -48,6 +48,133 @@ x2-function: $(X2_DESIGN_JSON)
 # Any other target of this Makefile on the derivative: make x2-synth, x2-place, x2-route ...
 x2-%: $(X2_DESIGN_JSON) FORCE
 	@$(X2_MAKE) $*
+
+# Damaged copies of the derivative's RTL: the file, the damage, the checker's
+# message that must follow and the runs that must fail with it. The RTL files are
+# those of the derivative's copy, as its design description lists them.
+x2_rtl = $(filter %/rtl/$(1),$(RTL_FILES))
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.split()[0][6:] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+
+# lanes swapped or stuck at either port, which every run must catch
+DAMAGE_out_swap_FILE = $(call x2_rtl,sokcho_dm_x2.v)
+DAMAGE_out_swap_SED = s/(m_axis_tdata\[36\*lane +: 36\])/(m_axis_tdata[36*(1-lane) +: 36])/
+DAMAGE_out_swap_SAYS = (lanes swapped)
+DAMAGE_out_swap_RUNS = $(BENCH_RUNS)
+DAMAGE_in_swap_FILE = $(call x2_rtl,sokcho_dm_x2.v)
+DAMAGE_in_swap_SED = s/(pixel_s00_q\[36\*lane +: 36\])/(pixel_s00_q[36*(1-lane) +: 36])/
+DAMAGE_in_swap_SAYS = (lanes swapped)
+DAMAGE_in_swap_RUNS = $(BENCH_RUNS)
+DAMAGE_out_stuck_FILE = $(call x2_rtl,sokcho_dm_x2.v)
+DAMAGE_out_stuck_SED = s/(m_axis_tdata\[36\*lane +: 36\])/(lane_out[36*lane +: 36])/; \
+	s/^    localparam LANES = 2;/&\n    wire [71:0] lane_out;\n    assign m_axis_tdata = {2{lane_out[35:0]}};/
+DAMAGE_out_stuck_SAYS = (pixel 1 repeats pixel 0)
+DAMAGE_out_stuck_RUNS = $(BENCH_RUNS)
+DAMAGE_in_stuck_FILE = $(call x2_rtl,sokcho_dm_x2.v)
+DAMAGE_in_stuck_SED = s/(pixel_s00_q\[36\*lane +: 36\])/(pixel_s00_q[35:0])/
+DAMAGE_in_stuck_SAYS = pixel 1 repeats pixel 0)
+DAMAGE_in_stuck_RUNS = $(BENCH_RUNS)
+
+# statistics and local detail over the pixels of a beat, and the widest line
+DAMAGE_stats_FILE = $(call x2_rtl,frame_stats.v)
+DAMAGE_stats_SED = s/for (lane = 1; lane < LANES;/for (lane = 1; lane < 1;/
+DAMAGE_stats_SAYS = read of 04[0-3] returned
+DAMAGE_stats_RUNS = lane_stats
+DAMAGE_pair_sum_FILE = $(call x2_rtl,detail_block_sums.v)
+DAMAGE_pair_sum_SED = s/intensity_s09\[12\*lane +: 12\]}/intensity_s09[11:0]}/
+DAMAGE_pair_sum_SAYS = ^ERROR.*: beat [0-9]*: got
+DAMAGE_pair_sum_RUNS = block_edges
+DAMAGE_block_shift_FILE = $(call x2_rtl,detail_block_sums.v)
+DAMAGE_block_shift_SED = s/block_phase = phase_s08 & BLOCK_LAST;/block_phase = (phase_s08 - 5'd1) \& BLOCK_LAST;/
+DAMAGE_block_shift_SAYS = ^ERROR.*: beat [0-9]*: got
+DAMAGE_block_shift_RUNS = block_edges
+DAMAGE_pair_weights_FILE = $(call x2_rtl,detail_blur_window.v)
+DAMAGE_pair_weights_SED = s/offset = pixel\[2:0\] + lane\[2:0\];/offset = pixel[2:0];/
+DAMAGE_pair_weights_SAYS = ^ERROR.*: beat [0-9]*: got
+DAMAGE_pair_weights_RUNS = block_edges
+DAMAGE_sum_address_FILE = $(call x2_rtl,detail_block_sums.v)
+DAMAGE_sum_address_SED = s/sum_addr_s09_q <= word_s08;/sum_addr_s09_q <= {1'b0, word_s08[6:0]};/
+DAMAGE_sum_address_SAYS = ^ERROR.*: beat [0-9]*: got
+DAMAGE_sum_address_RUNS = line_widths
+
+# ID and IRQ_ENABLE
+DAMAGE_id_FILE = $(call x2_rtl,register_file.v)
+DAMAGE_id_SED = s/32'h5344_4D12/32'h5344_4D02/
+DAMAGE_id_SAYS = read of 000 returned 53444d02, expected 53444d12
+DAMAGE_id_RUNS = lane_resets
+DAMAGE_irq_enable_FILE = $(call x2_rtl,register_file.v)
+DAMAGE_irq_enable_SED = s/irq_enable_q <= 8'h01;/irq_enable_q <= 8'h00;/
+DAMAGE_irq_enable_SAYS = read of 004 returned 00000000, expected 00000001
+DAMAGE_irq_enable_RUNS = lane_resets
+
+# unknown output pixels and read data
+DAMAGE_lane_unknown_FILE = $(call x2_rtl,sokcho_dm_x2.v)
+DAMAGE_lane_unknown_SED = s/(pixel_s00_q\[36\*lane +: 36\])/(lane == 1 ? {36{1'bx}} : pixel_s00_q[36*lane +: 36])/
+DAMAGE_lane_unknown_SAYS = (pixel 1 unknown)
+DAMAGE_lane_unknown_RUNS = lane_stats
+DAMAGE_idle_unknown_FILE = $(call x2_rtl,ictcp_to_lms.v)
+DAMAGE_idle_unknown_SED = s/: 36'd0;/: 36'bx;/
+DAMAGE_idle_unknown_SAYS = m_axis_tdata x*_x* while m_axis_tvalid is low
+DAMAGE_idle_unknown_RUNS = gaps
+DAMAGE_id_unknown_FILE = $(call x2_rtl,register_file.v)
+DAMAGE_id_unknown_SED = s/32'h5344_4D12/32'h5344_4Dx2/
+DAMAGE_id_unknown_SAYS = read of 000 returned 53444dx2, expected 53444d12
+DAMAGE_id_unknown_RUNS = lane_resets
+LANE_DAMAGES = out_swap in_swap out_stuck in_stuck stats pair_sum block_shift pair_weights sum_address id irq_enable \
+	lane_unknown idle_unknown id_unknown
+
+# $(call run_lane_damage,NAME)
+run_lane_damage = dir=$(BENCH_DIR)/damaged_$(1); \
+	$(call copy_rtl,$$dir,$(DAMAGE_$(1)_FILE),$(DAMAGE_$(1)_SED)) || exit 1; \
+	for run in $(DAMAGE_$(1)_RUNS); do \
+	  log=$$dir/$$run.log; plusargs=$$(grep "^+test=$$run " $(BENCH_DIR)/runs.txt); \
+	  if $(call run_bench,$$dir,$$plusargs,$$log); then echo "$(1): $$run passed a damaged copy"; exit 1; fi; \
+	  grep -h -m 1 "$(DAMAGE_$(1)_SAYS)" $$log | sed "s/^/  $$run: /" | grep . \
+	    || { grep -h "^ERROR\|^BENCH" $$log | head -5; echo "$(1): $$run failed without the checker's message"; exit 1; }; \
+	done; \
+	echo "$(1): the damaged copy failed $(if $(filter-out $(DAMAGE_$(1)_RUNS),$(BENCH_RUNS)),$(DAMAGE_$(1)_RUNS),every run) with the checker's message, as it must"
+
+bench-lane-fails:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@$(foreach name,$(LANE_DAMAGES),$(call run_lane_damage,$(name));)
+
+# Damaged copies of the case generator, which must stop with its own message on the named run
+CASES_DAMAGE_same_pixels_FILE = tests/gen_cases.py
+CASES_DAMAGE_same_pixels_SED = s/return distinct_pairs(\[\[value\] \* width for _ in range(height)\])/return [[value] * width for _ in range(height)]/
+CASES_DAMAGE_same_pixels_SAYS = extremes: beat [0-9]* carries [0-9a-f]* in both lanes
+CASES_DAMAGE_same_pixels_RUN = extremes
+CASES_DAMAGE_same_outputs_FILE = model/sokcho_dm.py
+CASES_DAMAGE_same_outputs_SED = s/return lp | (mp << 12) | (sp << 24)/return 0/
+CASES_DAMAGE_same_outputs_SAYS = lane_stats: 0 beats whose output pixels depend on their own input alone differ
+CASES_DAMAGE_same_outputs_RUN = lane_stats
+CASES_DAMAGE_extremes_lane_FILE = tests/gen_cases.py
+CASES_DAMAGE_extremes_lane_SED = s/rows\[y\]\[dm.LANES \* x + lane\] = levels\[low\]/rows[y][dm.LANES * x + 1 - lane] = levels[low]/
+CASES_DAMAGE_extremes_lane_SAYS = lane_stats: minimum .* of lane 1 are not past the other lane
+CASES_DAMAGE_extremes_lane_RUN = lane_stats
+CASES_DAMAGE_plain_blocks_FILE = tests/gen_cases.py
+CASES_DAMAGE_plain_blocks_SED = s/case.frame(edge_picture(width, height, rng, kind))/case.frame(natural(width, height, rng))/
+CASES_DAMAGE_plain_blocks_SAYS = block_edges: frame from beat [0-9]*: a pair split shows in no beat of block
+CASES_DAMAGE_plain_blocks_RUN = block_edges
+CASES_DAMAGE_reset_window_FILE = tests/gen_cases.py
+CASES_DAMAGE_reset_window_SED = s/setup(case, width \/\/ 32, height \/\/ 8, 300, 3500, 0x50)$$/setup(case, width \/\/ 32, height \/\/ 8, 300, 3500, 0x50, gains)/
+CASES_DAMAGE_reset_window_SAYS = lane_resets: beat [0-9]* depends on where the pixel clock reset lands
+CASES_DAMAGE_reset_window_RUN = lane_resets
+CASES_DAMAGES = same_pixels same_outputs extremes_lane plain_blocks reset_window
+
+# $(call run_cases_damage,NAME)
+run_cases_damage = dir=$(X2_BUILD)/damaged_cases/$(1); log=$$dir/cases.log; file=$(CASES_DAMAGE_$(1)_FILE); \
+	rm -rf $$dir && mkdir -p $$dir/tests && cp -r $(X2_SOURCE)/model $$dir/ && cp $(X2_SOURCE)/tests/gen_cases.py $$dir/tests/ && \
+	sed -i "$(CASES_DAMAGE_$(1)_SED)" $$dir/$$file || exit 1; \
+	! cmp -s $(X2_SOURCE)/$$file $$dir/$$file || { echo "$(1): damage to $$file matched nothing"; exit 1; }; \
+	if python3 $$dir/tests/gen_cases.py $(CASES_DAMAGE_$(1)_RUN) > $$log 2>&1; then echo "$(1): the case generator passed a damaged copy"; exit 1; fi; \
+	grep -h -m 1 "$(CASES_DAMAGE_$(1)_SAYS)" $$log \
+	  || { tail -3 $$log; echo "$(1): the case generator stopped without its own message"; exit 1; }; \
+	echo "$(1): the case generator stopped on the damaged copy, as it must"
+
+# Every damaged copy of the generator and of the RTL must fail as it must
+x2-bench-fails: $(X2_DESIGN_JSON)
+	@$(foreach name,$(CASES_DAMAGES),$(call run_cases_damage,$(name));)
+	@$(X2_MAKE) bench-lane-fails BENCH_DIR=$(X2_BUILD)/bench
 
 # Placed cells of each lane coloured by stage, with the table of each lane's stages
 x2-lane-pictures: $(X2_DESIGN_JSON)
