@@ -44,7 +44,12 @@ inputs_hash = mkdir -p $(LOGS); { sha256sum $(1); echo '$(2)'; } | sha256sum > $
 
 # Spare cells, which the derivative places before global routing
 SPARE_CELLS ?=
-export SPARE_CELLS
+SPARE_LIST ?=
+export SPARE_CELLS SPARE_LIST
+
+# Stage tables split by lane, for the two-lane derivative
+STAGE_BY_LANE ?=
+export STAGE_BY_LANE
 
 SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS) $(SPARE_CELLS)
 
@@ -155,14 +160,18 @@ check: $(BUILD)/6_place.odb
 	  $(call run_pnr,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 	@grep -h "^ok\|^MISS\|^floorplan check" $(LOGS)/check_floorplan.log
 
-# The same check must fail on a damaged copy
+# The same check must fail on a damaged copy, with these misses among others
+CHECK_FAILS_SAYS ?= "256x128 mirrored"
 check-fails: $(BUILD)/6_place.odb
 	@CHECK_DB=$(BUILD)/6_place.odb DAMAGED_DB=$(BUILD)/damaged_place.odb \
 	  $(call run_pnr,scripts/damage_floorplan.tcl,$(LOGS)/damage_floorplan.log)
 	@if CHECK_DB=$(BUILD)/damaged_place.odb FLOORPLAN_DEF=$(BUILD)/3_scan_swap.def \
 	  $(PNR_CMD) scripts/check_floorplan.tcl > $(LOGS)/check_damaged.log 2>&1; then \
-	  echo "floorplan check passed a damaged database"; exit 1; \
-	else grep -h "^MISS" $(LOGS)/check_damaged.log; echo "floorplan check failed on the damaged copy, as it must"; fi
+	  echo "floorplan check passed a damaged database"; exit 1; fi
+	@for symptom in $(CHECK_FAILS_SAYS); do \
+	  grep -q "^MISS $$symptom" $(LOGS)/check_damaged.log || { echo "floorplan check missed: $$symptom"; exit 1; }; \
+	done
+	@grep -h "^MISS" $(LOGS)/check_damaged.log; echo "floorplan check failed on the damaged copy, as it must"
 
 # Per-stage slack table, SLVT share and utilization
 slack: $(BUILD)/6_place.odb

@@ -133,6 +133,22 @@ foreach bterm [$block getBTerms] {
     if {$want eq "west" && [[$bterm getBBox] yMax] > [$sum_ram_box yMin]} { lappend misplaced "$name beside the 256x128" }
 }
 check [expr {[llength $misplaced] == 0}] "pixel inputs west below the 256x128, outputs east, the rest south ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}])"
+# With two lanes, lane 0's pixel pins lie south of lane 1's on each edge.
+if {[$block findBTerm "s_axis_tdata\[71\]"] ne "NULL"} {
+    foreach prefix {s_axis_tdata m_axis_tdata} {
+        set lane0_top 0
+        set lane1_bottom [$die yMax]
+        for {set bit 0} {$bit < 72} {incr bit} {
+            set box [[$block findBTerm "$prefix\[$bit\]"] getBBox]
+            if {$bit < 36} {
+                set lane0_top [expr {max($lane0_top, [$box yMax])}]
+            } else {
+                set lane1_bottom [expr {min($lane1_bottom, [$box yMin])}]
+            }
+        }
+        check [expr {$lane0_top < $lane1_bottom}] [format "%s: lane 0 pins up to y %.2f um, lane 1 pins from y %.2f um" $prefix [um $lane0_top] [um $lane1_bottom]]
+    }
+}
 set clock_box [[$block findBTerm pclk] getBBox]
 set offset [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
 check [expr {[side [$block findBTerm pclk]] eq "south" && abs($offset) <= 2.0}] [format "pclk at the centre of the south edge (%.2f um off)" $offset]
@@ -161,10 +177,24 @@ proc source_of {net} {
     }
     return ""
 }
+# Spare cells (SPARE_LIST, where the design has them) stay off every chain.
+set spares [dict create]
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne "" && [file exists $::env(SPARE_LIST)]} {
+    set handle [open $::env(SPARE_LIST)]
+    foreach line [split [read $handle] \n] {
+        if {[llength $line]} { dict set spares [lindex $line 0] 1 }
+    }
+    close $handle
+}
 set next [dict create]
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[dict exists $spares [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     set from [source_of [[$inst findITerm SI] getNet]]
     if {$from ne ""} { dict set next $from [$inst getName] }
@@ -200,6 +230,10 @@ if {[llength $pclk_lengths]} {
     check [expr {$spread <= $spread_limit}] "pclk chains balanced: [tcl::mathfunc::min {*}$pclk_lengths] to [tcl::mathfunc::max {*}$pclk_lengths] flops (spread limit $spread_limit)"
 }
 check [expr {$stitched == $flops}] "every scan flop on a chain: $stitched of $flops"
+if {[dict size $spares]} {
+    set chained [lmap name [dict keys $spares] { if {[dict exists $next $name]} { set name } else continue }]
+    check [expr {[llength $chained] == 0}] "spare cells on no chain: [dict size $spares] listed, $spare_flops of them flops, [llength $chained] chained"
+}
 set plain [llength [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]]
 check [expr {$plain == 0}] "no flop without scan: $plain"
 

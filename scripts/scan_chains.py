@@ -30,7 +30,7 @@ def is_scan_flop(cell):
     return cell.startswith("SDFH")
 
 
-def trace_chains(instances):
+def trace_chains(instances, spares=frozenset()):
     drivers = {}
     for cell, name, pins in instances:
         for pin, net in pins.items():
@@ -72,9 +72,13 @@ def trace_chains(instances):
     clocks = {name: clock_of(pins.get("CLK", "")) for cell, name, pins in instances if is_scan_flop(cell)}
 
     following = {}
-    flops = [name for cell, name, pins in instances if is_scan_flop(cell)]
+    flops = [name for cell, name, pins in instances if is_scan_flop(cell) and name not in spares]
     for cell, name, pins in instances:
         if not is_scan_flop(cell):
+            continue
+        if name in spares:
+            if source_of(pins.get("SI", ""))[0] is not None:
+                raise SystemExit(f"scan: spare flop {name} takes its scan input from {source_of(pins['SI'])[0]}")
             continue
         source, inversions = source_of(pins.get("SI", ""))
         if source is None:
@@ -110,16 +114,25 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--include", help="SystemVerilog parameters for the testbench")
     parser.add_argument("--order", help="flop names, one chain a line")
+    parser.add_argument("--spares", help="list of spare cells (name first on each line), which no chain may hold")
     args = parser.parse_args()
 
-    chains, flops = trace_chains(read_netlist(args.netlist))
+    spares = set()
+    if args.spares:
+        with open(args.spares) as handle:
+            spares = {line.split()[0] for line in handle if line.strip()}
+    chains, flops = trace_chains(read_netlist(args.netlist), spares)
+    on_chains = {name for chain in chains for name in chain["flops"]}
+    if spares & on_chains:
+        sys.exit(f"scan chains: spare cells on a chain, such as {sorted(spares & on_chains)[0]}")
     stitched = sum(len(chain["flops"]) for chain in chains)
     print(f"{'chain':>5}  {'flops':>5}  {'inverts':>7}  {'end':8}  clock")
     for chain in chains:
         end = "scan_out" if chain["closed"] else "open"
         clock = ", ".join(chain["clocks"])
         print(f"{chain['index']:>5}  {len(chain['flops']):>5}  {chain['parity']:>7}  {end:8}  {clock}")
-    print(f"{stitched} of {len(flops)} scan flops on {len(chains)} chains")
+    print(f"{stitched} of {len(flops)} scan flops on {len(chains)} chains"
+          + (f", {len(spares)} spare cells on none" if spares else ""))
 
     if args.include:
         lengths = ", ".join(str(len(chain["flops"])) for chain in chains)

@@ -33,10 +33,10 @@ set lines [list \
     [format "%-26s %9s %14s %14s %13s" Stage Endpoints "Setup at SS" "Behind worst" "Hold at FF"]]
 lappend lines [row "inputs s_axis_* to 0" [dict get $setup inputs endpoints] \
     [dict get $setup inputs setup] [dict get $hold inputs hold]]
-foreach stage [lsort -integer [dict keys [dict get $setup stages]]] {
+foreach stage [lsort -dictionary [dict keys [dict get $setup stages]]] {
     set slack [dict get $setup stages $stage setup]
     set behind [expr {round(($slack - $block_worst) * 10) / 10.0}]
-    if {$stage > 0 && $behind > $spread} {
+    if {[lindex $stage 0] > 0 && $behind > $spread} {
         set spread $behind
         set spread_stage $stage
     }

@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Worst setup slack by stage
-# Stage k is the logic that ends at the registers named _sNN_ with NN = k.
+# Stage k is the logic that ends at the registers named _sNN_ with NN = k. With
+# STAGE_BY_LANE, each stage is split into its lanes' registers and the shared ones.
+set by_lane [expr {[info exists ::env(STAGE_BY_LANE)] && $::env(STAGE_BY_LANE)}]
 set worst {}
 set worst_hold {}
 set count {}
@@ -34,6 +36,9 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} continue
     set stage [scan $stage %d]
+    if {$by_lane} {
+        set stage [expr {[regexp {g_lane\\?\[(\d+)\\?\]} [get_full_name $pin] -> lane] ? "$stage lane $lane" : "$stage shared"}]
+    }
     dict incr count $stage
     if {![dict exists $worst $stage] || $slack < [dict get $worst $stage]} {
         dict set worst $stage $slack
@@ -44,12 +49,47 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter
     }
 }
 
+# A lane's row of a stage takes in the stage's shared registers (sidebands and the
+# shared units), since they serve both lanes. A stage without lane registers keeps
+# one row.
+if {$by_lane} {
+    set rows_worst {}
+    set rows_hold {}
+    set rows_count {}
+    foreach key [dict keys $worst] {
+        lassign $key stage kind
+        if {$kind ne "shared"} continue
+        set lanes [lmap other [dict keys $worst] { if {[lindex $other 0] == $stage && [lindex $other 1] eq "lane"} { set other } else continue }]
+        if {![llength $lanes]} {
+            set lanes [list $stage]
+        }
+        foreach lane $lanes {
+            foreach {table source} {rows_worst worst rows_hold worst_hold} {
+                set values [list [dict get [set $source] $key]]
+                if {$lane ne $stage} { lappend values [dict get [set $source] $lane] }
+                dict set $table $lane [tcl::mathfunc::min {*}$values]
+            }
+            dict set rows_count $lane [expr {[dict get $count $key] + ($lane ne $stage ? [dict get $count $lane] : 0)}]
+        }
+    }
+    foreach key [dict keys $worst] {
+        if {[lindex $key 1] eq "lane" && ![dict exists $rows_worst $key]} {
+            dict set rows_worst $key [dict get $worst $key]
+            dict set rows_hold $key [dict get $worst_hold $key]
+            dict set rows_count $key [dict get $count $key]
+        }
+    }
+    set worst $rows_worst
+    set worst_hold $rows_hold
+    set count $rows_count
+}
+
 set block_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts ""
 puts "Stage  Endpoints  Worst setup slack (ps)  Behind the block's worst (ps)"
-foreach stage [lsort -integer [dict keys $worst]] {
+foreach stage [lsort -dictionary [dict keys $worst]] {
     set slack [dict get $worst $stage]
-    puts [format "%5d  %9d  %22.1f  %29.1f" $stage [dict get $count $stage] $slack [expr {$slack - $block_worst}]]
+    puts [format "%8s  %9d  %22.1f  %29.1f" $stage [dict get $count $stage] $slack [expr {$slack - $block_worst}]]
 }
 puts [format "block  %9s  %22.1f" "" $block_worst]
 
@@ -73,7 +113,7 @@ if {[info exists ::env(STAGE_ROWS)]} {
         block [dict create setup $block_worst hold [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
         inputs [port_paths -from [get_ports -filter "direction == input" s_axis_*]] \
         outputs [port_paths -to [get_ports -filter "direction == output" m_axis_*]]]
-    foreach stage [lsort -integer [dict keys $worst]] {
+    foreach stage [lsort -dictionary [dict keys $worst]] {
         dict set rows stages $stage [dict create endpoints [dict get $count $stage] \
             setup [dict get $worst $stage] hold [dict get $worst_hold $stage]]
     }
@@ -90,10 +130,10 @@ set misses 0
 set spread_limit [expr {[info exists ::env(STAGE_SPREAD_LIMIT)] ? $::env(STAGE_SPREAD_LIMIT) : 120.0}]
 if {[info exists ::env(STAGE_LIMITS)] && $::env(STAGE_LIMITS)} {
     foreach stage [dict keys $worst] {
-        if {$stage == 0} continue
+        if {[lindex $stage 0] == 0} continue
         set behind [expr {[dict get $worst $stage] - $block_worst}]
         if {$behind > $spread_limit} {
-            puts [format "MISS stage %d is %.1f ps behind the block's worst (limit %.0f)" $stage $behind $spread_limit]
+            puts [format "MISS stage %s is %.1f ps behind the block's worst (limit %.0f)" $stage $behind $spread_limit]
             incr misses
         }
     }

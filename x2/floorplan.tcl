@@ -137,7 +137,8 @@ set x [on_site [expr {$margin + $mean_row_start * $core_width}]]
 set east_gap [expr {$core_ux - ($x + $row_width)}]
 if {$east_gap < 14.0} {
     set flush [expr {$core_ux - $row_width}]
-    set clear [on_site [expr {$core_ux - 14.0 - $row_width}]]
+    # Rounded west onto the sites, so that the gap is 14 um or more
+    set clear [expr {$margin + floor(($core_ux - 14.0 - $row_width - $margin) / $site_width + 1e-6) * $site_width}]
     set x [expr {abs($flush - $x) <= abs($clear - $x) ? $flush : $clear}]
 }
 set y [expr {$core_uy - $height}]
