@@ -31,7 +31,7 @@ sim-netlist:
 # Chain lengths and inversions
 scan-chains: sim-netlist
 	@mkdir -p $(SIM_DIR)/scan
-	@python3 scripts/scan_chains.py $(SIM_DIR)/netlist.v --include $(SIM_DIR)/scan/scan_chains.svh \
+	@python3 scripts/scan_chains.py $(SIM_DIR)/netlist.v --include $(SIM_DIR)/scan/scan_chains.svh $(if $(SPARE_LIST),--spares $(SPARE_LIST)) \
 	  --order $(SIM_DIR)/scan/chain_order.txt > $(SIM_DIR)/scan/chains.txt 2>&1 \
 	  || { cat $(SIM_DIR)/scan/chains.txt; rm -f $(SIM_DIR)/scan/scan_chains.svh; exit 1; }
 
