@@ -47,11 +47,15 @@ SPARE_CELLS ?=
 SPARE_LIST ?=
 export SPARE_CELLS SPARE_LIST
 
+# Extra constraints for the flow's own repair, where a design needs them
+FLOW_MARGINS ?=
+export FLOW_MARGINS
+
 # Stage tables split by lane, for the two-lane derivative
 STAGE_BY_LANE ?=
 export STAGE_BY_LANE
 
-SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS) $(SPARE_CELLS)
+SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS) $(SPARE_CELLS) $(FLOW_MARGINS)
 
 # Synthesis
 $(BUILD)/1_synth.sha: FORCE
@@ -205,7 +209,8 @@ routed-check: $(ROUTED).odb
 # Whole sign-off from a clean checkout: the layout to GDS, the feed points held to the
 # committed ones, the sign-off command, then the project's own checks of what it leaves out.
 SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails
-# Release 1.0's layout comes first, then the ECO on it, each with its own configuration.
+# Release 1.0's layout comes first, then the ECO on it, then the two-lane derivative,
+# each with its own configuration.
 signoff: final power-sources eco-final
 	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }
@@ -218,6 +223,7 @@ signoff: final power-sources eco-final
 	done; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-steps || status=1; \
+	$(MAKE) --no-print-directory x2-signoff || status=1; \
 	exit $$status
 
 # Setup and hold at SS and FF on the placed layout
@@ -240,10 +246,10 @@ power-sources: $(ROUTED).odb
 
 # Release database: the layout that the hand-off views come from (the last stage), with
 # its DEF, netlist and SPEF beside it
-RELEASE_DB ?= $(ROUTED).odb
-RELEASE_DEF ?= $(RELEASE_DB:.odb=.def)
-RELEASE_NETLIST ?= $(RELEASE_DB:.odb=.v)
-RELEASE_SPEF ?= $(RELEASE_DB:.odb=.spef)
+RELEASE_DB = $(ROUTED).odb
+RELEASE_DEF = $(RELEASE_DB:.odb=.def)
+RELEASE_NETLIST = $(RELEASE_DB:.odb=.v)
+RELEASE_SPEF = $(RELEASE_DB:.odb=.spef)
 export RELEASE_DB RELEASE_DEF RELEASE_SPEF
 
 # Hand-off views for the top level: GDS, netlist and SPEF of the release, the SDC of

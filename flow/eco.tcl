@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+
+# Extra margins for the flow's repair, where the design has them
+if {[info exists ::env(FLOW_MARGINS)] && $::env(FLOW_MARGINS) ne ""} {
+    source $::env(FLOW_MARGINS)
+}
 set_routing_layers -signal M2-M7 -clock M5-M6
 
 # Cells before the repair

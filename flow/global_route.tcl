@@ -12,6 +12,11 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Extra margins for the flow's repair, where the design has them
+if {[info exists ::env(FLOW_MARGINS)] && $::env(FLOW_MARGINS) ne ""} {
+    source $::env(FLOW_MARGINS)
+}
+
 # Signal on M2 to M7, clock trunks on M5 and M6
 set_routing_layers -signal M2-M7 -clock M5-M6
 

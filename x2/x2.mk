@@ -18,12 +18,12 @@ X2_CONFIG := signoff/sokcho_dm_x2.toml
 # The derivative's settings for a run of this Makefile on its build folder
 X2_MAKE = $(MAKE) --no-print-directory BUILD=$(X2_BUILD) TOP=sokcho_dm_x2 LANES=2 SYNTH_PARAMETERS= \
 	DESIGN_JSON=$(X2_DESIGN_JSON) SIGNOFF_CONFIG=$(X2_CONFIG) FLOORPLAN_SCRIPT=$(X2_DIR)/floorplan.tcl \
-	SPARE_CELLS=$(X2_DIR)/spares.tcl SPARE_LIST=$(X2_BUILD)/spares.txt STAGE_BY_LANE=1 \
+	SPARE_CELLS=$(X2_DIR)/spares.tcl SPARE_LIST=$(X2_BUILD)/spares.txt STAGE_BY_LANE=1 FLOW_MARGINS=$(X2_DIR)/port_hold_margin.tcl \
 	CHECK_FAILS_SAYS='"256x128 mirrored" "s_axis_tdata: lane 0 pins"' \
 	BENCH_FILES="$(X2_SOURCE)/tb/bench_checks.sv $(X2_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(X2_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(X2_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: x2-source x2-bench x2-bench-fails bench-lane-fails x2-function x2-lane-pictures
+.PHONY: x2-source x2-bench x2-bench-fails bench-lane-fails x2-function x2-lane-pictures x2-signoff
 
 # Patched copy, with its cases and its design description
 $(X2_BUILD)/source.sha: FORCE
@@ -187,3 +187,16 @@ x2-lane-pictures: $(X2_DESIGN_JSON)
 	    > $(X2_BUILD)/stage_lane$$lane.txt || exit 1; \
 	  sed -n '/^Lane/,/^$$/p' $(X2_BUILD)/stage_lane$$lane.txt; \
 	done
+
+# Sign-off of the derivative from its own build folder: the layout to GDS, its feed
+# points held to the committed ones, the sign-off command, then the project's own
+# checks on its layout
+X2_STEPS = clock-check $(SIGNOFF_STEPS)
+x2-signoff: $(X2_DESIGN_JSON)
+	@$(X2_MAKE) final power-sources
+	@sed -n '/^\[power\]/,$$p' signoff/sokcho_dm_x2.power_sources.toml | cmp -s - $(X2_BUILD)/power_sources.toml \
+	  || { echo "signoff/sokcho_dm_x2.power_sources.toml differs from the derivative's feed points: make x2-power-sources and copy it"; exit 1; }
+	@status=0; signoff run $(X2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for step in $(X2_STEPS); do \
+	  if $(X2_MAKE) $$step; then echo "PASS x2 $$step"; else echo "FAIL x2 $$step"; status=1; fi; \
+	done; exit $$status
