@@ -364,3 +364,122 @@ without the RTL, bench or runs. The layout did not change for any finding.
      - The plan's Scan section and the integration notes give chain 4's
        length and inversion in release 1.1.
      - ``make scan-sim`` on the ECO layout prints 538 flops, no inversion.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (commit 0dcbf93) was rebuilt from a clean clone with an empty
+``HOME`` and no lock folder, and ``make signoff SIGNOFF_ARGS=--release`` gave
+SIGNOFF PASS for both configurations with the recorded routed DEFs. That run
+took 71 minutes, so run times in the README are given as the figure of a
+named run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V-1
+     - minor
+     - The README's ECO size row and the run record's frozen check section
+       quoted the bounds of an earlier run (237 cells, 840 nets), while
+       release 1.1's configuration holds 246 and 867.
+     - Both quote the release run's goal lines.
+     - The release 1.1 record.
+   * - V-2
+     - minor
+     - The plan recommends spares for a later base, and release 1.x has none.
+     - The two-lane derivative, a new base, carries them (plan, Release
+       2.0, Spares).
+     - The derivative's spare list and its floorplan check.
+
+Review of the derivative's plan
+-------------------------------
+
+The plan's section for the two-lane derivative was reviewed before any work
+on the derivative, against the requirements and the release 1.x design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DX-1
+     - serious
+     - Two lanes were set only at synthesis. The top, the bench, the
+       Makefile's default and the design description stayed at one lane, so
+       sign-off's RTL bench, coverage and mutants would judge a one-lane
+       design, and a build left at the default would sign off at
+       1.125 Gpixel/s with every per-lane goal met.
+     - The derivative's top ``sokcho_dm_x2`` has no lane parameter (a local
+       constant of 2), and its bench, model, case generator, design
+       description and make rules know two lanes only. Its limits hold
+       ``bench_lanes`` at 2 and the throughput at 2.249 Gpixel/s or more.
+     - The derivative's sign-off (``bench_lanes`` and
+       ``throughput_gpixel_s`` goals, equivalence with 72-bit ports).
+   * - DX-2
+     - serious
+     - Release 1.0's feed points stop at x = 197.5 um and y = 91.1 um, so on
+       the derivative's larger die the east M7 column and the north M8 row
+       would have no source, and the IR figure would be for a grid the SoC
+       will not have.
+     - The feed points are made from the derivative's routed grid into
+       ``signoff/sokcho_dm_x2.power_sources.toml`` (189 points, to
+       x = 218.1 um and y = 103.1 um), which only its configuration
+       includes.
+     - The derivative's sign-off ``ir`` check; ``make x2-signoff`` fails if
+       the committed file differs from the layout's.
+   * - DX-3
+     - serious
+     - Spare flops and gates written into the RTL would be dead code that
+       coverage cannot reach and mutants cannot kill.
+     - Spares are placed by the layout (``x2/spares.tcl``), with tied
+       inputs and open outputs, in no chain, listed with their places.
+     - Equivalence and function checks of the derivative; the floorplan
+       check (spares on no chain); the integration notes' spare list.
+   * - DX-4
+     - minor
+     - A 120,000-cell ceiling would loosen the specification's 100,000.
+     - The ceiling stays 100,000.
+     - Sign-off ``cells``.
+   * - DX-5
+     - minor
+     - Scripts fixed to release 1.0's outline, top and build folder would
+       rerun release 1.0's stages if edited for the derivative, and could
+       change its routed DEF, which is release 1.1's frozen start.
+     - The derivative builds in ``build/x2`` with its own floorplan script;
+       shared scripts take release 1.0's values by default, and every new
+       step (fences, spares, port margins, SLVT filler) acts only where the
+       design has it.
+     - Release 1.0's routed DEF rebuilt after the flow changes:
+       sha256 893a7c7cdb35..., unchanged.
+   * - DX-6
+     - minor
+     - Release 1.0's crossing list names the old interrupt source.
+     - The derivative's configuration takes release 1.1's list
+       (``u_registers.irq_q``).
+     - Sign-off ``crossings`` on the derivative.
+   * - DX-7
+     - minor
+     - CI at 20 minutes would about double with the derivative's bench,
+       mutants, placement and equivalence.
+     - CI's time is recorded, aiming at 40 minutes or less.
+     - The CI run recorded in the README.
+   * - DX-8
+     - minor
+     - Software that keys ``IRQ_ENABLE`` on ``ID`` 0x5344_4D02 would miss
+       the derivative.
+     - The interface gives the derivative's ``ID`` (0x5344_4D12), its
+       fields (register map revision in [3:0], lanes less one in [7:4]),
+       and says that it has ``IRQ_ENABLE``.
+     - The derivative's two-lane bench run reads ``ID`` and ``IRQ_ENABLE``
+       after each reset, and fails on a copy with the old ``ID``
+       (``make x2-bench-fails``).

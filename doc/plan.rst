@@ -875,3 +875,133 @@ link, which lie outside the cones.
 Neighbours that the router moves are not in this count, and filler is not
 counted at all. The sign-off configuration of release 1.1 holds these bounds
 as goals, with the latency of 15 cycles.
+
+Release 2.0: two-lane derivative
+--------------------------------
+
+The 8K60 products need two pixels a cycle, so release 2.0 is the same design
+at two lanes, ``sokcho_dm_x2``, laid out as a block of its own. It is a new
+base: synthesis, floorplan, scan, placement, clock tree, routing, repair,
+filler and GDS all run from its source, and releases 1.0 and 1.1 keep
+rebuilding to their own routed DEFs. The interface's last section lists
+what software and the SoC see differently.
+
+Source
+~~~~~~
+
+The derivative's RTL is release 1.0's ``rtl/`` with release 1.1's patch and
+its own (``x2/``), applied to a copy under ``build/x2/src``. Its top has no
+lane parameter: ``LANES`` is a local constant of 2, the pixel ports are
+72 bits wide and ``ID`` reads 0x5344_4D12. The bench, the reference model and
+the case generator of the copy know two lanes only, the design description
+names the derivative's top and bench, and the make rules (``x2/x2.mk``) run
+every step on the derivative's build folder with its settings. A step that
+fell back to one lane would not build, since nothing in the copy takes a
+lane count.
+
+The stage cut of each lane is release 1.0's, so the latency stays 15 cycles.
+The shared units take both lanes as the RTL always allowed: the statistics
+over both pixels of a beat, one curve read and gain read for each lane, and
+block sums and means over pixel pairs. SRAM sizes and slot schedules are
+unchanged, since at 16 beats a 32-pixel word the slots still never meet on
+one SRAM.
+
+Outline
+~~~~~~~
+
+The outline follows release 1.0's rule, from the derivative's synthesized
+netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Standard cells, 9,952 flops counted as scan flops
+     - 8,538.3 um2 (725.5 um2 of it for scan)
+   * - SRAMs
+     - 4,213.4 um2
+   * - Core at 53%
+     - 24,059.9 um2
+   * - Rows (count 4 modulo 8) and sites at 2:1
+     - 404 rows, 4,040 sites
+   * - Core, die
+     - 218.16 x 109.08 um (23,796.9 um2), 220.32 x 111.24 um (24,508.4 um2)
+
+The outline is fixed from the first floorplan on, and the derivative's
+sign-off configuration holds the die area to it (24,508 to 24,509 um2).
+Utilization at the floorplan is 53.6%.
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs keep release 1.0's arrangement: block sums in the north-west
+corner with its pins facing east, and the four mean SRAMs as two facing
+pairs flush with the north edge from 54% of the width. The row ends 14 um
+from the east edge, which keeps the east rows long enough for taps. The
+south edge keeps the register port, interrupt, resets, scan ports and
+``cfg_clk``, with ``pclk`` at its centre.
+
+The 76 pixel input pins lie on the west edge below the block sums SRAM
+(23.1 um of edge for the 10.9 um that 76 pins need at the M4 pitch), and the
+76 output pins on the east edge. Each edge is cut in three: lane 0's data in
+the south part, the stream's control pins in the middle 12%, and lane 1's
+data in the north part. From its pins, each lane's stages 1 to 9 form one
+cluster, lane 0 in the south-west and lane 1 in the north-west.
+
+Release 1.0 gave the placer no regions. At two lanes that did not hold:
+
+* Both lanes read the whole active curve and the active saturation and
+  detail gains every cycle. Left free, the placer put the curve banks in the
+  south half beside lane 0 and the gain tables at the register port, and
+  lane 1's reads among them, across lane 0.
+* East of the curve, the two lanes' stages 11 to 15 took either side from one
+  placement to the next, and crossed.
+
+So the floorplan sets three fences for global placement. The curve banks
+and the active gain tables (3,307 registers) go into a band across the
+middle of the core, from 45% to 94% of the width and 26% to 43% of the
+height, under the mean SRAM row. Each lane's stages 10 to 15 (its registers,
+and the logic that only its own registers read) go into a 14 um strip on its
+own side of the band: lane 0's to the south, lane 1's to the north and on
+through the column east of the mean SRAM row to its output pins. The
+register file, port, fit and statistics keep the rest. A fence also keeps
+every other cell out, repair buffers and the clock tree's cells included, so
+the placement stage removes the fences before repair. With them left in, the
+clock tree could not put buffers among the 3,107 bank flops, and the banks'
+gated branches came 145 ps later than the rest of the tree.
+
+Spares
+~~~~~~
+
+The derivative carries the spare cells that release 1.1's ECO called for.
+They are placed by the layout after the clock tree, as taps and filler are,
+and never appear in the RTL:
+
+* A group beside the register file's control registers: 16 scan flops
+  (``SDFHx1``) and 64 gates (16 ``INVx2``, 8 each of ``BUFx2``, ``NAND2x1``
+  and ``NOR2x1``, 4 each of ``AND2x2``, ``OR2x2``, ``AOI22x1``,
+  ``OAI22x1``, ``AO22x1`` and ``OA22x2``).
+* A scatter of four gates (``INVx2``, ``NAND2x1``, ``NOR2x1``, ``BUFx2``)
+  every 36 um, skipping points over the SRAMs: 13 clusters.
+
+Each cluster of up to eight cells has its own ``TIELOx1``, which holds every
+input low, the spare flops' clocks included. Outputs are open. Spares are in
+no scan chain and no function, and are legalized with every other cell
+locked, then fixed. The flow writes their names and places to
+``build/x2/spares.txt``, and the integration notes list them. They are
+counted apart from the design's cells (155 with their tie cells).
+
+Scan, clocks and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Scan keeps 16 chains on ``pclk`` and one on ``cfg_clk``, stitched by place
+and reordered by clock leaf as in release 1.0: 616 or 617 flops a ``pclk``
+chain and 91 on ``cfg_clk``. The clock tree is built as release 1.0's, with
+the SRAM clock pins hung on the register tree. The power grid is release
+1.0's, and the IR drop is judged the same way, at the crossings of the SoC's
+24 um M8 straps with the derivative's own M7 straps. These 189 feed points
+are made from its routed grid into a file of its own
+(``signoff/sokcho_dm_x2.power_sources.toml``), which only its configuration
+includes.

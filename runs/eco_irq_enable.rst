@@ -100,13 +100,15 @@ Without the exceptions the same check printed::
     fail placement: 2 changes: rebuffer2211 (removed), rebuffer2212 (removed)
     fail clock_tree: 9 changes: u_registers.irq_enable_q[0]$_SDFFE_PP1P_ (added), ... and 4 more
 
-Ports, pins, pin order and the outline show no change. The goals::
+Ports, pins, pin order and the outline show no change. The goals, as the
+release run at 299b3b9 printed them (the bounds were raised to 246 cells and
+867 nets after the plan's review, E-5, before that run)::
 
+    cells_added pass 68 (at most 246)
+    cells_removed pass 2 (at most 181)
+    nets_rerouted pass 128 (at most 867)
     bench_latency_cycles/min pass 15 (at least 15)
     bench_latency_cycles/max pass 15 (at most 15)
-    cells_added pass 68 (at most 237)
-    cells_removed pass 2 (at most 181)
-    nets_rerouted pass 128 (at most 840)
 
 Before and after
 ----------------

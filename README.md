@@ -60,7 +60,7 @@ own figures are in `runs/release_1.0.rst` and beside these in
 | Signal layers | M1 to M7; M8, M9 for the SoC | M2 to M7 used, nothing on M8 or M9 | sign-off, 299b3b9 |
 | Coverage | 90% of lines and branches | 99.7% and 98.8% | sign-off, 299b3b9 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, 299b3b9 |
-| ECO size | bounds from the synthesized cones: 237 added, 181 removed, 840 nets | 68 cells added, 2 removed, 0 moved or resized, 128 nets rerouted | sign-off's frozen check, 299b3b9 |
+| ECO size | bounds from the synthesized cones: 246 added, 181 removed, 867 nets | 68 cells added, 2 removed, 0 moved or resized, 128 nets rerouted | sign-off's frozen check, release run at 299b3b9 |
 | Frozen | ports, pins, pin order, outline, placement and clock tree of release 1.0 | unchanged but for the 2 removed inverters and 9 added flops listed | sign-off's frozen check, 299b3b9 |
 | Scan chains | 16 on pclk, 1 on cfg_clk | 17 of 17 shift clean in both simulators, chain 4 at 538 flops | `make scan-sim`, `make scan-sim-verilator` on the ECO layout, 299b3b9 |
 | Outputs after reset | none unknown | all known | `make reset-sim` on the ECO layout, 299b3b9 |
