@@ -80,39 +80,39 @@ DAMAGE_in_stuck_RUNS = $(BENCH_RUNS)
 DAMAGE_stats_FILE = $(call x2_rtl,frame_stats.v)
 DAMAGE_stats_SED = s/for (lane = 1; lane < LANES;/for (lane = 1; lane < 1;/
 DAMAGE_stats_SAYS = read of 04[0-3] returned
-DAMAGE_stats_RUNS = lane_stats
+DAMAGE_stats_RUNS = two_lanes
 DAMAGE_pair_sum_FILE = $(call x2_rtl,detail_block_sums.v)
 DAMAGE_pair_sum_SED = s/intensity_s09\[12\*lane +: 12\]}/intensity_s09[11:0]}/
 DAMAGE_pair_sum_SAYS = ^ERROR.*: beat [0-9]*: got
-DAMAGE_pair_sum_RUNS = block_edges
+DAMAGE_pair_sum_RUNS = two_lanes
 DAMAGE_block_shift_FILE = $(call x2_rtl,detail_block_sums.v)
 DAMAGE_block_shift_SED = s/block_phase = phase_s08 & BLOCK_LAST;/block_phase = (phase_s08 - 5'd1) \& BLOCK_LAST;/
 DAMAGE_block_shift_SAYS = ^ERROR.*: beat [0-9]*: got
-DAMAGE_block_shift_RUNS = block_edges
+DAMAGE_block_shift_RUNS = two_lanes
 DAMAGE_pair_weights_FILE = $(call x2_rtl,detail_blur_window.v)
 DAMAGE_pair_weights_SED = s/offset = pixel\[2:0\] + lane\[2:0\];/offset = pixel[2:0];/
 DAMAGE_pair_weights_SAYS = ^ERROR.*: beat [0-9]*: got
-DAMAGE_pair_weights_RUNS = block_edges
+DAMAGE_pair_weights_RUNS = two_lanes
 DAMAGE_sum_address_FILE = $(call x2_rtl,detail_block_sums.v)
 DAMAGE_sum_address_SED = s/sum_addr_s09_q <= word_s08;/sum_addr_s09_q <= {1'b0, word_s08[6:0]};/
 DAMAGE_sum_address_SAYS = ^ERROR.*: beat [0-9]*: got
-DAMAGE_sum_address_RUNS = line_widths
+DAMAGE_sum_address_RUNS = two_lanes
 
 # ID and IRQ_ENABLE
 DAMAGE_id_FILE = $(call x2_rtl,register_file.v)
 DAMAGE_id_SED = s/32'h5344_4D12/32'h5344_4D02/
 DAMAGE_id_SAYS = read of 000 returned 53444d02, expected 53444d12
-DAMAGE_id_RUNS = lane_resets
+DAMAGE_id_RUNS = two_lanes
 DAMAGE_irq_enable_FILE = $(call x2_rtl,register_file.v)
 DAMAGE_irq_enable_SED = s/irq_enable_q <= 8'h01;/irq_enable_q <= 8'h00;/
 DAMAGE_irq_enable_SAYS = read of 004 returned 00000000, expected 00000001
-DAMAGE_irq_enable_RUNS = lane_resets
+DAMAGE_irq_enable_RUNS = two_lanes
 
 # unknown output pixels and read data
 DAMAGE_lane_unknown_FILE = $(call x2_rtl,sokcho_dm_x2.v)
 DAMAGE_lane_unknown_SED = s/(pixel_s00_q\[36\*lane +: 36\])/(lane == 1 ? {36{1'bx}} : pixel_s00_q[36*lane +: 36])/
 DAMAGE_lane_unknown_SAYS = (pixel 1 unknown)
-DAMAGE_lane_unknown_RUNS = lane_stats
+DAMAGE_lane_unknown_RUNS = two_lanes
 DAMAGE_idle_unknown_FILE = $(call x2_rtl,ictcp_to_lms.v)
 DAMAGE_idle_unknown_SED = s/: 36'd0;/: 36'bx;/
 DAMAGE_idle_unknown_SAYS = m_axis_tdata x*_x* while m_axis_tvalid is low
@@ -120,7 +120,7 @@ DAMAGE_idle_unknown_RUNS = gaps
 DAMAGE_id_unknown_FILE = $(call x2_rtl,register_file.v)
 DAMAGE_id_unknown_SED = s/32'h5344_4D12/32'h5344_4Dx2/
 DAMAGE_id_unknown_SAYS = read of 000 returned 53444dx2, expected 53444d12
-DAMAGE_id_unknown_RUNS = lane_resets
+DAMAGE_id_unknown_RUNS = two_lanes
 LANE_DAMAGES = out_swap in_swap out_stuck in_stuck stats pair_sum block_shift pair_weights sum_address id irq_enable \
 	lane_unknown idle_unknown id_unknown
 
@@ -146,21 +146,21 @@ CASES_DAMAGE_same_pixels_SED = s/return distinct_pairs(\[\[value\] \* width for 
 CASES_DAMAGE_same_pixels_SAYS = extremes: beat [0-9]* carries [0-9a-f]* in both lanes
 CASES_DAMAGE_same_pixels_RUN = extremes
 CASES_DAMAGE_same_outputs_FILE = model/sokcho_dm.py
-CASES_DAMAGE_same_outputs_SED = s/return lp | (mp << 12) | (sp << 24)/return 0/
-CASES_DAMAGE_same_outputs_SAYS = lane_stats: 0 beats whose output pixels depend on their own input alone differ
-CASES_DAMAGE_same_outputs_RUN = lane_stats
+CASES_DAMAGE_same_outputs_SED = s/^        return out$$/        return [out[-1]] * self.lanes/
+CASES_DAMAGE_same_outputs_SAYS = two_lanes: 0 beats whose output pixels depend on their own input alone differ
+CASES_DAMAGE_same_outputs_RUN = two_lanes
 CASES_DAMAGE_extremes_lane_FILE = tests/gen_cases.py
 CASES_DAMAGE_extremes_lane_SED = s/rows\[y\]\[dm.LANES \* x + lane\] = levels\[low\]/rows[y][dm.LANES * x + 1 - lane] = levels[low]/
-CASES_DAMAGE_extremes_lane_SAYS = lane_stats: minimum .* of lane 1 are not past the other lane
-CASES_DAMAGE_extremes_lane_RUN = lane_stats
+CASES_DAMAGE_extremes_lane_SAYS = two_lanes: minimum .* of lane 1 are not past the other lane
+CASES_DAMAGE_extremes_lane_RUN = two_lanes
 CASES_DAMAGE_plain_blocks_FILE = tests/gen_cases.py
 CASES_DAMAGE_plain_blocks_SED = s/case.frame(edge_picture(width, height, rng, kind))/case.frame(natural(width, height, rng))/
-CASES_DAMAGE_plain_blocks_SAYS = block_edges: frame from beat [0-9]*: a pair split shows in no beat of block
-CASES_DAMAGE_plain_blocks_RUN = block_edges
+CASES_DAMAGE_plain_blocks_SAYS = two_lanes: frame from beat [0-9]*: a pair split shows in no beat of block
+CASES_DAMAGE_plain_blocks_RUN = two_lanes
 CASES_DAMAGE_reset_window_FILE = tests/gen_cases.py
 CASES_DAMAGE_reset_window_SED = s/setup(case, width \/\/ 32, height \/\/ 8, 300, 3500, 0x50)$$/setup(case, width \/\/ 32, height \/\/ 8, 300, 3500, 0x50, gains)/
-CASES_DAMAGE_reset_window_SAYS = lane_resets: beat [0-9]* depends on where the pixel clock reset lands
-CASES_DAMAGE_reset_window_RUN = lane_resets
+CASES_DAMAGE_reset_window_SAYS = two_lanes: beat [0-9]* depends on where the pixel clock reset lands
+CASES_DAMAGE_reset_window_RUN = two_lanes
 CASES_DAMAGES = same_pixels same_outputs extremes_lane plain_blocks reset_window
 
 # $(call run_cases_damage,NAME)
