@@ -264,6 +264,7 @@ handoff: $(RELEASE_DB)
 	@cp $(RELEASE_NETLIST) $(HANDOFF_DIR)/$(TOP).v
 	@cp $(RELEASE_SPEF) $(HANDOFF_DIR)/$(TOP).spef
 	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do cp $$sdc $(HANDOFF_DIR)/$(TOP)_$$(basename $$sdc); done
+	@if [ -n "$(SPARE_LIST)" ]; then cp $(SPARE_LIST) $(HANDOFF_DIR)/$(TOP)_spares.txt; fi
 	@echo "gds"
 	@$(call run_stream,$(RELEASE_DEF),$(HANDOFF_DIR)/$(TOP).gds,$(LOGS)/handoff_gds.log)
 	@echo "abstract LEF"

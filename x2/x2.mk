@@ -23,7 +23,7 @@ X2_MAKE = $(MAKE) --no-print-directory BUILD=$(X2_BUILD) TOP=sokcho_dm_x2 LANES=
 	BENCH_FILES="$(X2_SOURCE)/tb/bench_checks.sv $(X2_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(X2_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(X2_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: x2-source x2-bench x2-bench-fails bench-lane-fails x2-function x2-lane-pictures x2-signoff
+.PHONY: x2-source x2-bench x2-bench-fails bench-lane-fails x2-function x2-lane-pictures x2-signoff x2-congestion-picture
 
 # Patched copy, with its cases and its design description
 $(X2_BUILD)/source.sha: FORCE
@@ -200,3 +200,10 @@ x2-signoff: $(X2_DESIGN_JSON)
 	for step in $(X2_STEPS); do \
 	  if $(X2_MAKE) $$step; then echo "PASS x2 $$step"; else echo "FAIL x2 $$step"; status=1; fi; \
 	done; exit $$status
+
+# Global-route overflow over the die, from the router's congestion report
+x2-congestion-picture: $(X2_DESIGN_JSON)
+	@$(X2_MAKE) $(X2_BUILD)/8_global_route.odb
+	@python3 scripts/congestion_picture.py --def $(X2_BUILD)/8_global_route.def \
+	  --report $(X2_BUILD)/8_global_route.congestion.rpt $(addprefix --lef ,$(STAGE_LEF)) \
+	  --png $(X2_BUILD)/congestion.png --title "sokcho_dm_x2, global route: gcells over capacity"
