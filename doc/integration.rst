@@ -419,3 +419,108 @@ a block 4 to 6 ps worse there than alone, which is why the block keeps a hold
 margin of 6 ps on top of its 8 ps uncertainty (hold +9.7 ps at FF in sign-off).
 The IR drop rests on the assumed M8 feed points above, not on the SoC's
 grid.
+
+The 8K product: release 2.0 (``sokcho_dm_x2``)
+----------------------------------------------
+
+The 8K60 product takes the two-lane derivative, a block of its own with the
+top and cell name ``sokcho_dm_x2``, so that its views can sit in one library
+with release 1.x's. ``make x2-handoff`` writes its views into
+``build/x2/handoff/`` from ``build/x2/10_eco.odb`` and checks them as release
+1.0's are: the abstract against the DEF, and each timing model in a wrapper
+against the block timed flat, port by port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Content
+   * - ``sokcho_dm_x2.gds``, ``.lef``, ``.v``, ``.spef``
+     - Layout, abstract, netlist (spares included) and parasitics
+   * - ``sokcho_dm_x2_func.sdc``, ``sokcho_dm_x2_shift.sdc``
+     - The SDCs of both modes, the same files as release 1.x's
+   * - ``sokcho_dm_x2_{func,shift}_{ss,ff}.lib``
+     - Timing models, one corner a session, from the SDC without drivers
+   * - ``sokcho_dm_x2_stage_slack.txt``
+     - Slack by pipeline stage, each stage split by lane
+   * - ``sokcho_dm_x2_spares.txt``
+     - Every spare cell with its master and place
+
+What differs from release 1.x at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - Outline
+     - 203.04 x 102.60 um
+     - 220.32 x 111.24 um
+   * - Pixel pins
+     - 40 on the west edge, 40 on the east edge, M4
+     - 76 on each, M4. On each edge lane 0's data lie in the south part,
+       the stream's control in the middle and lane 1's data in the north
+       part
+   * - Supply pins
+     - M7 straps at 10.8 um
+     - M7 straps at 10.8 um, 21 for each net
+   * - South edge
+     - register port, interrupt, resets, scan, ``cfg_clk``, ``pclk`` at the centre
+     - the same pins, spread over the longer edge
+   * - ``pclk`` insertion, skew (clock check)
+     - 201.3 / 22.6 ps at SS, 122.8 / 17.5 ps at FF
+     - 245.9 / 28.2 ps at SS, 150.6 / 24.1 ps at FF
+   * - Scan chains
+     - 529 or 530 flops (chain 4: 538 in release 1.1), 91 on ``cfg_clk``
+     - 616 or 617 flops, 91 on ``cfg_clk``
+   * - ``ID``
+     - 0x5344_4D01, 0x5344_4D02
+     - 0x5344_4D12
+
+Port budgets, clocks, modes, resets, the exceptions that a model cannot
+carry and the M8 and M9 rule are release 1.0's, as above. The top balances
+the compositor and the panel block to the derivative's own insertion delay,
+about 45 ps later at SS than release 1.x's, since the tree spans a larger
+die.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cells for metal-only changes. Each cluster has
+one ``TIELOx1`` that holds every input of its cells low, the spare flops'
+clocks included, and the outputs are open. They are in no scan chain and no
+function, and their tie nets are the only nets they hold. A change connects
+them in the metal layers above M1 and leaves their places and the base
+layers as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Cluster
+     - Cells (each with its ``TIELOx1``)
+     - Place (um)
+   * - ``spare_group_0``, ``_1``
+     - 8 ``SDFHx1`` each
+     - x 65 to 73, y 22 to 29
+   * - ``spare_group_2``, ``_3``
+     - 8 ``INVx2`` each
+     - x 66 to 71, y 23 to 28
+   * - ``spare_group_4`` to ``_6``
+     - 8 ``BUFx2``, 8 ``NAND2x1``, 8 ``NOR2x1``
+     - x 66 to 72, y 23 to 29
+   * - ``spare_group_7`` to ``_9``
+     - 4 each of ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1``,
+       ``AO22x1``, ``OA22x2``
+     - x 66 to 72, y 22 to 29
+   * - ``spare_scatter_0`` to ``_12``
+     - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``BUFx2`` each
+     - every 36 um from (19, 19), skipping the SRAMs
+
+The group stands beside the register file's control registers, which the
+placer put at about (69, 25) um. ``sokcho_dm_x2_spares.txt`` gives each
+cell's name, master and place. The spares take 155 cells with their tie
+cells, which the cell counts of this document leave out.

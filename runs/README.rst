@@ -140,6 +140,61 @@ reached.
      - 44,029
      - 6,802 + 4,213 SRAM
      - Release 1.1: both configurations SIGNOFF PASS with the release bars, own checks on both layouts, hand-off checks, CI
+   * - derivative, pins by lane, no regions
+     - not committed
+     - placement
+     - +72.8
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``x2_derivative.rst``: lane 1's curve read among the banks in lane 0's half
+   * - derivative, lane regions east of the band and reads at its west end
+     - not committed
+     - global route
+     - -
+     - -
+     - -
+     - 79,463
+     - -
+     - -
+     - -
+     - ``x2_derivative.rst``: GRT-0116, 4,672 nets across a cut of 3,075 tracks
+   * - derivative, band and strips, regions kept through the clock tree
+     - not committed
+     - routed
+     - +22.3
+     - 0
+     - +8.2
+     - 2,933
+     - 0
+     - -
+     - -
+     - ``x2_derivative.rst``: clock check failed, SS insertion 351.7 ps, skew 144.6 ps
+   * - derivative, regions removed before repair, spares
+     - 1ba7dec, b2fd63f
+     - routed
+     - +31.0
+     - 0
+     - +8.3
+     - -
+     - 0
+     - -
+     - -
+     - ``x2_derivative.rst``: clock 205 to 216 ps; first sign-off failed hold at input ports (-5.1 ps FF) and the run count
+   * - derivative, port hold margin
+     - 09342ef, 0bf4550
+     - sign-off
+     - +43.1
+     - 0
+     - +8.0
+     - 1,854
+     - 0
+     - 61,384
+     - 9,110 + 4,213 SRAM
+     - ``x2_derivative.rst``: every check passes but ``record``, own checks pass
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
