@@ -29,7 +29,7 @@ include eco/irq_enable/eco.mk
 include x2/x2.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
-	equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
+	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth \
 	exception-table exception-table-fails clean FORCE
 .DELETE_ON_ERROR:
@@ -153,6 +153,19 @@ equivalence: $(BUILD)/6_place.odb
 	@$(call run_equivalence,$(EQUIV_DIR),$(abspath $(LOGS))/equivalence.log)
 
 ci-equivalence: equivalence
+
+# The same proof for the routed netlist of the last stage
+ROUTED_EQUIV_DIR := $(BUILD)/equivalence_routed
+routed-equivalence: $(ROUTED).odb
+	@rm -rf $(ROUTED_EQUIV_DIR) && mkdir -p $(ROUTED_EQUIV_DIR)/inputs
+	@cp -r $(BUILD)/1_synth/stages $(ROUTED_EQUIV_DIR)/inputs/stages
+	@cp $(BUILD)/1_synth/reference/$(TOP).v $(ROUTED_EQUIV_DIR)/inputs/reference.v
+	@cp $(BUILD)/1_synth/reference/$(TOP).v.boxes $(ROUTED_EQUIV_DIR)/inputs/reference.v.boxes
+	@cp $(BUILD)/1_synth/reference/findings.txt $(ROUTED_EQUIV_DIR)/inputs/reference.findings
+	@NETLIST_DB=$(ROUTED).odb NETLIST_V=$(ROUTED_EQUIV_DIR)/inputs/netlist.v \
+	  $(call run_pnr,scripts/equivalence_netlist.tcl,$(LOGS)/routed_equivalence_netlist.log)
+	@echo "equivalence, $(notdir $(ROUTED)) against the RTL"
+	@$(call run_equivalence,$(ROUTED_EQUIV_DIR),$(abspath $(LOGS))/routed_equivalence.log)
 
 # Sign-off's early run on the placed layout
 ci-early: $(BUILD)/6_place.odb
