@@ -111,9 +111,10 @@ SLVT implant), since repair had used SLVT, which release 1.0 never did.
 Filler now takes SLVT filler when an SLVT cell is present, so release 1.0's
 filler is unchanged.
 
-Setup. With the strips, global route read -23.3 ps after repair, and the
-routed, extracted layout +31.0 ps at SS, with no DRC. Adding the spares moved
-no timing path.
+Setup. With the strips, global route read -23.3 ps after repair and the
+routed, extracted layout +22.3 ps at SS, with no DRC. With the regions gone
+before repair and the spares in, the flow read +31.0 ps, and +35.6 ps on the
+kept layout, whose row gap and port margins came after.
 
 Hold at the ports. The first sign-off run of the derivative failed hold on
 input ports only, where the flow had read +8.3 ps at FF::
@@ -129,3 +130,94 @@ derivative's settings), which cost no setup.
 
 The same run also failed ``bench/runs: 15 runs (at most 12)``: the bench's
 four two-lane runs became one run, ``two_lanes``, with every check kept.
+
+Sign-off
+--------
+
+The kept layout (routed DEF sha256 ``47ae0c6d2133...``) gave SIGNOFF PASS in
+the run with ``--record`` that commit eb40fd2 recorded::
+
+    PASS  slack        36 of 36 items passed, 749 s
+    PASS  mutants      2 of 2 items passed, 1606 s
+            note: survivor 17 (all): .../rtl/clock_gate.v:9: u_curve.u_cg_bank0.scan_en stuck at 1 at pin SE of u_curve.u_cg_bank0.u_icg
+    PASS  ir           2 of 2 items passed, 1544 s
+    SIGNOFF PASS sokcho_dm_x2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The spares touched no check: ``equiv`` proved 9,952 of 9,952 registers,
+``structure`` found no unlisted constant output, and ``lvs`` traced them as
+any cell. No allowance names them. The project's own checks passed on the
+same layout (``make x2-signoff``): clock check, per-stage slack and SLVT share
+with the failing cases, floorplan and pins, scan shift in both simulators
+(17 chains, 616 or 617 flops and 91) and reset, each with its failing case.
+``make x2-exception-table`` counts 30,223 covered endpoints, the figure that
+sign-off prints, and no pixel-path endpoint under an exception other than
+the scan input bound.
+
+Against release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.1 (299b3b9)
+     - Derivative (eb40fd2)
+   * - Setup at SS
+     - +46.3 ps
+     - +43.1 ps
+   * - Hold at SS, TT, FF
+     - +26.2, +14.3, +9.7 ps
+     - +22.7, +11.5, +8.0 ps
+   * - Placed cells
+     - 44,029
+     - 61,596, of them 155 spares
+   * - Utilization (sign-off)
+     - 54.9%
+     - 56.3%
+   * - Power (TT, workload)
+     - 36.9 mW
+     - 46.7 mW
+   * - IR drop, worst rail
+     - 1.48%
+     - 1.42% (VSS, 189 feed points)
+   * - pclk insertion and skew, SS
+     - 201.3 and 22.6 ps
+     - 245.9 and 28.2 ps
+   * - pclk insertion and skew, FF
+     - 122.8 and 17.5 ps
+     - 150.6 and 24.1 ps
+   * - Per-stage spread
+     - 83.7 ps (stage 5)
+     - 98.2 ps (stage 5, lane 0)
+   * - SLVT share
+     - 0%
+     - 0.0% (1 cell)
+   * - Mutants
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Coverage, lines and branches
+     - 99.7% and 98.8%
+     - 99.7% and 98.8%
+   * - Latency, throughput
+     - 15 cycles, 1.125 Gpixel/s
+     - 15 cycles, 2.2497 Gpixel/s
+
+The one mutant that survives is release 1.x's (curve bank 0's clock gate test
+enable stuck at 1), which the bench's gate checker catches in the RTL outside
+sign-off.
+
+Failed or not checked
+---------------------
+
+* The regions are the placer's, so the lanes' clusters were judged by the
+  pictures and tables above, not by a check. The floorplan check holds only
+  the pins of each lane apart.
+* The 15 ps port margin is a flow setting found from one sign-off run; it
+  was not derived from the two sessions' clock arrivals.
+* Each lane's row of the stage table also takes the stage's shared
+  registers (the sidebands, and the local detail in stages 8 and 9), so the
+  rows of stages 8 and 9 are the same for both lanes.
+* Sign-off's gate-level runs and mutants use the twelve runs; the bench's
+  bound checkers and damaged copies run outside sign-off (``make x2-bench``,
+  ``make x2-bench-fails``).
