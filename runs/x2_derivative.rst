@@ -91,6 +91,10 @@ the band, lane 0 south and lane 1 north):
 
 .. image:: x2_lane1.png
 
+The routed layout:
+
+.. image:: x2_layout.png
+
 The router's overflow before repair, at the band's west edge, along its
 south side and at the mean SRAMs' west edge:
 
@@ -149,7 +153,9 @@ any cell. No allowance names them. The project's own checks passed on the
 same layout (``make x2-signoff``): clock check, per-stage slack and SLVT share
 with the failing cases, floorplan and pins, scan shift in both simulators
 (17 chains, 616 or 617 flops and 91) and reset, each with its failing case.
-``make x2-exception-table`` counts 30,223 covered endpoints, the figure that
+The routed netlist, spares included, is equivalent to the derivative's
+patched RTL (``make x2-routed-equivalence``, EQUIVALENT in 39 s, scan held
+off). ``make x2-exception-table`` counts 30,223 covered endpoints, the figure that
 sign-off prints, and no pixel-path endpoint under an exception other than
 the scan input bound.
 
