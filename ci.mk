@@ -5,22 +5,42 @@
 # copies, and the hand-off views built from the routed layout and checked. Then
 # the interrupt enable ECO: the bench with its checkers and sign-off's function
 # checks on the patched copy, the ECO's layout proved equal to the patched RTL, and
-# its hand-off views. Then the two-lane derivative: its bench with its checkers and
-# their damaged copies, sign-off's function checks, the flow through placement with
-# its gates and the floorplan check, the early sign-off run, and equivalence.
+# its hand-off views. Beside these, the two-lane derivative: its bench with its
+# checkers and their damaged copies, sign-off's function checks, the flow through
+# placement with its gates and the floorplan check, the early sign-off run, and
+# equivalence.
+#
+# The derivative builds in a folder of its own, so its steps run at the same time
+# as release 1.x's, each list in order, and the logs follow one after the other.
 
 CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function \
-	bench-checks bench-checks-fails handoff eco-bench eco-function eco-equivalence eco-handoff \
-	x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x2-check x2-check-fails x2-ci-early x2-ci-equivalence
+	bench-checks bench-checks-fails handoff eco-bench eco-function eco-equivalence eco-handoff
+CI_X2_STEPS := x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x2-check x2-check-fails \
+	x2-ci-early x2-ci-equivalence
 
-.PHONY: ci ci-function
+.PHONY: ci ci-steps ci-function
 
-ci:
+# $(MAKE) ci-steps CI_LIST="..." runs one list and ends with its count
+ci-steps:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_LIST); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"
+
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_X2_STEPS)" > $(BUILD)/ci_x2.log 2>&1 & x2=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_STEPS)" > $(BUILD)/ci_release_1.log 2>&1; \
+	wait $$x2; \
+	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log; \
+	passed=0; failed=0; \
+	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log; do \
+	  set -- $$(tail -1 $$log | awk '$$2 == "passed," && $$4 == "failed" { print $$1, $$3 }'); \
+	  if [ $$# -ne 2 ]; then echo "$$log ends without its count"; failed=$$((failed + 1)); continue; fi; \
+	  passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
