@@ -26,7 +26,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Worst setup slack by stage
 # Stage k is the logic that ends at the registers named _sNN_ with NN = k. With
 # STAGE_BY_LANE, each stage is split into its lanes' registers and the shared ones.
-set by_lane [expr {[info exists ::env(STAGE_BY_LANE)] && $::env(STAGE_BY_LANE)}]
+set by_lane [expr {[info exists ::env(STAGE_BY_LANE)] && $::env(STAGE_BY_LANE) ne "" && $::env(STAGE_BY_LANE)}]
 set worst {}
 set worst_hold {}
 set count {}
