@@ -522,5 +522,6 @@ layers as they are.
 
 The group stands beside the register file's control registers, which the
 placer put at about (69, 25) um. ``sokcho_dm_x2_spares.txt`` gives each
-cell's name, master and place. The spares take 155 cells with their tie
-cells, which the cell counts of this document leave out.
+cell's name, master and place. The spares are 155 cells with their tie
+cells: sign-off's count of 61,596 placed cells holds them, so the design's
+own cells are 61,441.

@@ -195,10 +195,23 @@ reached.
      - 61,384
      - 9,110 + 4,213 SRAM
      - ``x2_derivative.rst``: every check passes but ``record``, own checks pass
+   * - release 2.0
+     - a649467
+     - sign-off
+     - +43.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 61,596
+     - 9,110 + 4,213 SRAM
+     - Release 2.0: all three configurations SIGNOFF PASS with the release bars, own checks on all three layouts, hand-off checks
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
 picture of the layout, the ECO stage and tool hooks, and the scan shift in
 both simulators. The interrupt enable ECO has its own record
 (``eco_irq_enable.rst``), and release 1.1 its release record
-(``release_1.1.rst``).
+(``release_1.1.rst``). The two-lane derivative has its run record
+(``x2_derivative.rst``) and release 2.0 its release record
+(``release_2.0.rst``).

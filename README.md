@@ -6,9 +6,12 @@ the compositor and the panel color-management block, takes R'G'B' pixels in
 per-frame tone curve fitted from the frame statistics plus local detail from
 8x8 block means, trims the saturation and sends L'M'S' to the panel block.
 It is one flat ASAP7 block on a 1.125 GHz pixel clock with a fixed latency of
-15 cycles, five SRAMs and one pixel lane, about 44,000 placed cells.
+15 cycles and five SRAMs. Releases 1.0 and 1.1 (`sokcho_dm`) carry one pixel
+lane, 1.125 Gpixel/s for the 4K120 products, in about 44,000 placed cells.
+Release 2.0 is the two-lane derivative `sokcho_dm_x2` for the 8K60 products,
+2.25 Gpixel/s in about 61,600 placed cells, laid out as a block of its own.
 
-![Routed layout of release 1.1: the block sums SRAM in the north-west corner, the four mean SRAMs along the north edge, stage registers highlighted](runs/layout.png)
+![Routed layout of release 2.0: the block sums SRAM in the north-west corner, the four mean SRAMs along the north edge, stage registers highlighted](runs/x2_layout.png)
 
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
@@ -21,6 +24,7 @@ records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 2.0 | a649467 (tag `v2.0`) | The two-lane derivative `sokcho_dm_x2` for 8K60: release 1.1's function at two lanes, `ID` 0x5344_4D12, a new base with its own outline, floorplan and spare cells | `runs/release_2.0.rst`, `runs/x2_derivative.rst` |
 | 1.1 | 299b3b9 | Release 1.0 with the interrupt enable (`IRQ_ENABLE`, `ID` 0x5344_4D02) as a functional ECO on its routed database | `runs/release_1.1.rst`, `runs/eco_irq_enable.rst` |
 | 1.0 | e50edca (tag `v1.0`) | The design as first signed off | `runs/release_1.0.rst` |
 
@@ -37,7 +41,48 @@ size of the change. From a clean clone at the release 1.1 commit,
 configurations with the release bars, and every own check passes on both
 layouts.
 
+Release 2.0 is built from release 1.0's RTL, model, bench and case generator
+with release 1.1's patches and its own (`x2/`), applied to a copy under
+`build/x2/`. Its top has two lanes as its only setting, and `x2/x2.mk` runs
+every step of this Makefile on its own build folder with its own floorplan
+script, spare cells and settings (plan, Release 2.0). Its configuration is
+`signoff/sokcho_dm_x2.toml`, which includes the specification's limits for
+the derivative and its own feed points. From a clean clone at the release
+2.0 commit, `make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** for
+all three configurations with the release bars, every own check passes on
+all three layouts, and the hand-off views of all three pass their checks.
+Releases 1.0 and 1.1 rebuilt there to their recorded routed DEFs (sha256
+`893a7c7cdb35...` and `a9c82409bd18...`), and the derivative to
+`47ae0c6d2133...`.
+
 ## Targets and results
+
+### Release 2.0, the two-lane derivative
+
+The figures below come from the release 2.0 run at a649467
+(`runs/release_2.0.rst`).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Lanes, pixels per lane and cycle | 2, at least 1.0 | 2, 1.0 | bench `workload`, a649467 |
+| Throughput | at least 2.249 Gpixel/s | 2.2497 Gpixel/s | bench `workload`, a649467 |
+| Latency, input to output register | constant, at most 28 cycles; 15 as release 1.x | 15 in every run, RTL and gate level | bench and gate-level runs, a649467 |
+| Setup at 0.889 ns (SS, OCV 5%) | no violation | +43.1 ps | sign-off, a649467 |
+| Hold (SS, TT, FF) | no violation | +22.7, +11.5, +8.0 ps | sign-off, a649467 |
+| pclk insertion and skew | 350 ps and 80 ps | 246 ps and 28 ps at SS, 151 ps and 24 ps at FF | `make x2-signoff` (clock check), a649467 |
+| Per-stage routed setup spread, each lane | within 120 ps of the worst | 98 ps (stage 5, lane 0) | `make x2-signoff` (routed slack), a649467 |
+| Placed cells | at most 100,000 | 61,596, of them 155 spares | sign-off, a649467 |
+| Outline | 2:1, 53% at the first floorplan, fixed since | 220.32 x 111.24 um die (24,508.4 um2), 53.6% at the floorplan, 56.3% routed | sign-off, a649467 |
+| SLVT share | at most 35% of cells | 0.0% (1 cell) | `make x2-signoff`, a649467 |
+| Static IR drop | at most 3% per rail | 1.42% (9.9 mV), 46.7 mW | sign-off, a649467 |
+| Signal layers | M1 to M7; M8, M9 for the SoC | M2 to M7 used, nothing on M8 or M9 | sign-off, a649467 |
+| Coverage | 90% of lines and branches | 99.7% and 98.8% | sign-off, a649467 |
+| Mutants | at least release 1.1's 29 of 30 and 20 of 20 | 29 of 30, 20 of 20 | sign-off, a649467 |
+| Scan chains | 16 on pclk and 1 on cfg_clk, within one flop | 616 or 617 and 91; 17 of 17 shift clean in both simulators | `make x2-signoff`, a649467 |
+| Outputs after reset | none unknown | all known | `make x2-signoff` (reset), a649467 |
+| Hand-off views | each checked against the block | models within 2.7 ps of flat timing, abstract equal to the DEF | `make x2-handoff`, a649467 |
+
+### Release 1.1
 
 The figures below come from the release 1.1 run at 299b3b9, whose layout
 is release 1.0's with the ECO on it (`runs/release_1.1.rst`). Release 1.0's
@@ -83,16 +128,26 @@ gating, PQ encode table index, local detail reads) and the damaged RTL copies
 that each must fail, and `make handoff`. For release 1.1 it then applies the
 ECO's patches and runs the bench with its checkers and sign-off's function
 checks on the patched copy, builds the ECO stage and proves its netlist equal
-to the patched RTL, and builds and checks the ECO's hand-off views. It ends
-with a line `N passed, N failed` (14 steps; 18.8 minutes on a clean clone of
-e9ea19c and 20.3 on f640b80, the two mutant runs taking 6 minutes each). `.ci/run` installs what it needs and runs it.
+to the patched RTL, and builds and checks the ECO's hand-off views. For
+release 2.0 it runs the derivative's bench with its checkers and the damaged
+copies that each must fail, sign-off's function checks on the derivative, its
+flow through placement with the gates and their failing case, the floorplan
+check with its failing case, the early sign-off run and the equivalence proof
+of its placed netlist. The derivative's steps run beside release 1.x's,
+since they build in a folder of their own. It ends with a line
+`N passed, N failed` (23 steps: 23 passed, 0 failed in 16.8 minutes on a
+clean clone of a649467 with an empty `HOME`). `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
 of release 1.0 and then the project's own checks (per-stage slack and SLVT
 share, floorplan and pins on the routed layout, scan shift in both
 simulators, reset, each with a case that must fail), and then the same for
 release 1.1: the ECO stage, its sign-off configuration and the same checks
-with the clock check on its layout, 41 minutes together. `make handoff` writes
+with the clock check on its layout, and then for release 2.0: the
+derivative's flow to GDS, its configuration and the same checks on its
+layout (`make x2-signoff` alone). It took 81 minutes in the release 2.0 run
+at a649467, on 8 threads. Such times vary by machine: a review run of release
+1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
 slack table) and checks each against the routed block; the list is in the
@@ -122,7 +177,12 @@ check and draw it. `make worst-paths`, `make cell-growth`,
 `make stage-picture` and `make picture` report on the layout,
 `make exception-table` counts the endpoints that each timing exception
 covers (plan, Timing exceptions), and
-`make bench-checks` runs the bench with its checkers. A stage is rebuilt only when the content of its
+`make bench-checks` runs the bench with its checkers. For release 2.0,
+`make x2-source` applies the patches and writes the cases, any target of the
+Makefile runs on the derivative as `make x2-TARGET` (`x2-synth`, `x2-place`,
+`x2-final`, `x2-routed-slack`, `x2-handoff`, `x2-exception-table` and so
+on), and `make x2-bench`, `make x2-bench-fails`, `make x2-function`,
+`make x2-lane-pictures` and `make x2-congestion-picture` are its own. A stage is rebuilt only when the content of its
 inputs changes. `python3 tests/gen_cases.py` writes the bench's cases from
 the model, `python3 model/pq_tables.py --measure --rtl rtl` remakes the PQ
 table modules, and `make power-sources` the feed points that
@@ -149,8 +209,26 @@ configuration and the same checks on its layout. The findings of the review
 of the routed design (C-1 to C-8) and of the review of release 1.0 (R-1,
 R-2) are closed as their tables say, with the exceptions below.
 
+Release 2.0 adds the two-lane derivative: its source and twelve-run bench
+(the new run written from the interface by an engineer who did not write its
+patch), its floorplan with regions for the shared tables and each lane's
+later stages, spare cells, its own feed points, a whole sign-off that passes
+with its own checks, and its hand-off views. The review of release 1.1 (V-1,
+V-2) and of the derivative's plan (DX-1 to DX-8) are closed as their tables
+say.
+
 Open and known weaknesses:
 
+- Release 2.0: the lanes' clusters are kept by placement regions and judged
+  by the lane pictures and tables of the run record, not by a check; the
+  floorplan check holds only each lane's pins apart.
+- Release 2.0: the flow repairs hold on the input ports with 15 ps beyond the
+  budget, a margin found from one sign-off run (-5.1 ps at FF without it),
+  since sign-off reads the ports' clock arrival per corner where the flow's
+  two-corner session reads it otherwise.
+- The derivative's bench compares outputs with `===`, so an unknown value
+  fails; release 1.x's bench (`tb/`) still compares with `==`, which lets an
+  unknown output pass, and stays as released.
 - One mutant survives: the test enable of curve bank 0's clock gate stuck at
   1. The bench's gate checker catches it in the RTL (`make bench-checks-fails`),
   but sign-off refuses a bench that binds into the design and runs its
