@@ -224,6 +224,9 @@ Failed or not checked
 * Each lane's row of the stage table also takes the stage's shared
   registers (the sidebands, and the local detail in stages 8 and 9), so the
   rows of stages 8 and 9 are the same for both lanes.
+* Sign-off's ``rtl`` check leaves 645 of 30,405 compare points (the mean
+  SRAMs' write data among them) to 20,000 random cycles; release 1.x leaves
+  93. The equivalence proof of the routed netlist is whole.
 * Sign-off's gate-level runs and mutants use the twelve runs; the bench's
   bound checkers and damaged copies run outside sign-off (``make x2-bench``,
   ``make x2-bench-fails``).

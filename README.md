@@ -180,13 +180,14 @@ covers (plan, Timing exceptions), and
 `make bench-checks` runs the bench with its checkers. For release 2.0,
 `make x2-source` applies the patches and writes the cases, any target of the
 Makefile runs on the derivative as `make x2-TARGET` (`x2-synth`, `x2-place`,
-`x2-final`, `x2-routed-slack`, `x2-handoff`, `x2-exception-table` and so
-on), and `make x2-bench`, `make x2-bench-fails`, `make x2-function`,
+`x2-final`, `x2-routed-slack`, `x2-routed-equivalence`, `x2-handoff`,
+`x2-exception-table` and so on), and `make x2-bench`, `make x2-bench-fails`, `make x2-function`,
 `make x2-lane-pictures` and `make x2-congestion-picture` are its own. A stage is rebuilt only when the content of its
 inputs changes. `python3 tests/gen_cases.py` writes the bench's cases from
 the model, `python3 model/pq_tables.py --measure --rtl rtl` remakes the PQ
 table modules, and `make power-sources` the feed points that
-`signoff/power_sources.toml` holds.
+`signoff/power_sources.toml` holds (`make x2-power-sources` those of
+`signoff/sokcho_dm_x2.power_sources.toml`).
 
 ## RTL freeze
 
@@ -238,17 +239,21 @@ Open and known weaknesses:
   in sign-off's bench. The gate checker does not fail a gate that blocks an
   enabled edge, and the bench never runs with `scan_en` high.
 - `rtl` proves all but 93 of 26,202 compare points (PQ encode outputs), which
-  rest on 20,000 random cycles. The equivalence proof in CI takes an unknown
+  rest on 20,000 random cycles; on the derivative all but 645 of 30,405 (the
+  mean SRAMs' write data among them), which rest on the same. The separate
+  equivalence proof of the derivative's routed netlist against its RTL is
+  whole (`make x2-routed-equivalence`). The equivalence proof in CI takes an unknown
   value of the RTL (a table read past its end) as any value; the bench's
   encode checker holds the bound that makes this safe.
-- The flow times SS and FF; TT comes only from sign-off (hold +14.3 ps).
+- The flow times SS and FF; TT comes only from sign-off (hold +14.3 ps, +11.5
+  ps on the derivative).
 - The timing models were checked against the block timed flat, not inside a
   real top. Two exceptions cannot be carried by a model and are given in the
   integration notes for the top to add.
 - The first global routing of scan nets after placement is not what is
   routed, since the chains are put in leaf order only at the clock tree.
-- Release 1.0 has no spare cells, so the ECO changes the base layers; the plan
-  says what spares a later base should carry.
+- Release 1.0 has no spare cells, so the ECO changes the base layers; release
+  2.0, the next base, carries them.
 - The interface's meeting rows where an `IRQ_ENABLE` write or a W1C falls in
   the same pixel cycle as an event are tested by sweeping the write across
   the event one pixel cycle a step, since the register port's crossing does
