@@ -135,6 +135,18 @@ derivative's settings), which cost no setup.
 The same run also failed ``bench/runs: 15 runs (at most 12)``: the bench's
 four two-lane runs became one run, ``two_lanes``, with every check kept.
 
+The kept layout step by step, from the release run's logs (SS setup, FF
+hold, the flow's two-corner sessions, clocks ideal before the tree)::
+
+    6_place         worst slack max 51.20
+    8_global_route  SS setup worst slack    -9.2 ps (before repair), FF hold -15.5 ps
+    8_global_route  SS setup worst slack    29.1 ps (after repair),  FF hold   7.9 ps
+    10_eco          SS setup worst slack    35.6 ps, SS hold 23.2 ps, FF hold 8.0 ps
+
+Placed timing at SS with scan flops, clock gates, OCV and uncertainty was
++51.2 ps, inside the 5% of the period (44 ps) that detailed routing may
+start from.
+
 Sign-off
 --------
 
