@@ -27,6 +27,7 @@ include tools/sim.mk
 include ci.mk
 include eco/irq_enable/eco.mk
 include x2/x2.mk
+include eco/commit_done/commit_done.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \

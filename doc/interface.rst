@@ -585,3 +585,119 @@ last two pixels.
 The derivative also carries spare cells for later metal-only changes. They
 are connected to nothing that software or a port can reach, and are in no
 scan chain.
+
+Commit done in release 2.1 (``sokcho_dm_x2``)
+---------------------------------------------
+
+Release 2.1 is release 2.0's block with one more interrupt source, so that a
+driver learns without polling when a commit has been taken and has loaded.
+It differs from release 2.0 only in the three items of this table and in the
+scan chain lengths below; ports, pins, timing budgets and everything else
+above are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - Register, bit
+     - Access
+     - Reset
+     - Meaning
+   * - ``STATUS[9]`` ``COMMIT_DONE``
+     - W1C
+     - 0
+     - The last active register of a taken commit has loaded.
+   * - ``IRQ_ENABLE[9]``
+     - RW
+     - 0
+     - Enables ``COMMIT_DONE`` onto ``stat_irq``. ``IRQ_ENABLE`` thus
+       resets to 0x0000_0001 as before. ``IRQ_ENABLE[8]`` is unused: it
+       reads 0 and a write to it is ignored, since ``STATUS[8]``
+       (``COMMIT_BUSY``) is a level, not an event.
+   * - ``ID``
+     - RO
+     - 0x5344_4D13
+     - Register map revision 3, two lanes.
+
+When the bit is set
+~~~~~~~~~~~~~~~~~~~
+
+A commit is *taken* by the beat with ``tuser`` high that finds ``PENDING``
+set (see Commit). Its last active registers (target range and gains) load
+when that beat enters stage 9, nine ``pclk`` cycles after the cycle in which
+the beat entered the input port register. ``COMMIT_DONE`` is set at the
+same ``pclk`` edge, so a ``STATUS`` read carried out in the next cycle sees
+``COMMIT_DONE`` set and, unless the host has already written a further
+commit, ``COMMIT_BUSY`` clear. Both bits change at that one edge, so no read
+sees ``COMMIT_BUSY`` clear before ``COMMIT_DONE`` is set.
+
+``COMMIT_DONE`` is not set:
+
+- by a commit that is withdrawn (0 written to ``COMMIT``) before a beat with
+  ``tuser`` high takes it. A withdrawal in the very cycle in which such a
+  beat enters the input port register is too late (see Where requests
+  meet): that commit is taken and sets ``COMMIT_DONE`` as above;
+- by a commit still loading when the pixel clock domain is reset: the reset
+  drops the beat that carries it, and the commit neither completes nor sets
+  the bit;
+- by any reset. A pixel clock reset clears ``COMMIT_DONE`` and
+  ``IRQ_ENABLE[9]``; a register clock reset changes neither.
+
+Each taken commit sets the bit once. If the host writes 1 to ``COMMIT``
+while a taken commit is still loading, the first still sets ``COMMIT_DONE``
+when it has loaded, while ``COMMIT_BUSY`` stays set for the pending one.
+The bit holds until a W1C write clears it; it does not count commits.
+
+``stat_irq`` is high while ``COMMIT_DONE`` and ``IRQ_ENABLE[9]`` are both
+set, or any other source is, as given under Interrupt: the term joins the
+same OR in the same flop, with the same synchronizer and latency.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - W1C write of ``COMMIT_DONE`` carried out in the cycle in which a
+       commit's last active register loads
+     - The event wins: the bit is set, as for the other ``STATUS`` bits.
+   * - W1C write of ``COMMIT_DONE`` carried out earlier, while that commit
+       still loads
+     - Clears a ``COMMIT_DONE`` left from an earlier commit; the bit is set
+       again when the commit has loaded.
+   * - ``IRQ_ENABLE`` write in the cycle in which ``COMMIT_DONE`` is set
+     - Both take effect in that cycle, as for the other bits: ``stat_irq``
+       follows the new enable with the bit set.
+   * - Write of 1 to ``COMMIT`` in the cycle in which a commit's last
+       active register loads
+     - ``COMMIT_DONE`` is set for the commit that loaded; the new commit
+       is pending, so ``COMMIT_BUSY`` stays set.
+   * - Withdrawal (0 to ``COMMIT``) in the cycle in which a beat with
+       ``tuser`` high enters the input port register
+     - Too late: the commit is taken and sets ``COMMIT_DONE`` when it has
+       loaded.
+
+The host's rule
+~~~~~~~~~~~~~~~
+
+A host clears ``COMMIT_DONE`` (W1C) before each commit, so that the bit
+speaks of that commit alone. After a register clock reset it repeats a
+commit write whose ``cfg_ack`` it lost only when ``COMMIT_BUSY`` and
+``COMMIT_DONE`` both read clear. The lost write may have reached the pixel
+clock domain before the reset (see Resets): the commit is then pending,
+loading or done, and a repeated write would start a second commit that
+ignores the host's next shadow writes (``WRITE_LOCKED``) until it too has
+been taken. If ``COMMIT_DONE`` reads set, the commit has been carried out;
+if ``COMMIT_BUSY`` reads set, it will be, and ``COMMIT_DONE`` follows.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID[3:0]`` is the register map's revision: 1 without ``IRQ_ENABLE``
+(release 1.0), 2 with it (releases 1.1 and 2.0) and 3 with ``COMMIT_DONE``
+(release 2.1). ``ID[7:4]`` is the number of lanes less one. Software looks
+for ``COMMIT_DONE`` by ``ID[3:0]`` >= 3; on an older release ``STATUS[9]``
+and ``IRQ_ENABLE[9]`` read 0 and a write to them is ignored.

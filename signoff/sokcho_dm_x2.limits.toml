@@ -108,3 +108,8 @@ min = 2.249
 [[goal]]
 figure = "bench_latency_cycles"     # 'FIGURE latency_cycles N': input port register to output port register
 max = 28
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at the derivative's first floorplan: 2:1 core at 53%, 218.16 x 109.08 um core, 220.32 x 111.24 um die
+min = 24508.0
+max = 24509.0

@@ -7,13 +7,6 @@ synth = "build/x2/1_synth/sokcho_dm_x2.v"
 def = "build/x2/final/sokcho_dm_x2.def"
 gds = "build/x2/final/sokcho_dm_x2.gds"
 
-# Outline fixed at the first floorplan: 2:1 core at 53% starting utilization,
-# 218.16 x 109.08 um core and 220.32 x 111.24 um die
-[[goal]]
-figure = "die_area_um2"
-min = 24508.0
-max = 24509.0
-
 # Latency as in release 1.0
 [[goal]]
 figure = "bench_latency_cycles"
