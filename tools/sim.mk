@@ -167,18 +167,34 @@ DAMAGE_means_FILE = rtl/detail_mean_ring.v
 DAMAGE_means_SED = s/assign row_ge\[0\] = .*;/assign row_ge[0] = 1'b1;/
 DAMAGE_means_SAYS = mean slots 0001 of .* read before any write
 
-# $(call run_damage,NAME)
-run_damage = dir=$(BENCH_DIR)/damaged_$(1); log=$$dir/workload.log; \
+# unknown output pixels and read data, caught by the bench's === compares
+DAMAGE_pixel_unknown_FILE = rtl/ictcp_to_lms.v
+DAMAGE_pixel_unknown_SED = s/<= valid_s14 ? {s_code, m_code, l_code} :/<= valid_s14 ? 36'bx :/
+DAMAGE_pixel_unknown_SAYS = beat [0-9]*: got xxxxxxxxx, expected
+DAMAGE_idle_pixel_unknown_FILE = rtl/ictcp_to_lms.v
+DAMAGE_idle_pixel_unknown_SED = s/: 36'd0;/: 36'bx;/
+DAMAGE_idle_pixel_unknown_SAYS = m_axis_tdata xxxxxxxxx while m_axis_tvalid is low
+DAMAGE_idle_pixel_unknown_RUN = gaps
+DAMAGE_read_unknown_FILE = rtl/register_file.v
+DAMAGE_read_unknown_SED = s/32'h5344_4D01/32'h5344_4Dx1/
+DAMAGE_read_unknown_SAYS = read of 000 returned 53444dx1, expected 53444d01
+
+# $(call run_damage,NAME): the workload, or the run that DAMAGE_NAME_RUN names
+run_damage = dir=$(BENCH_DIR)/damaged_$(1); run=$(or $(DAMAGE_$(1)_RUN),workload); log=$$dir/$$run.log; \
 	$(call copy_rtl,$$dir,$(DAMAGE_$(1)_FILE),$(DAMAGE_$(1)_SED)) || exit 1; \
-	if $(call run_bench,$$dir,--stop-after-errors 20 +test=workload,$$log); then echo "$(1): the bench passed a damaged copy"; exit 1; fi; \
+	if $(call run_bench,$$dir,--stop-after-errors 20 +test=$$run,$$log); then echo "$(1): the bench passed a damaged copy"; exit 1; fi; \
 	grep -h -m 2 "$(DAMAGE_$(1)_SAYS)" $$log \
 	  || { grep -h "^ERROR\|^BENCH" $$log | head -5; echo "$(1): the run failed without the checker's message"; exit 1; }; \
 	echo "$(1): the checker failed the damaged copy, as it must"
 
-# A clock gate whose test pin is tied high, an encode exponent of 24 or more, and a
-# block sums read and a mean slot read before any write in the frame
+# A clock gate whose test pin is tied high, an encode exponent of 24 or more, a
+# block sums read and a mean slot read before any write in the frame, and an
+# unknown output pixel, idle output word and ID read
 bench-checks-fails:
 	@$(call run_damage,gate)
 	@$(call run_damage,encode)
 	@$(call run_damage,sums)
 	@$(call run_damage,means)
+	@$(call run_damage,pixel_unknown)
+	@$(call run_damage,idle_pixel_unknown)
+	@$(call run_damage,read_unknown)
