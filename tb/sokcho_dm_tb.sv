@@ -422,8 +422,9 @@ module sokcho_dm_tb;
       alive = 2'b11;
       group_sof_cycle = in_cycle;
     end
-    match_old = m_tdata == old_data;
-    match_new = m_tdata == new_data;
+    // unknown bits never match
+    match_old = m_tdata === old_data;
+    match_new = m_tdata === new_data;
     if (in_group) begin
       alive = alive & {match_new, match_old};
       if (alive == 2'b00) begin
@@ -483,7 +484,7 @@ module sokcho_dm_tb;
           beats_done = beats_done + 1;
           beats_checked = beats_checked + 1;
         end
-      end else if (m_tdata != '0) begin
+      end else if (m_tdata !== '0) begin
         fail($sformatf("m_axis_tdata %s while m_axis_tvalid is low", lanes_text(m_tdata)));
       end
     end
@@ -543,7 +544,7 @@ module sokcho_dm_tb;
         if (drop_pending && crst_since_fall <= 5) begin
           drop_pending = 1'b0;
           drop_acked = 1'b1;
-          if (drop_op[191:188] == H_READ && (cfg_rdata & drop_op[95:64]) != (drop_op[159:128] & drop_op[95:64])) begin
+          if (drop_op[191:188] == H_READ && (cfg_rdata & drop_op[95:64]) !== (drop_op[159:128] & drop_op[95:64])) begin
             fail($sformatf("read of %03h dropped by a register clock reset returned %08h, expected %08h",
                            drop_op[171:160], cfg_rdata, drop_op[159:128]));
           end
@@ -602,10 +603,10 @@ module sokcho_dm_tb;
     first = op[159:128] & mask;
     second = op[127:96] & mask;
     case (op[187:184])
-      SEL_ONE: ok = got == first;
-      SEL_EITHER: ok = got == first || got == second;
-      SEL_PRST: ok = early == ACK_EARLY ? got == first : early == ACK_LATE ? got == second : (got == first || got == second);
-      SEL_CRST: ok = acked ? got == second : (got == first || got == second);
+      SEL_ONE: ok = got === first;
+      SEL_EITHER: ok = got === first || got === second;
+      SEL_PRST: ok = early == ACK_EARLY ? got === first : early == ACK_LATE ? got === second : (got === first || got === second);
+      SEL_CRST: ok = acked ? got === second : (got === first || got === second);
       default: ok = 1'b0;
     endcase
     if (!ok) begin

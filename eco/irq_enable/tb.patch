@@ -40,7 +40,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
    end
  
    // failures
-@@ -489,6 +495,85 @@
+@@ -490,6 +496,85 @@
      end
    end
  
@@ -126,7 +126,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
    // register port protocol
    integer crst_low_edges = 0;
    integer prst_low_cfg_edges = 0;
-@@ -508,6 +593,7 @@
+@@ -509,6 +594,7 @@
    integer crst_high_edges = 0;
    realtime crst_fall_time = 0.0;
    logic crst_long = 1'b1;
@@ -134,7 +134,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
  
    always @(negedge cfg_rst_n) begin
      crst_fall_time = $realtime;
-@@ -515,6 +601,7 @@
+@@ -516,6 +602,7 @@
  
    always @(posedge cfg_rst_n) begin
      crst_long = $realtime - crst_fall_time >= 10.0;
@@ -142,7 +142,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
    end
  
    always @(posedge cfg_clk) begin
-@@ -563,6 +650,16 @@
+@@ -564,6 +651,16 @@
        if (crst_low_edges > 5 && stat_irq) begin
          fail("stat_irq high during a register clock reset");
        end
@@ -159,7 +159,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
      end
      ack_before = cfg_ack;
    end
-@@ -643,6 +740,11 @@
+@@ -644,6 +741,11 @@
      cfg_wdata = write ? op[159:128] : $urandom;
      req_active = 1'b1;
      request_dropped = 1'b0;
@@ -171,7 +171,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
      pulses = prst_pulses;
      acks = ack_count;
      if (flags[2]) begin
-@@ -694,6 +796,9 @@
+@@ -695,6 +797,9 @@
  
      if (op[191:188] == H_READ && got_ack) begin
        check_read(op, data, inflight_class, inflight_acked || drop_acked);
@@ -181,7 +181,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
      end
  
      // drop the request unless the next transfer follows at once
-@@ -717,6 +822,7 @@
+@@ -718,6 +823,7 @@
      integer argument;
      real delay_ns;
      real low_ns;
@@ -189,7 +189,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
      for (integer slot = 0; slot < 16; slot = slot + 1) begin
        raise_cycle[slot] = 0;
        ack_cycle[slot] = -1;
-@@ -753,11 +859,33 @@
+@@ -754,11 +860,33 @@
            @(posedge cfg_clk);
            pulse_crst(delay_ns, low_ns);
          end
@@ -227,7 +227,7 @@ diff -ru a/tb/sokcho_dm_tb.sv b/tb/sokcho_dm_tb.sv
            end
          end
          default: begin
-@@ -811,6 +939,16 @@
+@@ -812,6 +940,16 @@
      if (group_next != 0) begin
        $display("run %s: %0d groups, %0d took the write early, %0d late", test, group_next, outcome_early, outcome_late);
      end
