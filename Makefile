@@ -30,7 +30,7 @@ include x2/x2.mk
 include eco/commit_done/commit_done.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
-	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
+	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth \
 	exception-table exception-table-fails clean FORCE
 .DELETE_ON_ERROR:
@@ -201,6 +201,20 @@ routed-slack: $(ROUTED).odb
 	@STAGE_DB=$(ROUTED).odb STAGE_TREE=1 STAGE_SPEF=$(ROUTED).spef STAGE_LIMITS=1 \
 	  $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/routed_slack.log)
 	@sed -n '/^Stage/,$$p' $(LOGS)/routed_slack.log | tee $(ROUTED).slack.txt
+
+# Clock arrival that the input port budgets count from, at each corner alone as in
+# sign-off and in the flow's two-corner session, with hold from the ports in both.
+# The flow's session runs first, since the others time its reference pins too.
+REFERENCE_DIR = $(BUILD)/port_hold_reference
+port-hold-reference: $(ROUTED).odb
+	@rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)
+	@for corners in "SS FF" SS FF TT; do \
+	  REFERENCE_DB=$(ROUTED).odb REFERENCE_SPEF=$(ROUTED).spef REFERENCE_CORNERS="$$corners" REFERENCE_DIR=$(REFERENCE_DIR) \
+	    $(call run_pnr,scripts/port_hold_reference.tcl,$(LOGS)/port_hold_$$(echo $$corners | tr -d ' ').log); \
+	done
+	@REFERENCE_TABLE="SS FF TT" REFERENCE_DIR=$(REFERENCE_DIR) \
+	  $(call run_pnr,scripts/port_hold_reference.tcl,$(LOGS)/port_hold_reference.log)
+	@sed -n '/^Clock arrival/,$$p' $(LOGS)/port_hold_reference.log | tee $(BUILD)/port_hold_reference.txt
 
 # Both checks must fail with a tighter limit than the layout meets
 clock-check-fails: $(ROUTED).odb
