@@ -53,6 +53,13 @@ run_equivalence = golden_x=free; \
 	$(EQUIV_CMD) --config job.yaml > $(2) 2>&1; \
 	status=$$?; grep -h "Verdict" $(2); cat $(2:.log=.time); exit $$status
 
+# $(call run_netlist_equivalence,DIR,LOG): absolute LOG, DIR/inputs holds golden.v and netlist.v
+run_netlist_equivalence = sed -e 's|@DIR@|inputs|g' -e 's|@TOP@|$(TOP)|g' \
+	  -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY)))|' tools/eqcheck_netlists.yaml.in > $(1)/job.yaml \
+	&& cd $(1) && cd "$$(pwd -P)" && /usr/bin/time -f "equivalence: %e s" -o $(2:.log=.time) \
+	$(EQUIV_CMD) --config job.yaml > $(2) 2>&1; \
+	status=$$?; grep -h "Verdict" $(2); cat $(2:.log=.time); exit $$status
+
 # $(call run_stream,DEF,GDS,LOG)
 run_stream = $(STREAM_CMD) -r flow/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3) 2>&1 \
 	|| { tail -20 $(3); exit 1; }
