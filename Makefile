@@ -229,16 +229,19 @@ routed-slack-fails: $(ROUTED).odb
 	@grep -h "^MISS" $(LOGS)/routed_slack_tight.log; echo "stage check failed at a 50 ps spread, as it must"
 
 # Floorplan, pin and macro targets on the routed layout
+# The floorplan that the pins and macros are held to: the design's own, or the base's
+# for a metal-only change, which has none
+CHECK_FLOORPLAN = $(BUILD)/3_scan_swap.def
 routed-check: $(ROUTED).odb
-	@CHECK_DB=$(ROUTED).odb FLOORPLAN_DEF=$(BUILD)/3_scan_swap.def \
+	@CHECK_DB=$(ROUTED).odb FLOORPLAN_DEF=$(CHECK_FLOORPLAN) \
 	  $(call run_pnr,scripts/check_floorplan.tcl,$(LOGS)/check_routed.log)
 	@grep -h "^MISS\|^floorplan check" $(LOGS)/check_routed.log
 
 # Whole sign-off from a clean checkout: the layout to GDS, the feed points held to the
 # committed ones, the sign-off command, then the project's own checks of what it leaves out.
 SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails
-# Release 1.0's layout comes first, then the ECO on it, then the two-lane derivative,
-# each with its own configuration.
+# Release 1.0's layout comes first, then the ECO on it, then the two-lane derivative
+# and the metal-only ECO on it, each with its own configuration.
 signoff: final power-sources eco-final
 	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }
@@ -252,6 +255,7 @@ signoff: final power-sources eco-final
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-steps || status=1; \
 	$(MAKE) --no-print-directory x2-signoff || status=1; \
+	$(MAKE) --no-print-directory cd-signoff || status=1; \
 	exit $$status
 
 # Setup and hold at SS and FF on the placed layout

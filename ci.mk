@@ -10,13 +10,21 @@
 # placement with its gates and the floorplan check, the early sign-off run, and
 # equivalence.
 #
+# Release 2.1 follows in two lists: its bench with its checkers and damaged copies
+# and sign-off's function checks on its patched copy, which need no layout, and,
+# after the derivative's steps in the same list since they share its build folder,
+# the derivative's flow to its routed database, the metal-only ECO on it, the spare
+# check with its failing case and the proof of the ECO's netlist against the
+# patched RTL.
+#
 # The derivative builds in a folder of its own, so its steps run at the same time
 # as release 1.x's, each list in order, and the logs follow one after the other.
 
 CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function \
 	bench-checks bench-checks-fails handoff eco-bench eco-function eco-equivalence eco-handoff
 CI_X2_STEPS := x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x2-check x2-check-fails \
-	x2-ci-early x2-ci-equivalence
+	x2-ci-early x2-ci-equivalence cd-spares cd-spares-fails cd-equivalence
+CI_CD_STEPS := cd-bench cd-bench-fails cd-function
 
 .PHONY: ci ci-steps ci-function
 
@@ -32,12 +40,14 @@ ci-steps:
 
 ci:
 	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory cd-source > $(BUILD)/ci_cd_source.log 2>&1 || { cat $(BUILD)/ci_cd_source.log; exit 1; }
 	@$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_X2_STEPS)" > $(BUILD)/ci_x2.log 2>&1 & x2=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_CD_STEPS)" > $(BUILD)/ci_commit_done.log 2>&1 & commit_done=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_STEPS)" > $(BUILD)/ci_release_1.log 2>&1; \
-	wait $$x2; \
-	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log; \
+	wait $$x2; wait $$commit_done; \
+	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log; \
 	passed=0; failed=0; \
-	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log; do \
+	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log; do \
 	  set -- $$(tail -1 $$log | awk '$$2 == "passed," && $$4 == "failed" { print $$1, $$3 }'); \
 	  if [ $$# -ne 2 ]; then echo "$$log ends without its count"; failed=$$((failed + 1)); continue; fi; \
 	  passed=$$((passed + $$1)); failed=$$((failed + $$2)); \

@@ -3,15 +3,49 @@ include = ["signoff/sokcho_dm_x2.limits.toml", "signoff/sokcho_dm_x2.power_sourc
 design = "build/x2_commit_done/design.json"
 
 [files]
-synth = "build/x2_commit_done/1_synth/sokcho_dm_x2.v"
+synth = "build/x2_commit_done/1_synth/sokcho_dm_x2.spare_names.v"
 def = "build/x2_commit_done/final/sokcho_dm_x2.def"
 gds = "build/x2_commit_done/final/sokcho_dm_x2.gds"
 
-# Latency as in release 1.0
+# Ports, pins, outline, every cell and its place, and the base layers stay as
+# release 2.0 left them: the change connects spare cells by metal and vias alone.
+[frozen]
+start = "build/x2/10_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = [
+    # spare flops that take COMMIT_DONE and IRQ_ENABLE[9], new sinks of the STATUS flops' leaf
+    "spare_group_1_06",
+    "spare_group_1_07",
+]
+reason = "the two spare flops that the change uses become sinks of the pixel clock leaf of the STATUS flops; no clock cell is added, moved or resized"
+
+# Latency as in release 2.0, and the size of the change: no cell added, removed,
+# resized or moved, and nets rerouted within the bound derived from the synthesized
+# cones of the patch (make cd-difference)
 [[goal]]
 figure = "bench_latency_cycles"
 min = 15
 max = 15
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 417
 
 [[mode]]
 name = "func"

@@ -1,0 +1,415 @@
+diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
+--- a/tests/gen_cases.py
++++ b/tests/gen_cases.py
+@@ -20,7 +20,7 @@
+ 
+ # register host operations
+ H_WRITE, H_READ, H_WAIT_PIX, H_WAIT_OUT, H_IDLE, H_PRST, H_CRST, H_IRQ, H_STALL_IRQ, H_END = 0, 1, 2, 3, 4, 5, 6, 7, 8, 15
+-SEL_ONE, SEL_EITHER, SEL_PRST, SEL_CRST, SEL_STATUS = 0, 1, 2, 3, 4
++SEL_ONE, SEL_EITHER, SEL_PRST, SEL_CRST, SEL_STATUS, SEL_ALIKE, SEL_SINGLE, SEL_UNLESS = 0, 1, 2, 3, 4, 5, 6, 7
+ F_TRACK, F_PRST, F_CRST, F_HOLD = 1, 2, 4, 8
+ 
+ # expected beat flags
+@@ -42,6 +42,13 @@
+ FULL = 0xFFFFFFFF
+ SHADOW = {dm.ADDR_GEOMETRY, dm.ADDR_TARGET, dm.ADDR_DETAIL_GAIN} | set(range(dm.ADDR_SAT_GAIN, dm.ADDR_SAT_GAIN + 16))
+ 
++# Release 2.1 as the interface gives it. The generator holds the model's
++# answers to these values, so that a model that agrees with a wrong RTL fails.
++RELEASE_ID = 0x5344_4D13
++COMMIT_BUSY = 1 << 8
++COMMIT_DONE = 1 << 9
++IRQ_ENABLE_BITS = 0x0000_02FF
++
+ 
+ class CaseError(Exception):
+     pass
+@@ -436,6 +443,28 @@
+         self._watch(transfer=True)
+         return entry
+ 
++    def read_split(self, addr, bits, sel, sweep, free=0):
++        """A read whose bits are left to timing, which must agree (SEL_ALIKE) or have one set (SEL_SINGLE)."""
++        if self.branch is not None:
++            raise CaseError("a split read inside a fork")
++        value = self.model.read(addr, self._cycle())
++        mask = self.model.mask(addr) & ~(bits | free)
++        entry = self._host(H_READ, addr=addr, sel=sel, slot=sweep, d0=value, d1=bits, mask=mask)
++        self._window(entry, set())
++        self.transfers += 1
++        self._watch(transfer=True)
++        return entry
++
++    def write_unless(self, addr, data, bits, sweep, model=True):
++        """A write that the host makes only when the STATUS read just before has none of bits set."""
++        last = self.host[-1]
++        if self.mode != "sync" or last["op"] != H_READ or last["addr"] != dm.ADDR_STATUS:
++            raise CaseError("a conditional write must follow a STATUS read in a synchronous block")
++        self._host(H_WRITE, addr=addr, d0=data & FULL, sel=SEL_UNLESS, d1=bits, slot=sweep)
++        if model:
++            for each in self.models():
++                each.write(addr, data, self._cycle())
++
+     def irq(self, hold=False, prompt=False):
+         """stat_irq against the model; hold keeps it still until the next transfer and then lets it move once."""
+         if self.model.unknown & self.model.irq_enable:
+@@ -447,7 +476,7 @@
+             if self.mode != "sync" or last["op"] != H_WRITE or last["flags"]:
+                 raise CaseError("a prompt stat_irq check must follow a plain write in a synchronous block")
+             wait = IRQ_PROMPT_EDGES
+-        level = self.model.irq_level()
++        level = self.model.irq_level(self._cycle())
+         entry = self._host(H_IRQ, d0=level, flags=F_HOLD if hold else 0, arg=wait)
+         self._window(entry, {"end", "status"})
+         if hold:
+@@ -579,6 +608,23 @@
+         self.write(addr, data)
+         self.read(addr)
+ 
++    def write_lost(self, addr, data, delay_ps, low_ps=30000):
++        """A write whose acknowledge a register clock reset takes; the model has it carried out."""
++        self._unwatched()
++        entry = self._host(H_WRITE, addr=addr, d0=data, flags=F_CRST, arg=self._times(delay_ps, low_ps))
++        self._window(entry, self._kinds(addr), cost=TMAX * 2)
++        for model in self.models():
++            model.write(addr, data, self._cycle())
++        self.transfers = 0
++
++    def prst_loading(self, delay_ps, low_ps=20000):
++        """Pixel clock reset meant to act while a commit loads; the beats near it must map alike either side."""
++        if self.mode != "async":
++            raise CaseError("a pixel clock reset in a stream needs the driver running")
++        entry = self._host(H_PRST, arg=self._times(delay_ps, low_ps), d0=self.transfers)
++        self._window(entry, {"end"})
++        self._reset_models()
++
+     def read_crst(self, addr, delay_ps, low_ps=12000):
+         self._unwatched()
+         value = self.model.read(addr)
+@@ -1520,6 +1566,294 @@
+         case.read(dm.ADDR_STATUS)
+ 
+ 
++# commit done
++
++def expect(case, what, got, wanted):
++    if got != wanted:
++        raise CaseError(f"{case.name}: the model gives {what} as {got:#x}, the interface as {wanted:#x}")
++
++
++def status_is(case, what, bits, wanted):
++    entry = case.read(dm.ADDR_STATUS)
++    expect(case, what, entry["d0"] & bits, wanted)
++    return entry
++
++
++def irq_is(case, level, **options):
++    case.irq(**options)
++    expect(case, "stat_irq", case.host[-1]["d0"], level)
++
++
++def read_id(case):
++    expect(case, "ID", case.read(dm.ADDR_ID)["d0"], RELEASE_ID)
++
++
++def commit_done_enable(case):
++    with case.sync():
++        read_id(case)
++        for value, wanted in ((COMMIT_DONE, COMMIT_DONE), (COMMIT_DONE | COMMIT_BUSY, COMMIT_DONE),
++                              (FULL, IRQ_ENABLE_BITS), (COMMIT_BUSY, 0)):
++            case.write(dm.ADDR_IRQ_ENABLE, value)
++            expect(case, f"IRQ_ENABLE after a write of {value:#x}", case.read(dm.ADDR_IRQ_ENABLE)["d0"], wanted)
++        irq_is(case, 0)
++
++
++def commit_done_basics(case, picture):
++    both = COMMIT_DONE | COMMIT_BUSY
++
++    # the bit left by the commit before, its enable, and a W1C of the other bits
++    with case.sync():
++        status_is(case, "STATUS after a commit has loaded", both, COMMIT_DONE)
++        case.write(dm.ADDR_IRQ_ENABLE, dm.STAT_READY)
++        irq_is(case, 0, prompt=True, hold=True)
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++        irq_is(case, 1, prompt=True, hold=True)
++        case.write(dm.ADDR_STATUS, 0xFF)
++        irq_is(case, 1, prompt=True, hold=True)
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_BUSY)
++        irq_is(case, 0, prompt=True, hold=True)
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE | dm.STAT_READY)
++        irq_is(case, 1, prompt=True, hold=True)
++        case.write(dm.ADDR_STATUS, COMMIT_DONE)
++        irq_is(case, 0, prompt=True)
++        status_is(case, "STATUS after its W1C", both, 0)
++
++    # a withdrawn commit sets nothing, and stat_irq stays low through its frame
++    with case.sync():
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++        case.write(dm.ADDR_DETAIL_GAIN, 0x31)
++        case.write(dm.ADDR_COMMIT, 1)
++        status_is(case, "STATUS with a commit pending", both, COMMIT_BUSY)
++        case.write(dm.ADDR_COMMIT, 0)
++        status_is(case, "STATUS after the withdrawal", both, 0)
++        irq_is(case, 0, hold=True)
++    case.frame(picture)
++    case.idle(4200)
++    with case.sync():
++        status_is(case, "STATUS after a frame with no commit", both | dm.STAT_READY, dm.STAT_READY)
++        irq_is(case, 0)
++        case.write(dm.ADDR_STATUS, FULL)
++
++    # Commits in consecutive frames. The second is written, and the bit of
++    # the first cleared, while the first frame runs; the third is written
++    # with the bit still set, which it does not count.
++    with case.sync():
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++        case.write(dm.ADDR_COMMIT, 1)
++        irq_is(case, 0)
++    case.frame(picture, lines=2)
++    with case.async_():
++        status_is(case, "STATUS once the first commit has loaded", both, COMMIT_DONE)
++        case.write(dm.ADDR_STATUS, COMMIT_DONE)
++        case.write(dm.ADDR_DETAIL_GAIN, 0x52)
++        case.write(dm.ADDR_COMMIT, 1)
++        status_is(case, "STATUS with the second commit pending", both, COMMIT_BUSY)
++    case.frame(picture, start=False, first_line=2)
++    case.idle(4200)
++    case.frame(picture)
++    case.idle(4200)
++    with case.sync():
++        status_is(case, "STATUS after the second commit", both, COMMIT_DONE)
++        irq_is(case, 1)
++        case.write(dm.ADDR_DETAIL_GAIN, 0x47)
++        case.write(dm.ADDR_COMMIT, 1)
++        status_is(case, "STATUS with a commit pending and the bit left set", both, both)
++    case.frame(picture)
++    case.idle(4200)
++    with case.sync():
++        status_is(case, "STATUS after the third commit", both, COMMIT_DONE)
++        case.write(dm.ADDR_STATUS, COMMIT_DONE)
++        irq_is(case, 0, prompt=True)
++        status_is(case, "STATUS after one W1C", both, 0)
++        case.write(dm.ADDR_STATUS, FULL)
++
++
++def commit_done_sweeps(case, picture):
++    """Host steps swept across a commit's take and load, one pclk cycle a step."""
++    both = COMMIT_DONE | COMMIT_BUSY
++    outside, first, stalled = (dm.pack(picture[5][n:n + dm.LANES]) for n in (10, 20, 30))
++    lead, steps = 4, 28
++
++    # A W1C of COMMIT_DONE and OUTPUT_STALL swept across both events, which
++    # fall at one edge. The first beat is at the output while the stalled one,
++    # 16 cycles later, is at the input, and OUTPUT_STALL is set at the second
++    # edge after that cycle begins, 17 edges after the first beat is taken.
++    # The tuser beat follows the first by 8, so COMMIT_DONE is set 9 edges
++    # later at the same edge. Both bits then read alike after every step, and a
++    # W1C that clears COMMIT_DONE at its own event, or an event one edge off,
++    # shows as the bits differing in the step whose write meets it. The host
++    # waits three cfg_clk cycles so that its write lands mid-sweep. A pass may
++    # skip that step with the phase of cfg_clk, so there are three.
++    with case.sync():
++        case.write(dm.ADDR_STATUS, FULL)
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++    for step in list(range(steps)) * 3:
++        with case.sync():
++            case.write(dm.ADDR_COMMIT, 1)
++            irq_is(case, 0)
++        case.idle(lead)
++        with case.async_():
++            case.wait_host(3)
++            case.write(dm.ADDR_STATUS, dm.OUTPUT_STALL | COMMIT_DONE, race=True)
++        case.idle(step)
++        case.beat(outside)
++        case.idle(7)
++        case.beat(first, sof=True)
++        case.idle(7)
++        case.beat(stalled, stall=True)
++        case.leave_to_timing(dm.OUTPUT_STALL | COMMIT_DONE)
++        case.idle(40)
++        with case.sync():
++            case.read_split(dm.ADDR_STATUS, dm.OUTPUT_STALL | COMMIT_DONE, SEL_ALIKE, 1)
++            case.irq_status()
++            case.write(dm.ADDR_STATUS, FULL)
++            irq_is(case, 0, prompt=True)
++
++    # STATUS read across the load: COMMIT_BUSY falls at the edge that sets COMMIT_DONE
++    for step in list(range(steps)) * 2:
++        with case.sync():
++            case.write(dm.ADDR_STATUS, COMMIT_DONE)
++            case.write(dm.ADDR_COMMIT, 1)
++        case.idle(lead)
++        with case.async_():
++            case.wait_host(1)
++            case.read_split(dm.ADDR_STATUS, both, SEL_SINGLE, 2, free=dm.SOF_EARLY)
++        case.idle(step)
++        case.beat(first, sof=True)
++        case.idle(40)
++
++    # A second commit written across the take of the first. Before it, it is
++    # the same commit; from the take on, the first still sets COMMIT_DONE and
++    # the second stays pending.
++    for step in list(range(steps)) * 2:
++        with case.sync():
++            case.write(dm.ADDR_STATUS, FULL)
++            case.write(dm.ADDR_COMMIT, 1)
++        case.idle(lead)
++        with case.async_():
++            case.write(dm.ADDR_COMMIT, 1, race=True)
++        case.idle(step)
++        case.beat(first, sof=True)
++        case.idle(40)
++        with case.sync():
++            entry = case.read_split(dm.ADDR_STATUS, COMMIT_BUSY, SEL_ALIKE, 3)
++            expect(case, "COMMIT_DONE after two commits met", entry["d0"] & COMMIT_DONE, COMMIT_DONE)
++            case.read_split(dm.ADDR_COMMIT, 1, SEL_ALIKE, 4)
++            case.write(dm.ADDR_COMMIT, 0)
++            status_is(case, "STATUS once the second commit is withdrawn", both, COMMIT_DONE)
++    with case.sync():
++        case.write(dm.ADDR_STATUS, FULL)
++
++
++def commit_done_resets(case, picture, stream):
++    both = COMMIT_DONE | COMMIT_BUSY
++    gain = 0x23
++    case.idle(4200)
++
++    # A register clock reset while a commit loads changes neither the bit nor
++    # its enable. The reset acts two to three cfg_clk cycles after it falls, so
++    # the tuser beat comes 20 cycles after the host may start, and the domain
++    # is held in reset from about the take until well after the load.
++    for delay in (300, 2900):
++        with case.sync():
++            case.write(dm.ADDR_STATUS, FULL)
++            case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE | dm.STAT_READY)
++            case.write(dm.ADDR_COMMIT, 1)
++        case.idle(4)
++        with case.async_():
++            case.crst(delay_ps=delay, low_ps=40000)
++        case.idle(20)
++        case.frame(stream, stop=(0, 48))
++        case.idle(30)
++        with case.sync():
++            status_is(case, "STATUS after a register clock reset", both, COMMIT_DONE)
++            expect(case, "IRQ_ENABLE after a register clock reset", case.read(dm.ADDR_IRQ_ENABLE)["d0"],
++                   COMMIT_DONE | dm.STAT_READY)
++            read_id(case)
++            irq_is(case, 1)
++            case.write(dm.ADDR_STATUS, COMMIT_DONE)
++            irq_is(case, 0, prompt=True)
++
++    # A COMMIT write cut by a register clock reset, repeated by the host only
++    # when COMMIT_BUSY and COMMIT_DONE both read clear. At 1.5 ns the host drops
++    # the request before cfg_clk takes it; later it reaches the pixel clock
++    # domain first. Either way exactly one commit is carried out, and the next
++    # shadow write is not locked.
++    with case.sync():
++        case.write(dm.ADDR_STATUS, FULL)
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++    for taken in (False, True):
++        for delay in (1500, 5500, 9500):
++            gain += 0x0B
++            sweep = 6 if taken else 5
++            with case.sync():
++                case.write(dm.ADDR_DETAIL_GAIN, gain)
++                case.write_lost(dm.ADDR_COMMIT, 1, delay)
++                read_id(case)
++                if not taken:
++                    entry = case.read_split(dm.ADDR_STATUS, COMMIT_BUSY, SEL_ALIKE, sweep)
++                    expect(case, "STATUS after a cut commit write", entry["d0"] & both, COMMIT_BUSY)
++                    case.write_unless(dm.ADDR_COMMIT, 1, both, sweep)
++                    status_is(case, "STATUS after the host's rule", both, COMMIT_BUSY)
++                    expect(case, "COMMIT after the host's rule", case.read(dm.ADDR_COMMIT)["d0"], 1)
++
++            # The first beats of a frame take the commit if it got through. In
++            # block row 0 the detail gain changes no output, so they map alike.
++            if taken:
++                case.frame(picture, stop=(0, 8))
++                case.idle(40)
++                with case.sync():
++                    entry = case.read_split(dm.ADDR_STATUS, COMMIT_DONE, SEL_ALIKE, sweep)
++                    expect(case, "STATUS after a cut commit write and a frame start", entry["d0"] & both, COMMIT_DONE)
++                    case.write_unless(dm.ADDR_COMMIT, 1, both, sweep, model=False)
++            case.frame(picture)
++            case.idle(4200)
++            with case.sync():
++                status_is(case, "STATUS after the repeated commit's frame", both | dm.WRITE_LOCKED, COMMIT_DONE)
++                irq_is(case, 1)
++                case.write(dm.ADDR_STATUS, FULL)
++                case.write(dm.ADDR_DETAIL_GAIN, gain ^ 0x15)
++                expect(case, "DETAIL_GAIN after the commit", case.read(dm.ADDR_DETAIL_GAIN)["d0"], gain ^ 0x15)
++                status_is(case, "STATUS after a shadow write", both | dm.WRITE_LOCKED, 0)
++
++    # a pixel clock reset clears the bit and its enable
++    with case.sync():
++        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++        case.write(dm.ADDR_COMMIT, 1)
++    case.frame(picture)
++    case.idle(4200)
++    with case.sync():
++        status_is(case, "STATUS after a commit", both, COMMIT_DONE)
++        irq_is(case, 1)
++        case.prst(low_ps=30000)
++        status_is(case, "STATUS after a pixel clock reset", FULL, 0)
++        expect(case, "IRQ_ENABLE after a pixel clock reset", case.read(dm.ADDR_IRQ_ENABLE)["d0"], dm.STAT_READY)
++        read_id(case)
++        irq_is(case, 0)
++
++    # A pixel clock reset while a commit loads. The tuser beat comes six
++    # cycles after the host may start, so the reset acts a few cycles after
++    # the take. The commit carries the reset values and the beats stay in
++    # block row 0, so they map alike on either side of the reset.
++    for delay in (200, 700, 1200):
++        with case.sync():
++            case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE | dm.STAT_READY)
++            case.write(dm.ADDR_COMMIT, 1)
++        case.idle(4)
++        with case.async_():
++            case.prst_loading(delay)
++        case.idle(6)
++        case.frame(stream, stop=(0, 48))
++        case.leave_to_timing(dm.OUTSIDE_BEAT)
++        case.idle(30)
++        with case.sync():
++            status_is(case, "STATUS after a reset in mid-commit", ~dm.OUTSIDE_BEAT & FULL, 0)
++            expect(case, "IRQ_ENABLE after a reset in mid-commit", case.read(dm.ADDR_IRQ_ENABLE)["d0"], dm.STAT_READY)
++            read_id(case)
++            irq_is(case, 0)
++            case.prst()
++
++
+ def irq_enable():
+     case = Case("irq_enable", 10)
+     rng = case.rng
+@@ -1536,6 +1870,7 @@
+             case.write(dm.ADDR_IRQ_ENABLE, value)
+             case.read(dm.ADDR_IRQ_ENABLE)
+         case.irq()
++    commit_done_enable(case)
+ 
+     # taken while a commit is busy, which sets no status bit and raises nothing
+     with case.sync():
+@@ -1552,6 +1887,7 @@
+         case.read(dm.ADDR_STATUS)
+         case.write(dm.ADDR_STATUS, 0xFF)
+         case.irq(prompt=True)
++    commit_done_basics(case, picture)
+ 
+     for bit, event in EVENTS:
+         irq_bit(case, bit, event, picture)
+@@ -1625,6 +1961,7 @@
+             case.irq_status()
+             case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
+             case.irq(prompt=True)
++    commit_done_sweeps(case, picture)
+     return case
+ 
+ 
+@@ -1753,6 +2090,7 @@
+         case.write(dm.ADDR_STATUS, dm.STAT_READY)
+         case.irq(prompt=True)
+         case.read(dm.ADDR_STATUS)
++    commit_done_resets(case, picture, natural(width, 1, rng, shift=37))
+     return case
+ 
+ 
