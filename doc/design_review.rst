@@ -483,3 +483,125 @@ on the derivative, against the requirements and the release 1.x design.
      - The derivative's two-lane bench run reads ``ID`` and ``IRQ_ENABLE``
        after each reset, and fails on a copy with the old ``ID``
        (``make x2-bench-fails``).
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan's section for release 2.1 (commit done as a metal-only ECO) was
+read against the requirements, the rest of the plan and release 2.0's
+interface, register file and spare placement before any work on it. It
+found one serious fault and four moderate ones, fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 28 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M-1
+     - serious
+     - The new flops were to join the register file's nearest leaf, and the
+       spare group sits among the shadow and active registers' gated leaves.
+       On the active leaf a W1C of ``COMMIT_DONE`` is not clocked, on the
+       shadow leaf the bit never sets, and ``IRQ_ENABLE[9]`` on a gated leaf
+       never takes a write.
+     - Both flops join the ungated leaf of the ``STATUS`` flops, traced back
+       to ``pclk`` through buffers alone. In release 2.0's tree that leaf
+       does not clock ``irq_q`` (another ungated leaf does), so the stage
+       takes the leaf that clocks most ``STATUS`` flops and prints its
+       trace (six ``BUFx12f``, no gate).
+     - The ECO stage's log; the bench on the patched RTL (a W1C between
+       commits, ``IRQ_ENABLE[9]`` written and read back) and sign-off's
+       ``gatesim`` on the ECO's netlist.
+   * - M-2
+     - moderate
+     - The scan and floorplan checks read release 2.0's spare list, so a
+       used spare would stop the scan trace and fail "spares on no chain".
+     - The ECO stage writes the list of unused spares, and the checks on
+       the ECO layout read it; the hand-off list marks the used ones.
+     - Scan shift in both simulators, the floorplan check and the reset
+       check on the ECO layout, each with its failing case
+       (``make cd-steps``).
+   * - M-3
+     - moderate
+     - Two or three new flops in one chain would give 618 or more against
+       616, outside the balance of one flop.
+     - One new flop to a chain, each into a 616-flop chain at its nearest
+       link, with a spare buffer on each link that crosses leaves.
+     - Chains 4 and 5 become 617; the floorplan check's chain spread and
+       the interface's chain lengths.
+   * - M-4
+     - moderate
+     - After a register clock reset the host repeats a commit whose
+       acknowledge it lost. If the first write had reached ``pclk``, the
+       repeat starts a second commit that locks the host's next writes.
+     - The interface tells the host to clear ``COMMIT_DONE`` before each
+       commit and to repeat a lost commit only when ``COMMIT_BUSY`` and
+       ``COMMIT_DONE`` both read clear.
+     - The bench run with a register clock reset during a commit write,
+       then the host's rule.
+   * - M-5
+     - moderate
+     - Spare counts as sign-off goals cannot be measured: the frozen check
+       gives only cells added, removed, resized, moved and nets rerouted.
+     - Sign-off goals: zero cells added, removed, resized and moved, and
+       nets rerouted within the derived bound (417). The spares used, by
+       kind, are held by the project's own check.
+     - Sign-off ``frozen`` and ``goals`` on the ECO; ``make cd-spares`` and
+       ``make cd-spares-fails``.
+
+Two faults came up while the change was made. A net that is the register
+file's reset ORed with the decode of address 0x02B matched the reset on
+random patterns, and sign-off's ``equiv`` found the ECO built on it wrong;
+the net finder now runs every value of the port's address and flags and
+keeps a net only if its fan-in is made of the signal's own registers. And
+both equivalence tools pair registers by name, which a spare flop does not
+share with its RTL register; each check now reads a copy renamed one way or
+the other, as the plan says under "Equivalence with spare names".
+
+Review of release 2.0
+---------------------
+
+Release 2.0 was rebuilt from a clean clone of 9a4e1a6 and signed off with
+``--release``; its figures equalled the README's. Four findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 31 31
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - Y-1
+     - The derivative's 15 ps port hold margin came from one sign-off run.
+     - ``make port-hold-reference`` prints, per corner and input group, the
+       clock arrival that sign-off's budget counts from and the one the
+       flow uses, and the hold from the ports in both. On release 2.0 they
+       differ by at most 1.4 ps, so 15 ps covers the reference by at least
+       13.2 ps; it does not explain the first run's 13.4 ps gap, and stays an
+       allowance (runs/port_hold_reference.rst).
+     - The report and its failing cases (no clock tree, no SPEF).
+   * - Y-2
+     - Release 1.x's bench compared outputs with ``==``, so an unknown
+       passed.
+     - ``tb/`` compares with ``===``; the patches are rebased and the
+       derivative's copy is byte-identical.
+     - Three damaged copies with an unknown pixel, idle word and ``ID``
+       read fail (``make bench-checks-fails``); before the change they
+       passed. Release 1.0's and 1.1's function checks and ``gatesim`` were
+       rerun with unchanged figures.
+   * - Y-3
+     - The README's picture had unnamed SRAMs and no legend.
+     - The README shows release 2.1 with the SRAMs named, a legend, the
+       placement regions and the spares, free and used
+       (``scripts/release_picture.py``).
+     - runs/x2_commit_done.png and runs/x2_commit_done_eco.png.
+   * - Y-4
+     - A README sentence said that a person wrote a test.
+     - It says what was done and how: written from the interface, apart
+       from the patch.
+     - The README.

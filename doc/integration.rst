@@ -525,3 +525,46 @@ placer put at about (69, 25) um. ``sokcho_dm_x2_spares.txt`` gives each
 cell's name, master and place. The spares are 155 cells with their tie
 cells: sign-off's count of 61,596 placed cells holds them, so the design's
 own cells are 61,441.
+
+Release 2.1: commit done on the 8K block
+----------------------------------------
+
+Release 2.1 is release 2.0's block with ``COMMIT_DONE`` (``STATUS[9]``),
+``IRQ_ENABLE[9]`` and ``ID`` 0x5344_4D13, made as a change of the metal and
+via layers alone. The cell name, ports, pins, outline, power grid, timing
+budgets and modes are release 2.0's, so the block drops into the same place of
+the 8K top. ``make cd-handoff`` writes its views into
+``build/x2_commit_done/handoff/`` from the ECO's database and checks them as
+release 2.0's are; the abstract is also held to release 2.0's in size and
+pins (``scripts/compare_abstracts.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.1 against release 2.0
+   * - Register bits
+     - ``STATUS[9]`` ``COMMIT_DONE`` (W1C) and ``IRQ_ENABLE[9]`` (RW, reset
+       0); ``IRQ_ENABLE[8]`` reads 0. See the interface.
+   * - ``ID``
+     - 0x5344_4D13 (register map revision 3); software tests
+       ``ID[3:0]`` >= 3
+   * - Scan chains
+     - chains 4 and 5 have 617 flops (616 in release 2.0), so the sixteen
+       ``pclk`` chains have 616 or 617 flops; ``cfg_clk``'s has 91. Chains
+       4 and 5 now invert their data, and chains 3, 6, 9, 12 and 15 still do.
+   * - Masks
+     - M1 to M7 and V1 to V6 differ; every base layer (well, fin, gate,
+       gate cut, active, implants, LIG, LISD, V0, threshold layers) is equal
+       to release 2.0's, by a layer-by-layer comparison of the two GDS
+       files (``sokcho_dm_x2_masks.txt``)
+   * - Spares
+     - 17 of 155 used, all from the register file's group: 2 ``SDFHx1``, 2
+       ``BUFx2``, 2 ``INVx2``, 2 ``NAND2x1``, 3 ``NOR2x1``, and one or two
+       each of ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2``.
+       ``sokcho_dm_x2_spares.txt`` marks each spare ``used`` with its role, or
+       ``free``
+   * - Views that change
+     - GDS, netlist, SPEF and the timing models; the LEF and both SDCs are
+       release 2.0's

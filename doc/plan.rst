@@ -1005,3 +1005,148 @@ the SRAM clock pins hung on the register tree. The power grid is release
 are made from its routed grid into a file of its own
 (``signoff/sokcho_dm_x2.power_sources.toml``), which only its configuration
 includes.
+
+Release 2.1: commit done as a metal-only ECO
+--------------------------------------------
+
+Release 2.1 adds ``COMMIT_DONE`` (``STATUS[9]``) and its enable
+``IRQ_ENABLE[9]`` to the derivative (see the interface), as a change of the
+metal and via layers of release 2.0 alone. Release 2.0's source, scripts and
+routed database stay as they are; the change is one more stage on its last
+database, and it connects spare cells that release 2.0 carries. No cell is
+added, removed, moved or resized.
+
+RTL change
+~~~~~~~~~~
+
+The register file gains two flops. ``commit_done_q`` is set by ``commit_s08``,
+the flag of the stage in which the last active registers load, and cleared by
+a W1C write of bit 9 unless the flag is set in the same cycle.
+``irq_enable_done_q`` loads bit 9 of an ``IRQ_ENABLE`` write. Both are cleared
+by the pixel clock reset. ``irq_q`` takes their AND into its OR, the read mux
+shows them at bit 9 of ``STATUS`` and ``IRQ_ENABLE``, and ``ID`` becomes
+0x5344_4D13. The patches in ``eco/commit_done`` go onto the derivative's copy
+(``build/x2_commit_done/src``). The patched RTL is synthesized only to compare
+against and to size the change.
+
+Logic on spares
+~~~~~~~~~~~~~~~
+
+A metal-only change can use only nets that exist, so the new logic is written
+by hand in the kinds of the spare list, with its inputs taken from nets that
+already carry what it needs. ``eco/commit_done/find_nets.py`` finds those nets
+by function in release 2.0's routed netlist: it simulates every gate on 16,384
+patterns that run through every value of the register port's address, valid
+and write flops, keeps each net whose pattern equals a wanted signal or its
+complement, and drops any whose fan-in reaches a register that the signal is
+not made of. A kept net is therefore exactly the signal. Before that rule was
+added, a net that is the register file's reset ORed with the decode of
+address 0x02B matched the reset on random patterns, and sign-off's ``equiv``
+found the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Role
+     - Kind
+     - Function
+   * - ``done_clear``
+     - AND2
+     - status W1C write decode and write data bit 9
+   * - ``done_hold``
+     - OA22
+     - (``done_n`` or ``done_clear``) and not ``commit_s08``
+   * - ``done_next``
+     - NOR2
+     - ``commit_done_q``'s D: not reset and not ``done_hold``
+   * - ``enable_keep``
+     - AO22
+     - the inverse of the next ``IRQ_ENABLE[9]``: write decode with not
+       bit 9, or no write with ``enable_n``
+   * - ``enable_next``
+     - NOR2
+     - ``irq_enable_done_q``'s D: not reset and not ``enable_keep``
+   * - ``irq_term_n``
+     - OR2
+     - ``done_n`` or ``enable_n``
+   * - ``irq_term``
+     - NOR2
+     - not reset and not ``irq_term_n``
+   * - ``irq_next``
+     - OR2
+     - ``irq_q``'s old D or ``irq_term``
+   * - ``read9_term_n``
+     - OA22
+     - (not status read or ``done_n``) and (not enable read or
+       ``enable_n``)
+   * - ``read9_old_n``, ``read9_next``
+     - INV, NAND2
+     - bit 9 of the first read stage: its old D or the new term
+   * - ``read0_old_n``, ``read0_next``
+     - INV, NAND2
+     - bit 0 of the first read stage: its old D or the ``ID`` read decode
+       (``ID`` 0x...12 becomes 0x...13)
+
+``done_n`` and ``enable_n`` are the flops' inverted outputs, since the scan
+flop has only QN. Where a flop's D input is widened, its old D net stays as
+it was and feeds the new gate. The stage (``eco/commit_done/layout.tcl``)
+takes for each cell the free spare of its kind nearest the drivers of its
+inputs, in the order of the table, and prints which spare takes which role
+and which nets. It uses 2 flops and 15 gates of the register file's group
+(two of them scan buffers, below), well within the plan's two or three
+flops and about 30 gates, and leaves 14 of its 16 flops and 49 of its 64
+gates free.
+
+Clock, scan and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flops must load in every cycle, so they join the ungated leaf of the
+``STATUS`` flops. In release 2.0's tree, ``u_registers.irq_q`` is on
+another leaf (``clknet_leaf_31_pclk``) than the ``STATUS`` flops
+(``clknet_leaf_38_pclk``); both are ungated. The stage takes the leaf that
+clocks most ``STATUS`` flops and prints its trace to ``pclk``: six
+``BUFx12f`` cells and no gate.
+
+Each new flop goes into its own pixel clock chain of 616 flops, ahead of the
+nearest flop of such a chain, preferring one on its own leaf. The
+``COMMIT_DONE`` flop goes into chain 5 ahead of ``u_pclk_reset.leaf_q[3]`` on
+the same leaf, and the enable flop into chain 4 ahead of a shadow gain flop
+on the shadow registers' gated leaf. Both links of the second cross leaves,
+so each takes a spare ``BUFx2`` for hold. Chains 4 and 5 grow to 617, so the
+sixteen pixel clock chains stay within one flop of each other.
+
+Every cell is locked, and only the nets whose pins changed are routed again:
+43 nets, of them 18 new, counting the tie nets that the used spares' inputs
+left. The stage's change list must read zero cells added, removed, resized
+and moved, or it stops.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The bounds are taken from the synthesized netlists before the layout, as
+release 1.1 did (``make cd-difference``). The registers that the patch changes
+or adds are the two new flops, ``irq_q`` and bits 0 and 9 of the first read
+stage. Their fan-in cones hold 136 cells and 217 nets in the patched netlist;
+the cones of the three changed ones hold 119 cells and 194 nets in release
+2.0's. Each new flop adds a clock pin, a scan enable pin and a scan link.
+
+* Cells added, removed, resized and moved: zero, a metal-only change.
+* Nets rerouted: the nets of both cones (411) and three for each new flop
+  (6), 417 in all.
+* Spares used: at most three flops and 30 gates, with at least half of the
+  register file's group left free (``make cd-spares``).
+
+Equivalence with spare names
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare keeps its instance name, so the two new registers are called
+``spare_group_1_07`` and ``spare_group_1_06`` in the layout, while the RTL
+and its netlist call them ``u_registers.commit_done_q`` and
+``u_registers.irq_enable_done_q``. Both equivalence tools pair registers by
+name: unpaired, they cannot prove ``irq_q`` and the read stage. So the
+netlist that sign-off's ``equiv`` compares with is the patched netlist with
+the two registers renamed after their spares, and the copy of the layout's
+netlist that our own equivalence check reads has the spares renamed after
+the registers. A renaming changes no function; each check is still a full
+proof of the two netlists.

@@ -211,8 +211,8 @@ of the routed design (C-1 to C-8) and of the review of release 1.0 (R-1,
 R-2) are closed as their tables say, with the exceptions below.
 
 Release 2.0 adds the two-lane derivative: its source and twelve-run bench
-(the new run written from the interface by an engineer who did not write its
-patch), its floorplan with regions for the shared tables and each lane's
+(the new run written from the interface text, apart from the patch and
+before reading it), its floorplan with regions for the shared tables and each lane's
 later stages, spare cells, its own feed points, a whole sign-off that passes
 with its own checks, and its hand-off views. The review of release 1.1 (V-1,
 V-2) and of the derivative's plan (DX-1 to DX-8) are closed as their tables
