@@ -693,6 +693,15 @@ ignores the host's next shadow writes (``WRITE_LOCKED``) until it too has
 been taken. If ``COMMIT_DONE`` reads set, the commit has been carried out;
 if ``COMMIT_BUSY`` reads set, it will be, and ``COMMIT_DONE`` follows.
 
+Scan chains
+~~~~~~~~~~~
+
+The two new flops are in pixel clock chains 4 and 5, one each, which grow
+from 616 to 617 flops. The sixteen ``pclk`` chains thus have 616 flops
+(chains 0, 1, 2, 7, 8, 10, 11, 13 and 14) or 617 (chains 3, 4, 5, 6, 9, 12
+and 15), and the ``cfg_clk`` chain has 91. Chains 4 and 5 now invert their
+data, as chains 3, 6, 9, 12 and 15 do.
+
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -206,6 +206,28 @@ reached.
      - 61,596
      - 9,110 + 4,213 SRAM
      - Release 2.0: all three configurations SIGNOFF PASS with the release bars, own checks on all three layouts, hand-off checks
+   * - release 2.1 ECO, first net pick
+     - working tree before 1c62e93
+     - ECO stage
+     - +35.6 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0
+     - 61,596
+     - 9,110 + 4,213 SRAM
+     - ``x2_commit_done.rst``: sign-off ``equiv`` failed; the reset net picked was ORed with an address decode
+   * - release 2.1 ECO
+     - 1c62e93
+     - sign-off
+     - +43.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 61,596
+     - 9,110 + 4,213 SRAM
+     - ``x2_commit_done.rst``: every check passes but ``record``, own checks, spare check and mask comparison pass; 43 nets rerouted
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
@@ -214,4 +236,6 @@ both simulators. The interrupt enable ECO has its own record
 (``eco_irq_enable.rst``), and release 1.1 its release record
 (``release_1.1.rst``). The two-lane derivative has its run record
 (``x2_derivative.rst``) and release 2.0 its release record
-(``release_2.0.rst``).
+(``release_2.0.rst``). The commit-done ECO of release 2.1 has its run record
+(``x2_commit_done.rst``), and the derivative's port hold reference its own
+(``port_hold_reference.rst``).

@@ -56,3 +56,22 @@ sokcho_dm_x2,synth_cells,56633
 sokcho_dm_x2,throughput_gpixel_s,2.24972
 sokcho_dm_x2,timed_endpoints,50774
 sokcho_dm_x2,wire_length_um,704414
+sokcho_dm_x2_eco1,bench_cycles,52718
+sokcho_dm_x2_eco1,bench_lanes,2
+sokcho_dm_x2_eco1,bench_latency_cycles,15
+sokcho_dm_x2_eco1,bench_pixels_per_cycle,2
+sokcho_dm_x2_eco1,cell_area_um2,9110.24
+sokcho_dm_x2_eco1,core_area_um2,23796.9
+sokcho_dm_x2_eco1,die_area_um2,24508.4
+sokcho_dm_x2_eco1,excepted_endpoints,30229
+sokcho_dm_x2_eco1,exceptions,15
+sokcho_dm_x2_eco1,hold_slack_ns,0.007993
+sokcho_dm_x2_eco1,max_delays_ns,0.889
+sokcho_dm_x2_eco1,period_ns,0.889
+sokcho_dm_x2_eco1,pixels_per_lane_cycle,1
+sokcho_dm_x2_eco1,power_mw,46.6954
+sokcho_dm_x2_eco1,setup_slack_ns,0.043067
+sokcho_dm_x2_eco1,synth_cells,56880
+sokcho_dm_x2_eco1,throughput_gpixel_s,2.24972
+sokcho_dm_x2_eco1,timed_endpoints,50784
+sokcho_dm_x2_eco1,wire_length_um,704552

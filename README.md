@@ -10,8 +10,10 @@ It is one flat ASAP7 block on a 1.125 GHz pixel clock with a fixed latency of
 lane, 1.125 Gpixel/s for the 4K120 products, in about 44,000 placed cells.
 Release 2.0 is the two-lane derivative `sokcho_dm_x2` for the 8K60 products,
 2.25 Gpixel/s in about 61,600 placed cells, laid out as a block of its own.
+Release 2.1 adds a commit-done interrupt to it by a change of metal and vias
+alone, made from the spare cells that release 2.0 carries.
 
-![Routed layout of release 2.0: the block sums SRAM in the north-west corner, the four mean SRAMs along the north edge, stage registers highlighted](runs/x2_layout.png)
+![Routed layout of release 2.1: the SRAMs named, each lane's registers coloured, the placement regions outlined and the spare cells marked, free in green and used in red](runs/x2_commit_done.png)
 
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
@@ -24,6 +26,7 @@ records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 2.1 | see below | Release 2.0 with `COMMIT_DONE` (`STATUS[9]`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13), a metal-only ECO on 17 of its spare cells | `runs/x2_commit_done.rst` |
 | 2.0 | a649467 (tag `v2.0`) | The two-lane derivative `sokcho_dm_x2` for 8K60: release 1.1's function at two lanes, `ID` 0x5344_4D12, a new base with its own outline, floorplan and spare cells | `runs/release_2.0.rst`, `runs/x2_derivative.rst` |
 | 1.1 | 299b3b9 | Release 1.0 with the interrupt enable (`IRQ_ENABLE`, `ID` 0x5344_4D02) as a functional ECO on its routed database | `runs/release_1.1.rst`, `runs/eco_irq_enable.rst` |
 | 1.0 | e50edca (tag `v1.0`) | The design as first signed off | `runs/release_1.0.rst` |
@@ -55,7 +58,42 @@ Releases 1.0 and 1.1 rebuilt there to their recorded routed DEFs (sha256
 `893a7c7cdb35...` and `a9c82409bd18...`), and the derivative to
 `47ae0c6d2133...`.
 
+Release 2.1 is the ECO in `eco/commit_done/`: patches of the derivative's
+RTL, model, bench and case generator, applied after release 2.0's to a copy
+under `build/x2_commit_done/`, and a stage that connects spare cells of
+release 2.0's routed database and reroutes only the nets it touches (plan,
+Release 2.1). Its configuration is `signoff/sokcho_dm_x2_eco1.toml`, with the
+derivative's locked limits and feed points, a frozen table that keeps
+release 2.0's ports, pins, outline, placement, clock tree (but the two new
+sinks) and base layers, and goals of zero cells added, removed, resized or
+moved and at most 417 nets rerouted.
+
 ## Targets and results
+
+### Release 2.1, commit done on the derivative
+
+The figures below come from the ECO stage and its whole sign-off with
+`--release` at 1c62e93 (`runs/x2_commit_done.rst`); every check passed but
+`record`, whose row was then written. The release run from a clean clone is
+not yet recorded here.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Function | `COMMIT_DONE`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13 as the interface gives | twelve bench runs pass, each new check failing on a damaged copy | `make cd-bench`, `make cd-bench-fails`, sign-off, 1c62e93 |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `frozen`, 1c62e93 |
+| Nets rerouted | at most 417 (from the synthesized cones) | 43 | sign-off `frozen`, 1c62e93 |
+| Spares used | at most 3 flops and 30 gates, half the group free | 2 flops and 15 gates; 14 of 16 flops and 49 of 64 gates free | `make cd-spares`, 1c62e93 |
+| Masks | metal and via layers only | M1 to M7 and V1 to V6 differ, every base layer equal | `make cd-masks`, 1c62e93 |
+| Equivalence | routed netlist equal to the patched RTL | EQUIVALENT (two proofs); sign-off `equiv` and `rtl` pass | `make cd-equivalence`, sign-off, 1c62e93 |
+| Setup at 0.889 ns (SS, OCV 5%) | no violation; change's paths at least about +22 ps | +43.1 ps; change's paths +167.2 ps | sign-off, ECO stage, 1c62e93 |
+| Hold (SS, TT, FF) | no violation | +22.7, +11.5, +8.0 ps | sign-off, 1c62e93 |
+| pclk insertion and skew | 350 ps and 80 ps | 246 ps and 28 ps at SS, 151 ps and 24 ps at FF | `make cd-steps` (clock check), 1c62e93 |
+| Per-stage routed setup spread, each lane | within 120 ps of the worst | 98 ps (stage 5, lane 0), 71 ps in lane 1 | `make cd-steps` (routed slack), 1c62e93 |
+| Static IR drop, power | at most 3% per rail | 1.42% (9.9 mV), 46.7 mW | sign-off, 1c62e93 |
+| Coverage, mutants | 90%; at least 29 of 30 and 20 of 20 | 99.7% and 98.8%; 29 of 30, 20 of 20 | sign-off, 1c62e93 |
+| Latency, throughput | 15 cycles, 2 pixels a cycle | 15, 2.2497 Gpixel/s | sign-off, 1c62e93 |
+| Scan chains | 16 on pclk within one flop, 1 on cfg_clk | 616 or 617 (chains 4 and 5 now 617) and 91; 17 of 17 shift clean in both simulators | `make cd-steps`, 1c62e93 |
+| Hand-off views | each checked against the block | models within 2.7 ps of flat timing, abstract equal to release 2.0's in size and pins | `make cd-handoff`, 1c62e93 |
 
 ### Release 2.0, the two-lane derivative
 
@@ -133,10 +171,15 @@ release 2.0 it runs the derivative's bench with its checkers and the damaged
 copies that each must fail, sign-off's function checks on the derivative, its
 flow through placement with the gates and their failing case, the floorplan
 check with its failing case, the early sign-off run and the equivalence proof
-of its placed netlist. The derivative's steps run beside release 1.x's,
-since they build in a folder of their own. It ends with a line
-`N passed, N failed` (23 steps: 23 passed, 0 failed in 16.8 minutes on a
-clean clone of a649467 with an empty `HOME`). `.ci/run` installs what it needs and runs it.
+of its placed netlist. For release 2.1 it runs the patched copy's bench with
+its checkers and the damaged copies that each must fail and sign-off's
+function checks on it, and, after the derivative's steps, routes the
+derivative, builds the metal-only ECO on it, runs the spare check with its
+failing case and proves the ECO's netlist equal to the patched RTL. The
+derivative's steps and release 2.1's bench run beside release 1.x's, since
+they build in folders of their own. It ends with a line `N passed, N failed`
+(29 steps; the time of the release commit's run is in its record).
+`.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
 of release 1.0 and then the project's own checks (per-stage slack and SLVT
@@ -145,8 +188,11 @@ simulators, reset, each with a case that must fail), and then the same for
 release 1.1: the ECO stage, its sign-off configuration and the same checks
 with the clock check on its layout, and then for release 2.0: the
 derivative's flow to GDS, its configuration and the same checks on its
-layout (`make x2-signoff` alone). It took 81 minutes in the release 2.0 run
-at a649467, on 8 threads. Such times vary by machine: a review run of release
+layout (`make x2-signoff` alone), and then for release 2.1: the ECO stage,
+its configuration, the same checks on its layout, the spare check and the
+mask comparison, each with its failing case (`make cd-signoff` alone, 32
+minutes at 1c62e93). It took 81 minutes for the first three in the release
+2.0 run at a649467, on 8 threads. Such times vary by machine: a review run of release
 1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
@@ -182,7 +228,17 @@ covers (plan, Timing exceptions), and
 Makefile runs on the derivative as `make x2-TARGET` (`x2-synth`, `x2-place`,
 `x2-final`, `x2-routed-slack`, `x2-routed-equivalence`, `x2-handoff`,
 `x2-exception-table` and so on), and `make x2-bench`, `make x2-bench-fails`, `make x2-function`,
-`make x2-lane-pictures` and `make x2-congestion-picture` are its own. A stage is rebuilt only when the content of its
+`make x2-lane-pictures` and `make x2-congestion-picture` are its own. For
+release 2.1, `make cd-source` applies the patches, `make cd-synth` synthesizes
+the patched RTL, `make cd-difference` prints the bounds on the change,
+`make cd-layout` runs the ECO stage, `make cd-final` writes its views, and
+`make cd-equivalence`, `make cd-bench`, `make cd-bench-fails`,
+`make cd-function`, `make cd-steps` (or one check as `make cd-step-NAME`),
+`make cd-spares`, `make cd-masks`, `make cd-handoff` and `make cd-pictures`
+check and draw it; each check that the project wrote has a `-fails` twin.
+`make port-hold-reference` (`make x2-port-hold-reference`) prints the clock
+arrival that the port budgets count from, as sign-off and as the flow time
+it. A stage is rebuilt only when the content of its
 inputs changes. `python3 tests/gen_cases.py` writes the bench's cases from
 the model, `python3 model/pq_tables.py --measure --rtl rtl` remakes the PQ
 table modules, and `make power-sources` the feed points that
@@ -218,18 +274,42 @@ with its own checks, and its hand-off views. The review of release 1.1 (V-1,
 V-2) and of the derivative's plan (DX-1 to DX-8) are closed as their tables
 say.
 
+Release 2.1 adds the commit-done interrupt as a metal-only ECO: the interface
+section, the patches, the bench checks written from the interface text
+apart from the patch and each seen to fail on a damaged copy, the ECO stage
+on 17 spare cells, its sign-off configuration with frozen base layers, the
+spare check, the mask comparison, the two-step equivalence proof, the own
+checks on its layout and its hand-off views. The review of its plan (M-1 to
+M-5) and of release 2.0 (Y-1 to Y-4) are closed as their tables say, Y-1 with
+the margin kept as an allowance (below). Release 1.x's bench now compares
+with `===` (Y-2); release 1.0's and 1.1's function checks and gate-level runs
+gave the recorded figures again.
+
 Open and known weaknesses:
 
 - Release 2.0: the lanes' clusters are kept by placement regions and judged
   by the lane pictures and tables of the run record, not by a check; the
   floorplan check holds only each lane's pins apart.
 - Release 2.0: the flow repairs hold on the input ports with 15 ps beyond the
-  budget, a margin found from one sign-off run (-5.1 ps at FF without it),
-  since sign-off reads the ports' clock arrival per corner where the flow's
-  two-corner session reads it otherwise.
-- The derivative's bench compares outputs with `===`, so an unknown value
-  fails; release 1.x's bench (`tb/`) still compares with `==`, which lets an
-  unknown output pass, and stays as released.
+  budget, a margin found from one sign-off run (-5.1 ps at FF without it).
+  `make x2-port-hold-reference` shows that the flow's and sign-off's clock
+  references differ by at most 1.4 ps on the kept layout, so the margin
+  covers that by 13.2 ps or more, but the first run's 13.4 ps gap is not
+  explained and the margin stays an allowance (runs/port_hold_reference.rst).
+- Release 2.1: in release 2.0's tree the interrupt flop and the `STATUS` flops
+  sit on two ungated leaves, not one as the plan assumed; the new flops join
+  the `STATUS` flops' leaf.
+- Release 2.1: the proof of the ECO's routed netlist goes through the patched
+  RTL's synthesized netlist in two steps, and both proofs, like sign-off's
+  `equiv`, read copies in which the two new registers carry one name in both
+  netlists (plan, Equivalence with spare names). A single proof of the routed
+  netlist against the RTL gave no answer in 15 to 18 minutes.
+- Release 2.1's bench places its writes across an event by sweeping them one
+  pixel cycle a step; four meeting rows of the interface's table (an
+  `IRQ_ENABLE` write in the setting cycle, a withdrawal in the take cycle, a
+  W1C during loading that clears an earlier bit, a `COMMIT` write in the load
+  cycle) have no check of their own, and where each mid-commit reset lands
+  was measured once, not asserted.
 - One mutant survives: the test enable of curve bank 0's clock gate stuck at
   1. The bench's gate checker catches it in the RTL (`make bench-checks-fails`),
   but sign-off refuses a bench that binds into the design and runs its
@@ -240,7 +320,8 @@ Open and known weaknesses:
   enabled edge, and the bench never runs with `scan_en` high.
 - `rtl` proves all but 93 of 26,202 compare points (PQ encode outputs), which
   rest on 20,000 random cycles; on the derivative all but 645 of 30,405 (the
-  mean SRAMs' write data among them), which rest on the same. The separate
+  mean SRAMs' write data among them), which rest on the same, and on release
+2.1 all but 640 of 30,411. The separate
   equivalence proof of the derivative's routed netlist against its RTL is
   whole (`make x2-routed-equivalence`). The equivalence proof in CI takes an unknown
   value of the RTL (a table read past its end) as any value; the bench's
@@ -252,8 +333,8 @@ Open and known weaknesses:
   integration notes for the top to add.
 - The first global routing of scan nets after placement is not what is
   routed, since the chains are put in leaf order only at the clock tree.
-- Release 1.0 has no spare cells, so the ECO changes the base layers; release
-  2.0, the next base, carries them.
+- Release 1.0 has no spare cells, so release 1.1's ECO changes the base
+  layers; release 2.0 carries them, and release 2.1 uses 17 of its 155.
 - The interface's meeting rows where an `IRQ_ENABLE` write or a W1C falls in
   the same pixel cycle as an event are tested by sweeping the write across
   the event one pixel cycle a step, since the register port's crossing does
