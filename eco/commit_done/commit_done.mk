@@ -59,6 +59,7 @@ CD_LIBERTY := $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*
 cd-start: $(X2_DESIGN_JSON)
 	@$(X2_MAKE) eco
 $(CD_BUILD)/candidates.txt: $(CD_START).v $(CD_DIR)/find_nets.py
+	@mkdir -p $(CD_BUILD)/logs
 	@python3 $(CD_DIR)/find_nets.py $(CD_START).v $(CD_LIBERTY) > $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 $(CD_LAYOUT).sha: $(CD_BUILD)/candidates.txt FORCE
