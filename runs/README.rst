@@ -228,6 +228,17 @@ reached.
      - 61,596
      - 9,110 + 4,213 SRAM
      - ``x2_commit_done.rst``: every check passes but ``record``, own checks, spare check and mask comparison pass; 43 nets rerouted
+   * - release 2.1
+     - 9a1f7e3
+     - sign-off
+     - +43.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 61,596
+     - 9,110 + 4,213 SRAM
+     - Release 2.1: all four configurations SIGNOFF PASS with the release bars, own checks on all four layouts, hand-off checks
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
@@ -237,5 +248,6 @@ both simulators. The interrupt enable ECO has its own record
 (``release_1.1.rst``). The two-lane derivative has its run record
 (``x2_derivative.rst``) and release 2.0 its release record
 (``release_2.0.rst``). The commit-done ECO of release 2.1 has its run record
-(``x2_commit_done.rst``), and the derivative's port hold reference its own
+(``x2_commit_done.rst``) and release 2.1 its release record
+(``release_2.1.rst``), and the derivative's port hold reference its own
 (``port_hold_reference.rst``).

@@ -26,7 +26,7 @@ records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
-| 2.1 | see below | Release 2.0 with `COMMIT_DONE` (`STATUS[9]`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13), a metal-only ECO on 17 of its spare cells | `runs/x2_commit_done.rst` |
+| 2.1 | 9a1f7e3 | Release 2.0 with `COMMIT_DONE` (`STATUS[9]`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13), a metal-only ECO on 17 of its spare cells | `runs/release_2.1.rst`, `runs/x2_commit_done.rst` |
 | 2.0 | a649467 (tag `v2.0`) | The two-lane derivative `sokcho_dm_x2` for 8K60: release 1.1's function at two lanes, `ID` 0x5344_4D12, a new base with its own outline, floorplan and spare cells | `runs/release_2.0.rst`, `runs/x2_derivative.rst` |
 | 1.1 | 299b3b9 | Release 1.0 with the interrupt enable (`IRQ_ENABLE`, `ID` 0x5344_4D02) as a functional ECO on its routed database | `runs/release_1.1.rst`, `runs/eco_irq_enable.rst` |
 | 1.0 | e50edca (tag `v1.0`) | The design as first signed off | `runs/release_1.0.rst` |
@@ -56,7 +56,11 @@ all three configurations with the release bars, every own check passes on
 all three layouts, and the hand-off views of all three pass their checks.
 Releases 1.0 and 1.1 rebuilt there to their recorded routed DEFs (sha256
 `893a7c7cdb35...` and `a9c82409bd18...`), and the derivative to
-`47ae0c6d2133...`.
+`47ae0c6d2133...`. From a clean clone at the release 2.1 commit (9a1f7e3),
+`make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** for all four
+configurations in 129 minutes, every own check passes on all four layouts, the
+hand-off views of all four pass their checks, and release 2.1's routed DEF
+is `f7c66bbab9cf...`.
 
 Release 2.1 is the ECO in `eco/commit_done/`: patches of the derivative's
 RTL, model, bench and case generator, applied after release 2.0's to a copy
@@ -73,9 +77,10 @@ moved and at most 417 nets rerouted.
 ### Release 2.1, commit done on the derivative
 
 The figures below come from the ECO stage and its whole sign-off with
-`--release` at 1c62e93 (`runs/x2_commit_done.rst`); every check passed but
-`record`, whose row was then written. The release run from a clean clone is
-not yet recorded here.
+`--release` at 1c62e93 (`runs/x2_commit_done.rst`), and the release 2.1 run
+from a clean clone at 9a1f7e3 gave the same layout (routed DEF `f7c66bba...`)
+and figures, with **SIGNOFF PASS** for all four configurations
+(`runs/release_2.1.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -178,7 +183,8 @@ derivative, builds the metal-only ECO on it, runs the spare check with its
 failing case and proves the ECO's netlist equal to the patched RTL. The
 derivative's steps and release 2.1's bench run beside release 1.x's, since
 they build in folders of their own. It ends with a line `N passed, N failed`
-(29 steps; the time of the release commit's run is in its record).
+(29 steps: 29 passed, 0 failed in 28.3 minutes on a clean clone of 9a1f7e3
+with an empty `HOME`, beside the release run).
 `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
@@ -191,8 +197,8 @@ derivative's flow to GDS, its configuration and the same checks on its
 layout (`make x2-signoff` alone), and then for release 2.1: the ECO stage,
 its configuration, the same checks on its layout, the spare check and the
 mask comparison, each with its failing case (`make cd-signoff` alone, 32
-minutes at 1c62e93). It took 81 minutes for the first three in the release
-2.0 run at a649467, on 8 threads. Such times vary by machine: a review run of release
+minutes at 1c62e93). All four took 129 minutes in the release 2.1 run at
+9a1f7e3, on 8 threads. Such times vary by machine: a review run of release
 1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
