@@ -5,6 +5,7 @@ TOP ?= sokcho_dm
 LANES ?= 1
 SYNTH_PARAMETERS ?= LANES=$(LANES)
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/sokcho_dm.toml
@@ -28,6 +29,7 @@ include ci.mk
 include eco/irq_enable/eco.mk
 include x2/x2.mk
 include eco/commit_done/commit_done.mk
+include 1g25/grade.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
@@ -78,7 +80,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
 	@/usr/bin/time -f "$(basename $(notdir $(2))): %e s" -o $(LOGS)/$(1).time $$(call run_pnr,$(2),$(LOGS)/$(1).log)
 	@cat $(LOGS)/$(1).time
 endef
-$(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT),$(BUILD)/1_synth/$(TOP).v))
+$(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT),$(BUILD)/1_synth/$(TOP).v $(FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(BUILD)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))
@@ -202,6 +204,16 @@ routed-slack: $(ROUTED).odb
 	  $(call run_pnr,scripts/stage_slack.tcl,$(LOGS)/routed_slack.log)
 	@sed -n '/^Stage/,$$p' $(LOGS)/routed_slack.log | tee $(ROUTED).slack.txt
 
+# The mean pclk arrival that a design is held to, where it names one: corner and ps pairs
+CLOCK_MEAN_REFERENCE ?=
+export CLOCK_MEAN_REFERENCE
+
+# A flow that reads its SDC again on the extracted layout, and the bound that holds its
+# port reference to sign-off's, where a design has them
+FLOW_SDC_AFTER_PARASITICS ?=
+REFERENCE_ARRIVAL_LIMIT ?=
+export FLOW_SDC_AFTER_PARASITICS REFERENCE_ARRIVAL_LIMIT
+
 # Clock arrival that the input port budgets count from, at each corner alone as in
 # sign-off and in the flow's two-corner session, with hold from the ports in both.
 # The flow's session runs first, since the others time its reference pins too.
@@ -222,6 +234,14 @@ clock-check-fails: $(ROUTED).odb
 	  $(PNR_CMD) scripts/clock_check.tcl > $(LOGS)/clock_check_tight.log 2>&1; then \
 	  echo "clock check passed a 10 ps skew limit"; exit 1; fi
 	@grep -h "^MISS" $(LOGS)/clock_check_tight.log; echo "clock check failed at a 10 ps skew limit, as it must"
+	@if [ -n "$(CLOCK_MEAN_REFERENCE)" ]; then \
+	  if CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef CLOCK_MEAN_WINDOW=1 \
+	    $(PNR_CMD) scripts/clock_check.tcl > $(LOGS)/clock_check_mean.log 2>&1; then \
+	    echo "clock check passed a 1 ps window on the mean arrival"; exit 1; fi; \
+	  grep -q "^MISS SS mean register arrival" $(LOGS)/clock_check_mean.log \
+	    || { echo "clock check failed, but not on the mean arrival"; exit 1; }; \
+	  grep -h "^MISS" $(LOGS)/clock_check_mean.log; echo "clock check failed at a 1 ps window on the mean arrival, as it must"; \
+	fi
 routed-slack-fails: $(ROUTED).odb
 	@if STAGE_DB=$(ROUTED).odb STAGE_TREE=1 STAGE_SPEF=$(ROUTED).spef STAGE_LIMITS=1 STAGE_SPREAD_LIMIT=50 \
 	  $(PNR_CMD) scripts/stage_slack.tcl > $(LOGS)/routed_slack_tight.log 2>&1; then \
@@ -241,7 +261,7 @@ routed-check: $(ROUTED).odb
 # committed ones, the sign-off command, then the project's own checks of what it leaves out.
 SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails
 # Release 1.0's layout comes first, then the ECO on it, then the two-lane derivative
-# and the metal-only ECO on it, each with its own configuration.
+# and the metal-only ECO on it, then the 1.25 GHz grade, each with its own configuration.
 signoff: final power-sources eco-final
 	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }
@@ -256,6 +276,7 @@ signoff: final power-sources eco-final
 	$(MAKE) --no-print-directory eco-steps || status=1; \
 	$(MAKE) --no-print-directory x2-signoff || status=1; \
 	$(MAKE) --no-print-directory cd-signoff || status=1; \
+	$(MAKE) --no-print-directory 1g25-signoff || status=1; \
 	exit $$status
 
 # Setup and hold at SS and FF on the placed layout
@@ -267,7 +288,7 @@ corners: $(BUILD)/6_place.odb
 clock-check: $(ROUTED).odb
 	@CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef \
 	  $(call run_pnr,scripts/clock_check.tcl,$(LOGS)/clock_check.log)
-	@grep -h "^ok\|^MISS\|^clock check" $(LOGS)/clock_check.log
+	@grep -h "^ok\|^MISS\|mean register arrival\|^clock check" $(LOGS)/clock_check.log
 
 # Feed points of the SoC grid for the IR-drop analysis, as TOML
 power-sources: $(ROUTED).odb

@@ -17,6 +17,11 @@
 # check with its failing case and the proof of the ECO's netlist against the
 # patched RTL.
 #
+# Release 3.0, the 1.25 GHz grade, runs in a fourth list from its own build folder:
+# its bench with its checkers and sign-off's function checks on its copy, the flow
+# through placement with its gates and the floorplan check, each with its failing
+# case, the early sign-off run, and equivalence of the placed netlist.
+#
 # The derivative builds in a folder of its own, so its steps run at the same time
 # as release 1.x's, each list in order, and the logs follow one after the other.
 
@@ -25,6 +30,8 @@ CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-f
 CI_X2_STEPS := x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x2-check x2-check-fails \
 	x2-ci-early x2-ci-equivalence cd-spares cd-spares-fails cd-equivalence
 CI_CD_STEPS := cd-bench cd-bench-fails cd-function
+CI_1G25_STEPS := 1g25-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails \
+	1g25-ci-early 1g25-ci-equivalence
 
 .PHONY: ci ci-steps ci-function
 
@@ -43,11 +50,12 @@ ci:
 	@$(MAKE) --no-print-directory cd-source > $(BUILD)/ci_cd_source.log 2>&1 || { cat $(BUILD)/ci_cd_source.log; exit 1; }
 	@$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_X2_STEPS)" > $(BUILD)/ci_x2.log 2>&1 & x2=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_CD_STEPS)" > $(BUILD)/ci_commit_done.log 2>&1 & commit_done=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_1G25_STEPS)" > $(BUILD)/ci_1g25.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_STEPS)" > $(BUILD)/ci_release_1.log 2>&1; \
-	wait $$x2; wait $$commit_done; \
-	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log; \
+	wait $$x2; wait $$commit_done; wait $$grade; \
+	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log; \
 	passed=0; failed=0; \
-	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log; do \
+	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log; do \
 	  set -- $$(tail -1 $$log | awk '$$2 == "passed," && $$4 == "failed" { print $$1, $$3 }'); \
 	  if [ $$# -ne 2 ]; then echo "$$log ends without its count"; failed=$$((failed + 1)); continue; fi; \
 	  passed=$$((passed + $$1)); failed=$$((failed + $$2)); \

@@ -63,6 +63,27 @@ foreach corner {ss ff} {
     puts [format "%-4s %s skew %.1f ps (limit %.0f), earliest %.1f ps at %s" [expr {$skew_ok ? "ok" : "MISS"}] \
         [string toupper $corner] $skew $skew_limit [lindex $earliest 0] [lindex $earliest 1]]
     incr failures [expr {!$insertion_ok + !$skew_ok}]
+
+    # Mean arrival at the registers, which the port budgets count from and the top
+    # balances its neighbours to. A design that names a reference (CLOCK_MEAN_REFERENCE,
+    # corner and ps pairs) is held to it within CLOCK_MEAN_WINDOW at SS.
+    set mean [mean_clock_arrival pclk $corner]
+    if {[info exists ::env(CLOCK_MEAN_REFERENCE)] && $::env(CLOCK_MEAN_REFERENCE) ne ""} {
+        set reference [dict get $::env(CLOCK_MEAN_REFERENCE) $corner]
+        set window [expr {[info exists ::env(CLOCK_MEAN_WINDOW)] ? $::env(CLOCK_MEAN_WINDOW) : 10.0}]
+        set difference [expr {$mean - $reference}]
+        if {$corner eq "ss"} {
+            set mean_ok [expr {abs($difference) <= $window}]
+            puts [format "%-4s SS mean register arrival %.1f ps, reference %.1f ps, %+.1f ps (window %.0f)" \
+                [expr {$mean_ok ? "ok" : "MISS"}] $mean $reference $difference $window]
+            incr failures [expr {!$mean_ok}]
+        } else {
+            puts [format "     %s mean register arrival %.1f ps, reference %.1f ps, %+.1f ps" \
+                [string toupper $corner] $mean $reference $difference]
+        }
+    } else {
+        puts [format "     %s mean register arrival %.1f ps" [string toupper $corner] $mean]
+    }
 }
 
 if {$failures} {

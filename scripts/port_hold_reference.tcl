@@ -39,12 +39,14 @@ if {[info exists ::env(REFERENCE_TABLE)]} {
     set flow [read_figures flow]
     set arrival_lines {}
     set hold_lines {}
+    set timed_differences {}
     foreach corner $::env(REFERENCE_TABLE) {
         set alone [read_figures [string tolower $corner]]
         set timed [expr {[string tolower $corner] in [figure $flow corners]}]
         foreach row [figure $alone rows] {
             lassign $row group clock count
-            set signoff [figure $alone mean $clock]
+            set mean [figure $alone mean $clock]
+            set signoff [expr {([lindex [figure $alone arrival $clock] 0] + [lindex [figure $alone arrival $clock] 1]) / 2.0}]
             set signoff_hold [figure $alone hold $group $clock]
             if {$timed} {
                 lassign [figure $flow arrival [string tolower $corner] $clock] early late
@@ -55,15 +57,19 @@ if {[info exists ::env(REFERENCE_TABLE)]} {
                 set flow_hold [expr {$signoff_hold + $early - $own_early}]
             }
             set flow_arrival [expr {($early + $late) / 2.0}]
+            if {$timed} {
+                lappend timed_differences [list $corner $group [expr {$flow_arrival - $signoff}]]
+            }
             set label [expr {$timed ? $corner : "$corner *"}]
-            lappend arrival_lines [format "%-6s  %-13s  %-7s  %5d  %8.1f  %8.1f  %+10.1f" $label $group $clock $count \
-                $signoff $flow_arrival [expr {$flow_arrival - $signoff}]]
+            lappend arrival_lines [format "%-6s  %-13s  %-7s  %5d  %8.1f  %8.1f  %8.1f  %+10.1f" $label $group $clock $count \
+                $mean $signoff $flow_arrival [expr {$flow_arrival - $signoff}]]
             lappend hold_lines [format "%-6s  %-13s  %-7s  %5d  %8.1f  %8.1f  %+10.1f" $label $group $clock $count \
                 $signoff_hold $flow_hold [expr {$flow_hold - $signoff_hold}]]
         }
     }
-    puts "Clock arrival that the input budgets count from (ps)"
-    puts [format "%-6s  %-13s  %-7s  %5s  %8s  %8s  %10s" Corner Group Clock Ports Sign-off Flow Difference]
+    puts "Clock arrival that the input budgets count from: the mean over the registers, and the reference pin"
+    puts "that sign-off and the flow each count from, midway between early and late (ps)"
+    puts [format "%-6s  %-13s  %-7s  %5s  %8s  %8s  %8s  %10s" Corner Group Clock Ports Mean Sign-off Flow Difference]
     puts [join $arrival_lines \n]
     puts ""
     puts "Worst hold slack from the input ports (ps)"
@@ -71,6 +77,24 @@ if {[info exists ::env(REFERENCE_TABLE)]} {
     puts [join $hold_lines \n]
     puts ""
     puts "* the flow times SS and FF only: its reference pins at this corner alone"
+
+    # A flow that counts from sign-off's reference is held to it (REFERENCE_ARRIVAL_LIMIT, ps)
+    if {[info exists ::env(REFERENCE_ARRIVAL_LIMIT)] && $::env(REFERENCE_ARRIVAL_LIMIT) ne ""} {
+        set misses 0
+        foreach row $timed_differences {
+            lassign $row corner group difference
+            if {abs($difference) > $::env(REFERENCE_ARRIVAL_LIMIT)} {
+                puts [format "MISS %s %s: the flow's reference is %+.1f ps from sign-off's (limit %s)" \
+                    $corner $group $difference $::env(REFERENCE_ARRIVAL_LIMIT)]
+                incr misses
+            }
+        }
+        if {$misses} {
+            puts "port reference check: $misses misses"
+            exit 1
+        }
+        puts "port reference check: passed"
+    }
     exit
 }
 
@@ -103,8 +127,11 @@ set ::clock_tree_built 1
 
 # Parasitics and constraints in each session's order
 # The flow reads its SDC before any parasitics, so its reference pins are chosen from
-# the clock cells and pin loads alone. Sign-off reads the SDC after its parasitics.
-if {!$flow_session} {
+# the clock cells and pin loads alone, unless it reads the SDC again on the extracted
+# layout (FLOW_SDC_AFTER_PARASITICS). Sign-off reads the SDC after its parasitics.
+set flow_after [expr {[info exists ::env(FLOW_SDC_AFTER_PARASITICS)] && $::env(FLOW_SDC_AFTER_PARASITICS) ne "" \
+    && $::env(FLOW_SDC_AFTER_PARASITICS)}]
+if {!$flow_session || $flow_after} {
     read_parasitics $spef
 }
 read_sdc $::env(SDC_FUNC)
@@ -132,7 +159,7 @@ foreach clock [all_clocks] {
     dict set pins $name [lindex $words $at+1]
 }
 
-if {$flow_session} {
+if {$flow_session && !$flow_after} {
     read_parasitics $spef
 }
 

@@ -9,6 +9,7 @@ from collections import defaultdict
 STAGE_NAME = re.compile(r"_s(\d\d)_")
 LANE_UNIT = re.compile(r"g_lane\[(\d+)\]")
 SCAN_PINS = {"SE", "SI"}
+SLVT_SUFFIX = "_ASAP7_75t_SL"
 BUS_BIT = re.compile(r"\[\d+\]$")
 
 
@@ -362,7 +363,8 @@ def stage_table(stages, registers, stage_of, instances):
     for stage in stages:
         row = position_row(members[stage])
         row.update(stage=stage, registers=len(registers[stage]),
-                   logic=len(members[stage]) - len(registers[stage]))
+                   logic=len(members[stage]) - len(registers[stage]),
+                   slvt=sum(1 for cell in members[stage] if cell.master.name.endswith(SLVT_SUFFIX)))
         rows.append(row)
     return rows
 
@@ -394,11 +396,14 @@ def print_table(rows, counts, lane=None):
                 row["stage"], row["registers"], row["logic"], row["cells"], row["x"], row["y"],
                 row["x_low"], row["x_high"], row["y_low"], row["y_high"]))
         return
-    print("Stage  Registers  Logic  Cells  Centroid x  Centroid y  80% of cells in x")
+    print("Stage  Registers  Logic  Cells  Centroid x  Centroid y  80% of cells in x  SLVT cells  SLVT share")
     for row in rows:
-        print("s%02d    %9d  %5d  %5d  %10.1f  %10.1f  %6.1f to %6.1f" % (
+        print("s%02d    %9d  %5d  %5d  %10.1f  %10.1f  %6.1f to %6.1f    %10d  %9.1f%%" % (
             row["stage"], row["registers"], row["logic"], row["cells"], row["x"], row["y"],
-            row["x_low"], row["x_high"]))
+            row["x_low"], row["x_high"], row["slvt"], 100.0 * row["slvt"] / row["cells"]))
+    slvt = counts["slvt"]
+    print("All    %9s  %5s  %5d  %10s  %10s  %16s    %10d  %9.1f%%" % (
+        "", "", counts["placed"], "", "", "", slvt, 100.0 * slvt / counts["placed"]))
 
 
 def print_units(rows):
@@ -416,7 +421,7 @@ PALETTE = [0xcab2d6, 0x6a3d9a, 0xa6cee3, 0x1f78b4, 0x80cdc1, 0x01665e, 0xb2df8a,
 NO_STAGE = 0xdcdcdc
 
 
-def draw(path, width, die, instances, stages, stage_of, rows, title):
+def draw(path, width, die, instances, stages, stage_of, rows, title, mark_slvt=False):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -451,6 +456,9 @@ def draw(path, width, die, instances, stages, stage_of, rows, title):
         key = stage_of.get(instance.name, "none")
         top.shapes(layer(("cells", key))).insert(
             box(instance.x, instance.y, instance.x + instance.width, instance.y + instance.height))
+        if mark_slvt and master.name.endswith(SLVT_SUFFIX):
+            top.shapes(layer("slvt")).insert(
+                box(instance.x, instance.y, instance.x + instance.width, instance.y + instance.height))
 
     # Outline and SRAMs
     top.shapes(layer("outline")).insert(box(*die))
@@ -485,6 +493,9 @@ def draw(path, width, die, instances, stages, stage_of, rows, title):
     # Legend
     legend_x = die[2] + unit * 2
     entries = [(("cells", stage), "s%02d" % stage) for stage in stages] + [(("cells", "none"), "no stage")]
+    if mark_slvt:
+        layer("slvt")
+        entries.append(("slvt", "SLVT cell"))
     step = die_height / len(entries)
     for index, (key, label) in enumerate(entries):
         y = die[3] - (index + 1) * step
@@ -517,6 +528,8 @@ def draw(path, width, die, instances, stages, stage_of, rows, title):
         if ("cells", stage) in layers:
             colour = PALETTE[stage % len(PALETTE)]
             show(("cells", stage), colour, colour)
+    if mark_slvt:
+        show("slvt", 0x000000, 0x000000)
     show("macro", 0xf2f2f2, 0x000000, frame_width=2)
     show("outline", 0x000000, 0x000000, solid=False, frame_width=1)
     show("text", 0x000000, 0x000000)
@@ -535,6 +548,7 @@ def main():
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--title", default="", help="line above the die")
     parser.add_argument("--lane", type=int, help="colour only the cells of this lane's units (g_lane[N])")
+    parser.add_argument("--mark-slvt", action="store_true", help="draw SLVT cells in black, over their stage")
     args = parser.parse_args()
 
     try:
@@ -556,11 +570,15 @@ def main():
     rows = stage_table(stages, registers, stage_of, instances)
     placed = sum(1 for instance in instances.values()
                  if not instance.master.is_physical() and not instance.master.is_block())
-    print_table(rows, {"placed": placed, "staged": len(stage_of), "shared": shared, "moved": moved}, args.lane)
+    slvt = sum(1 for instance in instances.values()
+               if not instance.master.is_physical() and not instance.master.is_block()
+               and instance.master.name.endswith(SLVT_SUFFIX))
+    print_table(rows, {"placed": placed, "staged": len(stage_of), "shared": shared, "moved": moved, "slvt": slvt},
+                args.lane)
     print()
     print_units(unit_table(stage_of, unit_of, instances))
     if args.png:
-        width, height = draw(args.png, args.width, die, instances, stages, stage_of, rows, args.title)
+        width, height = draw(args.png, args.width, die, instances, stages, stage_of, rows, args.title, args.mark_slvt)
         print(f"\nPicture {args.png}, {width} x {height} px")
     return 0
 
