@@ -30,7 +30,7 @@ CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-f
 CI_X2_STEPS := x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x2-check x2-check-fails \
 	x2-ci-early x2-ci-equivalence cd-spares cd-spares-fails cd-equivalence
 CI_CD_STEPS := cd-bench cd-bench-fails cd-function
-CI_1G25_STEPS := 1g25-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails \
+CI_1G25_STEPS := 1g25-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails 1g25-check-utilization-fails \
 	1g25-ci-early 1g25-ci-equivalence
 
 .PHONY: ci ci-steps ci-function

@@ -24,7 +24,7 @@ G_MAKE = $(MAKE) --no-print-directory BUILD=$(G_BUILD) TOP=sokcho_dm LANES=1 \
 	BENCH_FILES="$(G_SOURCE)/tb/bench_checks.sv $(G_SOURCE)/tb/sokcho_dm_tb.sv" \
 	SCAN_TB=$(G_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(G_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: 1g25-source 1g25-bench 1g25-function 1g25-signoff 1g25-trial 1g25-handoff 1g25-pin-places
+.PHONY: 1g25-source 1g25-bench 1g25-function 1g25-signoff 1g25-trial 1g25-handoff 1g25-pin-places 1g25-check-utilization-fails 1g25-picture
 
 # Patched copy, with its cases and its design description
 $(G_BUILD)/source.sha: FORCE
@@ -114,3 +114,26 @@ G_HANDOFF_CHECK := $(G_BUILD)/handoff_check
 	  python3 scripts/pin_places.py $(ECO_LAYOUT).def; } > $(G_BUILD)/pins.txt
 	@cmp -s $(G_BUILD)/pins.txt $(G_DIR)/pins.txt && echo "$(G_DIR)/pins.txt equals release 1.1's pins" \
 	  || { echo "$(G_DIR)/pins.txt differs from release 1.1's pins in $(G_BUILD)/pins.txt"; exit 1; }
+
+# The floorplan check must fail on a floorplan whose standard cells grew past the
+# outline's band: a copy of the floorplan DEF with every SDFHx1 taken as an SDFHx3,
+# about 250 um2 more, as a netlist synthesized larger for the shorter period would be
+1g25-check-utilization-fails: $(G_DESIGN_JSON)
+	@$(G_MAKE) place
+	@sed 's/ SDFHx1_ASAP7_75t_L / SDFHx3_ASAP7_75t_L /' $(G_BUILD)/3_scan_swap.def > $(G_BUILD)/grown_floorplan.def
+	@if CHECK_DB=$(G_BUILD)/6_place.odb FLOORPLAN_DEF=$(G_BUILD)/grown_floorplan.def SDC_FUNC=$(G_DIR)/func.sdc \
+	  $(PNR_CMD) scripts/check_floorplan.tcl > $(G_BUILD)/logs/check_grown.log 2>&1; then \
+	  echo "floorplan check passed a grown floorplan"; exit 1; fi
+	@grep -q "^MISS utilization at the floorplan" $(G_BUILD)/logs/check_grown.log \
+	  || { grep -h "^MISS" $(G_BUILD)/logs/check_grown.log; echo "floorplan check missed the utilization"; exit 1; }
+	@grep -h "^MISS" $(G_BUILD)/logs/check_grown.log; echo "floorplan check failed on the grown floorplan, as it must"
+
+# The routed layout's cells by pipeline stage, SLVT cells marked, with the table of
+# stages and their SLVT share
+1g25-picture: $(G_DESIGN_JSON)
+	@$(G_MAKE) eco
+	@NETLIST_DB=$(G_BUILD)/10_eco.odb NETLIST_V=$(abspath $(G_BUILD)/routed_stages.v) \
+	  $(call run_pnr,scripts/equivalence_netlist.tcl,$(G_BUILD)/logs/routed_stages_netlist.log)
+	@$(call stage_picture,$(G_BUILD)/10_eco.def,$(G_BUILD)/routed_stages.v) --mark-slvt --png $(G_BUILD)/stage_columns.png \
+	  --title "sokcho_dm at 1.25 GHz, routed: standard cells by pipeline stage, SLVT cells in black" > $(G_BUILD)/stage_columns.txt
+	@sed -n '1,/^$$/p;/^Stage  Registers/,/^All/p' $(G_BUILD)/stage_columns.txt

@@ -605,3 +605,70 @@ Release 2.0 was rebuilt from a clean clone of 9a4e1a6 and signed off with
      - It says what was done and how: written from the interface, apart
        from the patch.
      - The README.
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan's section for release 3.0 (the 1.25 GHz grade of the one-lane
+block) was read against the requirements, release 1.1's constraints,
+floorplan check, scan chains and clock figures before any work on it. It
+found one serious fault and three moderate ones, fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 28 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S-1
+     - serious
+     - The pixel port budgets were scaled with the period (320 and 400 ps).
+       The compositor's output path and the channel to the panel block do
+       not get faster with our clock, so a block that just met 320 ps would
+       leave the top 36 ps short on the input, and one that met 400 ps 45 ps
+       short on the output. The top would also have had to change its
+       budgets, so the grade was no drop-in.
+     - The grade keeps release 1.1's budgets, 356 ps in and 445 ps out, in
+       its locked limits and in its SDC (``1g25/func.sdc``).
+     - Sign-off's ``sdc`` and ``slack`` checks on the grade against the
+       locked budgets.
+   * - S-2
+     - moderate
+     - The floorplan check holds utilization at the floorplan to 53 +/- 1%.
+       With the outline fixed, standard cells may total 6,682 um2, so a
+       netlist synthesized 5% larger for the shorter period would floorplan
+       at 54.6% and fail a correct design.
+     - Synthesis maps to LVT within 6,682 um2 with scan flops, and speed
+       beyond that comes after the floorplan from SLVT swaps of the same
+       footprint and sizing. The first synthesis's area is recorded.
+     - The floorplan check on the grade (``make 1g25-check``) and
+       ``make 1g25-check-utilization-fails``, which fails it on a
+       floorplan whose scan flops grew by 250 um2; the trial's synthesis
+       record (6,513 um2, 53.2%).
+   * - S-3
+     - moderate
+     - The one-period bound on ``scan_en`` to its 8,570 scan-enable pins cost
+       about 22 ps near stage 8 at 889 ps, and at 800 ps the bound is 89 ps
+       tighter where stage 8 was expected to start below zero. The plan
+       sized stage 8's change by the phase decode alone.
+     - The ``scan_en`` bound is read with the SRAM paths at the first
+       placement, and any stage 8 change is sized for both.
+     - ``make 1g25-trial``: stage 8 at +53.2 ps, the ``scan_en`` bound at
+       +221 ps (+309 ps at stage 8), so no change was needed.
+   * - S-4
+     - moderate
+     - "Drop-in" did not hold for test or clock balance. Release 1.1's
+       chains have 529 to 538 flops and the grade's would have about 530,
+       so a shift program built for release 1.1 fails on ``scan_out[4]``.
+       The top balances its neighbours to a mean pclk arrival of 173 ps at
+       SS, which a new tree bounded only by 350 ps could move by tens of ps.
+     - The function stays cycle for cycle in ``func``; the chain lengths and
+       test patterns are the grade's own and are listed for the top. The
+       tree aims at release 1.1's mean arrival within 10 ps at SS, and the
+       clock check reports it beside release 1.1's.
+     - The clock check on the grade, with its failing case at a 1 ps window
+       (``make 1g25-clock-check-fails``); the integration notes' section
+       for the grade.

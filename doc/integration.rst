@@ -568,3 +568,53 @@ pins (``scripts/compare_abstracts.py``).
    * - Views that change
      - GDS, netlist, SPEF and the timing models; the LEF and both SDCs are
        release 2.0's
+
+Release 3.0: the 1.25 GHz grade (``sokcho_dm``)
+-----------------------------------------------
+
+Release 3.0 is release 1.1's block with pclk at 1.25 GHz (800 ps), for the
+4K120 products that use the CTA-861 timing. The cell name, ports, ``ID``
+(0x5344_4D02), function, latency, outline and pins are release 1.1's, so the
+grade drops into release 1.1's place in the 4K top. It is laid out from
+source, so every view is its own. ``make 1g25-handoff`` writes the views into
+``build/1g25/handoff/``, checks them as release 1.0's are, and holds the
+abstract to release 1.1's in size, pins and pin layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 3.0 against release 1.1
+   * - ``pclk`` constraint
+     - 800 ps, with the same uncertainty (27 ps setup, 8 ps hold) and
+       derates. The top's pclk must run at 1.25 GHz wherever it meets the
+       block.
+   * - Port budgets
+     - unchanged: pixel input 356 ps, pixel output 445 ps, register port and
+       ``stat_irq`` 2250 ps on ``cfg_clk``. Resets, crossings and the scan
+       inputs in functional mode are bounded by 800 ps.
+   * - Abstract
+     - equal to release 1.1's in size, pins and pin layers
+       (``scripts/compare_abstracts.py``); obstructions as before
+   * - Mean pclk arrival at the registers
+     - 177.8 ps at SS and 106.5 ps at FF, against release 1.1's 173.7 and
+       102.3 ps (``make 1g25-clock-check``). The top balances the
+       compositor and the panel block to the new figure, 4.1 ps later at SS
+       and 4.2 ps later at FF than release 1.1's.
+   * - Timing models
+     - new, at 800 ps, for both modes at SS and FF. The clock tree in them is
+       154 to 185 ps for ``pclk`` and 74 to 89 ps for ``cfg_clk`` at SS, and
+       92 to 117 ps and 46 to 52 ps at FF, at an ideal input slew.
+   * - Scan chains
+     - the sixteen ``pclk`` chains have 530 flops, chain 15 has 531, and the
+       ``cfg_clk`` chain has 91. Only chains 15 and 16 invert their data.
+       The test patterns are the grade's own: a shift program built for
+       release 1.1 (529 to 538 flops, other inversions) fails.
+   * - Spares
+     - 150 cells, placed as on the 8K block: 16 ``SDFHx1`` and 64 gates
+       beside the register file and a scatter of four-gate clusters, listed
+       with their places in ``sokcho_dm_spares.txt``
+   * - Views
+     - every view is new: GDS, LEF, netlist, SPEF, both SDCs and the four
+       timing models

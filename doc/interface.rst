@@ -710,3 +710,13 @@ Telling the releases apart
 (release 2.1). ``ID[7:4]`` is the number of lanes less one. Software looks
 for ``COMMIT_DONE`` by ``ID[3:0]`` >= 3; on an older release ``STATUS[9]``
 and ``IRQ_ENABLE[9]`` read 0 and a write to them is ignored.
+
+The 1.25 GHz grade (release 3.0)
+--------------------------------
+
+Release 3.0 is release 1.1 with ``pclk`` at up to 1.25 GHz. Every port,
+register, rule and latency of this document holds as for release 1.1, and
+``ID`` reads 0x5344_4D02, so software cannot tell the grade from release 1.1
+and needs no change. Only the scan chains differ: the sixteen ``pclk`` chains have
+530 flops (chain 15 has 531), the ``cfg_clk`` chain has 91, and only chains
+15 and 16 invert their data.

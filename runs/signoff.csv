@@ -18,6 +18,25 @@ sokcho_dm,synth_cells,40916
 sokcho_dm,throughput_gpixel_s,1.12486
 sokcho_dm,timed_endpoints,43757
 sokcho_dm,wire_length_um,244847
+sokcho_dm_1g25,bench_cycles,98916
+sokcho_dm_1g25,bench_lanes,1
+sokcho_dm_1g25,bench_latency_cycles,15
+sokcho_dm_1g25,bench_pixels_per_cycle,1
+sokcho_dm_1g25,cell_area_um2,6923.01
+sokcho_dm_1g25,core_area_um2,20176.4
+sokcho_dm_1g25,die_area_um2,20831.9
+sokcho_dm_1g25,excepted_endpoints,26083
+sokcho_dm_1g25,exceptions,15
+sokcho_dm_1g25,hold_slack_ns,0.008282
+sokcho_dm_1g25,max_delays_ns,0.8
+sokcho_dm_1g25,period_ns,0.8
+sokcho_dm_1g25,pixels_per_lane_cycle,1
+sokcho_dm_1g25,power_mw,40.3876
+sokcho_dm_1g25,setup_slack_ns,0.034949
+sokcho_dm_1g25,synth_cells,41274
+sokcho_dm_1g25,throughput_gpixel_s,1.25
+sokcho_dm_1g25,timed_endpoints,43802
+sokcho_dm_1g25,wire_length_um,257899
 sokcho_dm_eco1,bench_cycles,98798
 sokcho_dm_eco1,bench_lanes,1
 sokcho_dm_eco1,bench_latency_cycles,15
