@@ -75,14 +75,18 @@ DONE_DAMAGES = done_never done_withdrawn done_early done_pending done_clear_wins
 	enable_bit8 enable_bit9 enable_reset done_prst done_id
 
 # Damaged copies of the case generator whose sweeps miss their event or take
-# one branch of the host's rule, which the undamaged RTL must fail on
+# one branch of the host's rule, or whose mid-commit resets come too late,
+# which the undamaged RTL must fail on
 DONE_SWEEP_branch_SED = s/for delay in (1500, 5500, 9500):/for delay in (5500, 9500):/
 DONE_SWEEP_branch_SAYS = sweep 5 took one branch only
 DONE_SWEEP_branch_RUN = irq_reset
 DONE_SWEEP_late_SED = s/case.wait_host(1)/case.wait_host(12)/
 DONE_SWEEP_late_SAYS = sweep 2 did not straddle its event
 DONE_SWEEP_late_RUN = irq_enable
-DONE_SWEEP_DAMAGES = branch late
+DONE_SWEEP_stage_SED = s/^LOADING_DELAY, LOADING_LEAD = 200, 7$$/LOADING_DELAY, LOADING_LEAD = 200, 1/
+DONE_SWEEP_stage_SAYS = the pixel clock reset met the commit at stage [0-9]*, expected stage
+DONE_SWEEP_stage_RUN = irq_reset
+DONE_SWEEP_DAMAGES = branch late stage
 
 # $(call run_done_sweep_damage,NAME), with DONE_SOURCE the patched copy
 run_done_sweep_damage = dir=$(BENCH_DIR)/damaged_sweep_$(1); run=$(DONE_SWEEP_$(1)_RUN); log=$$dir/$$run.log; \

@@ -6,7 +6,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  # register host operations
  H_WRITE, H_READ, H_WAIT_PIX, H_WAIT_OUT, H_IDLE, H_PRST, H_CRST, H_IRQ, H_STALL_IRQ, H_END = 0, 1, 2, 3, 4, 5, 6, 7, 8, 15
 -SEL_ONE, SEL_EITHER, SEL_PRST, SEL_CRST, SEL_STATUS = 0, 1, 2, 3, 4
-+SEL_ONE, SEL_EITHER, SEL_PRST, SEL_CRST, SEL_STATUS, SEL_ALIKE, SEL_SINGLE, SEL_UNLESS = 0, 1, 2, 3, 4, 5, 6, 7
++SEL_ONE, SEL_EITHER, SEL_PRST, SEL_CRST, SEL_STATUS, SEL_ALIKE, SEL_SINGLE, SEL_UNLESS, SEL_STAGE = 0, 1, 2, 3, 4, 5, 6, 7, 8
  F_TRACK, F_PRST, F_CRST, F_HOLD = 1, 2, 4, 8
  
  # expected beat flags
@@ -62,7 +62,21 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
          entry = self._host(H_IRQ, d0=level, flags=F_HOLD if hold else 0, arg=wait)
          self._window(entry, {"end", "status"})
          if hold:
-@@ -579,6 +608,23 @@
+@@ -498,6 +527,13 @@
+         entry = self._host(H_IDLE, arg=cycles)
+         self._window(entry, set(), cost=cycles * 6 + 6)
+ 
++    def follow_host(self, cycles=NEAR):
++        """The driver waits for the host operations so far, which end within cycles pclk cycles."""
++        if self.mode != "async":
++            raise CaseError("the driver follows the host only in an asynchronous block")
++        self.pix.append((P_WAIT_HOST, 0, len(self.host) - 1))
++        self.offset += cycles
++
+     @staticmethod
+     def _times(delay_ps, low_ps):
+         return (delay_ps // 10) | (low_ps // 10) << 16
+@@ -579,6 +615,24 @@
          self.write(addr, data)
          self.read(addr)
  
@@ -75,18 +89,19 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +            model.write(addr, data, self._cycle())
 +        self.transfers = 0
 +
-+    def prst_loading(self, delay_ps, low_ps=20000):
-+        """Pixel clock reset meant to act while a commit loads; the beats near it must map alike either side."""
++    def prst_loading(self, delay_ps, stages, low_ps=20000):
++        """Pixel clock reset that must act while the next tuser beat's commit loads, at one of stages."""
 +        if self.mode != "async":
 +            raise CaseError("a pixel clock reset in a stream needs the driver running")
-+        entry = self._host(H_PRST, arg=self._times(delay_ps, low_ps), d0=self.transfers)
++        entry = self._host(H_PRST, sel=SEL_STAGE, arg=self._times(delay_ps, low_ps), d0=self.transfers,
++                           d1=stages[0] | stages[-1] << 8)
 +        self._window(entry, {"end"})
 +        self._reset_models()
 +
      def read_crst(self, addr, delay_ps, low_ps=12000):
          self._unwatched()
          value = self.model.read(addr)
-@@ -1520,6 +1566,294 @@
+@@ -1520,6 +1574,301 @@
          case.read(dm.ADDR_STATUS)
  
  
@@ -269,6 +284,10 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +        case.write(dm.ADDR_STATUS, FULL)
 +
 +
++# first mid-commit reset: its delay after a cfg_clk edge (ps) and the driver's lead (pclk cycles)
++LOADING_DELAY, LOADING_LEAD = 200, 7
++
++
 +def commit_done_resets(case, picture, stream):
 +    both = COMMIT_DONE | COMMIT_BUSY
 +    gain = 0x23
@@ -355,18 +374,21 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +        read_id(case)
 +        irq_is(case, 0)
 +
-+    # A pixel clock reset while a commit loads. The tuser beat comes six
-+    # cycles after the host may start, so the reset acts a few cycles after
-+    # the take. The commit carries the reset values and the beats stay in
-+    # block row 0, so they map alike on either side of the reset.
-+    for delay in (200, 700, 1200):
++    # A pixel clock reset while a commit loads, early, midway and late in the
++    # load. The driver starts on the cfg_clk edge before the reset's, so the
++    # reset falls a fixed time after the driver's start and the bench can hold
++    # it to its stages. The commit carries the reset values and the beats stay
++    # in block row 0, so they map alike on either side of the reset.
++    for delay, stages in ((LOADING_DELAY, range(1, 4)), (LOADING_DELAY + 2700, range(4, 7)),
++                          (LOADING_DELAY + 3900, range(6, 9))):
 +        with case.sync():
 +            case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE | dm.STAT_READY)
 +            case.write(dm.ADDR_COMMIT, 1)
-+        case.idle(4)
 +        with case.async_():
-+            case.prst_loading(delay)
-+        case.idle(6)
++            case.wait_host(1)
++            case.follow_host()
++            case.prst_loading(delay, stages)
++        case.idle(LOADING_LEAD)
 +        case.frame(stream, stop=(0, 48))
 +        case.leave_to_timing(dm.OUTSIDE_BEAT)
 +        case.idle(30)
@@ -381,7 +403,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  def irq_enable():
      case = Case("irq_enable", 10)
      rng = case.rng
-@@ -1536,6 +1870,7 @@
+@@ -1536,6 +1885,7 @@
              case.write(dm.ADDR_IRQ_ENABLE, value)
              case.read(dm.ADDR_IRQ_ENABLE)
          case.irq()
@@ -389,7 +411,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      # taken while a commit is busy, which sets no status bit and raises nothing
      with case.sync():
-@@ -1552,6 +1887,7 @@
+@@ -1552,6 +1902,7 @@
          case.read(dm.ADDR_STATUS)
          case.write(dm.ADDR_STATUS, 0xFF)
          case.irq(prompt=True)
@@ -397,7 +419,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      for bit, event in EVENTS:
          irq_bit(case, bit, event, picture)
-@@ -1625,6 +1961,7 @@
+@@ -1625,6 +1976,7 @@
              case.irq_status()
              case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
              case.irq(prompt=True)
@@ -405,7 +427,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      return case
  
  
-@@ -1753,6 +2090,7 @@
+@@ -1753,6 +2105,7 @@
          case.write(dm.ADDR_STATUS, dm.STAT_READY)
          case.irq(prompt=True)
          case.read(dm.ADDR_STATUS)

@@ -1,17 +1,66 @@
 diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
 --- a/tb/sokcho_dm_x2_tb.sv
 +++ b/tb/sokcho_dm_x2_tb.sv
-@@ -28,6 +28,9 @@
+@@ -28,6 +28,10 @@
    localparam [3:0] SEL_PRST = 4'd2;
    localparam [3:0] SEL_CRST = 4'd3;
    localparam [3:0] SEL_STATUS = 4'd4;
 +  localparam [3:0] SEL_ALIKE = 4'd5;
 +  localparam [3:0] SEL_SINGLE = 4'd6;
 +  localparam [3:0] SEL_UNLESS = 4'd7;
++  localparam [3:0] SEL_STAGE = 4'd8;
  
    localparam [3:0] F_HOLD = 4'd8;
  
-@@ -713,6 +716,53 @@
+@@ -299,8 +303,37 @@
+   integer epoch = 0;
+   integer flush_limit = 0;
+ 
++  // A pixel clock reset marked SEL_STAGE must meet the commit of the next tuser
++  // beat while it loads, at a stage from d1's low byte to its next one. The
++  // stage counts the edges from the one that takes the beat to the one at
++  // which s_axis_tready shows the reset, so stage 9 would be the load itself.
++  logic stage_armed = 1'b0;
++  integer stage_take = -1;
++  integer stage_low = 0;
++  integer stage_high = 0;
++  integer stage_op = 0;
++  string stages_met = "";
++
++  task automatic check_stage;
++    integer stage;
++    stage_armed = 1'b0;
++    if (stage_take < 0) begin
++      fail($sformatf("host op %0d: the pixel clock reset acted before a tuser beat took the commit", stage_op));
++    end else begin
++      stage = cycle - stage_take;
++      stages_met = {stages_met, $sformatf(" %0d", stage)};
++      if (stage < stage_low || stage > stage_high) begin
++        fail($sformatf("host op %0d: the pixel clock reset met the commit at stage %0d, expected stage %0d to %0d",
++                       stage_op, stage, stage_low, stage_high));
++      end
++    end
++  endtask
++
+   always @(posedge pclk) begin
+     if (s_tvalid && s_tready) begin
++      if (stage_armed && stage_take < 0 && s_tuser) begin
++        stage_take = cycle + 1;
++      end
+       queue_index[tail % QUEUE] = beats_issued;
+       queue_cycle[tail % QUEUE] = cycle + 1;
+       queue_epoch[tail % QUEUE] = epoch;
+@@ -339,6 +372,9 @@
+         end
+         epoch = epoch + 1;
+         flush_limit = cycle + 4;
++        if (stage_armed) begin
++          check_stage();
++        end
+       end
+       // beats accepted before the reset never come out once it has acted
+       if (s_tready && !ready_before) begin
+@@ -713,6 +749,53 @@
      cfg_wdata = $urandom;
    endtask
  
@@ -65,7 +114,7 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
    task automatic check_read(input logic [191:0] op, input logic [31:0] data, input logic [1:0] early, input logic acked);
      logic [31:0] mask;
      logic [31:0] got;
-@@ -724,7 +774,7 @@
+@@ -724,7 +807,7 @@
      first = op[159:128] & mask;
      second = op[127:96] & mask;
      case (op[187:184])
@@ -74,7 +123,7 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
        SEL_EITHER: ok = got === first || got === second;
        SEL_PRST: ok = early == ACK_EARLY ? got === first : early == ACK_LATE ? got === second : (got === first || got === second);
        SEL_CRST: ok = acked ? got === second : (got === first || got === second);
-@@ -737,6 +787,9 @@
+@@ -737,6 +820,9 @@
                       $sformatf(" or %08h", second) : "",
                       mask));
      end
@@ -84,7 +133,7 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
    endtask
  
    task automatic transfer(input logic [191:0] op, input logic [191:0] next);
-@@ -827,7 +880,7 @@
+@@ -827,7 +913,7 @@
      end
  
      // drop the request unless the next transfer follows at once
@@ -93,7 +142,7 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
        @(posedge cfg_clk);
        #1;
        idle_port();
-@@ -865,7 +918,14 @@
+@@ -865,7 +951,14 @@
        end
        case (op[191:188])
          H_WRITE, H_READ: begin
@@ -109,7 +158,21 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
          end
          H_WAIT_PIX: begin
            while (position < argument) @(posedge cfg_clk);
-@@ -892,7 +952,7 @@
+@@ -877,6 +970,13 @@
+           repeat (argument) @(posedge cfg_clk);
+         end
+         H_PRST: begin
++          if (op[187:184] == SEL_STAGE) begin
++            stage_armed = 1'b1;
++            stage_take = -1;
++            stage_low = op[103:96];
++            stage_high = op[111:104];
++            stage_op = host_op;
++          end
+           @(posedge cfg_clk);
+           pulse_prst(delay_ns, low_ns);
+         end
+@@ -892,7 +992,7 @@
            end
            repeat (argument != 0 ? argument : 4) @(posedge cfg_clk);
            @(negedge cfg_clk);
@@ -118,7 +181,7 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
            if (stat_irq !== irq_level) begin
              fail($sformatf("host op %0d: stat_irq %b, expected %b%s", host_op, stat_irq, irq_level,
                             op[187:184] == SEL_STATUS ? $sformatf(" from STATUS %08h read before", last_status) : ""));
-@@ -974,6 +1034,29 @@
+@@ -974,6 +1074,35 @@
      if (irq_status_high + irq_status_low != 0 && (irq_status_high == 0 || irq_status_low == 0)) begin
        fail($sformatf("the clear sweep did not straddle its event (%0d set, %0d cleared)", irq_status_high, irq_status_low));
      end
@@ -144,6 +207,12 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
 +                         repeats_skipped[sweep]));
 +        end
 +      end
++    end
++    if (stage_armed) begin
++      fail($sformatf("host op %0d: the pixel clock reset never acted", stage_op));
++    end
++    if (stages_met != "") begin
++      $display("run %s: pixel clock resets met their commits at stages%s", test, stages_met);
 +    end
      if (latency_max >= 0) begin
        $display("FIGURE latency_cycles %0d", latency_max);
