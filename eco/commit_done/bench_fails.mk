@@ -36,6 +36,18 @@ DAMAGE_done_no_clear_SED = s/wire commit_done_clear = .*;/wire commit_done_clear
 DAMAGE_done_no_clear_SAYS = read of 001 returned 0000020[0-9a-f], expected 0000000[0-9a-f]
 DAMAGE_done_no_clear_RUNS = irq_enable irq_reset
 
+# Meetings in one pixel cycle, judged by the meeting checker: a COMMIT write that
+# loses to the take, which the bench's own reads pass, and a W1C of bits 1 to 7
+# that wins over their events
+DAMAGE_pending_at_take_FILE = $(DONE_FILE)
+DAMAGE_pending_at_take_SED = s/            pending_q <= access_wdata\[0\];/            pending_q <= access_wdata[0] \& ~sof_accept;/
+DAMAGE_pending_at_take_SAYS = in the take cycle: the new commit must be pending for the following frame
+DAMAGE_pending_at_take_RUNS = irq_enable
+DAMAGE_status_clear_wins_FILE = $(DONE_FILE)
+DAMAGE_status_clear_wins_SED = s/status_q <= status_event | (status_q \& ~status_clear\[7:1\]);/status_q <= (status_event | status_q) \& ~status_clear[7:1];/
+DAMAGE_status_clear_wins_SAYS = W1C of STATUS bit 5 in the cycle of its event: the bit was cleared, the event must win
+DAMAGE_status_clear_wins_RUNS = irq_enable
+
 # stat_irq without the new term, or without its enable
 DAMAGE_done_irq_FILE = $(DONE_FILE)
 DAMAGE_done_irq_SED = s/ | (commit_done_q & irq_enable_done_q);/;/
@@ -71,8 +83,8 @@ DAMAGE_done_id_SED = s/32'h5344_4D13/32'h5344_4D12/
 DAMAGE_done_id_SAYS = read of 000 returned 53444d12, expected 53444d13
 DAMAGE_done_id_RUNS = irq_enable irq_reset
 
-DONE_DAMAGES = done_never done_withdrawn done_early done_pending done_clear_wins done_no_clear done_irq done_irq_enable \
-	enable_bit8 enable_bit9 enable_reset done_prst done_id
+DONE_DAMAGES = done_never done_withdrawn done_early done_pending done_clear_wins done_no_clear \
+	pending_at_take status_clear_wins done_irq done_irq_enable enable_bit8 enable_bit9 enable_reset done_prst done_id
 
 # Damaged copies of the case generator whose sweeps miss their event or take
 # one branch of the host's rule, or whose mid-commit resets come too late,

@@ -10,7 +10,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  F_TRACK, F_PRST, F_CRST, F_HOLD = 1, 2, 4, 8
  
  # expected beat flags
-@@ -42,6 +42,13 @@
+@@ -42,6 +42,22 @@
  FULL = 0xFFFFFFFF
  SHADOW = {dm.ADDR_GEOMETRY, dm.ADDR_TARGET, dm.ADDR_DETAIL_GAIN} | set(range(dm.ADDR_SAT_GAIN, dm.ADDR_SAT_GAIN + 16))
  
@@ -21,10 +21,19 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +COMMIT_DONE = 1 << 9
 +IRQ_ENABLE_BITS = 0x0000_02FF
 +
++# What a sweep's write must meet in one pclk cycle, as the bench's meeting
++# checker numbers it: a W1C or an IRQ_ENABLE write in the cycle of its bit's
++# event, a COMMIT write in a take or load cycle, a W1C of COMMIT_DONE while a
++# commit loads, and a STATUS read in the cycle after an event. A sweep is
++# marked by a write of its number, kind and bit to an address that the
++# register map leaves free, which the block ignores.
++M_CLEAR, M_ENABLE_ON, M_ENABLE_OFF, M_COMMIT_TAKE, M_WITHDRAW_TAKE, M_COMMIT_LOAD, M_CLEAR_LOADING, M_READ_AFTER = range(1, 9)
++ADDR_SWEEP = 0xFF0
++
  
  class CaseError(Exception):
      pass
-@@ -436,6 +443,28 @@
+@@ -436,6 +452,28 @@
          self._watch(transfer=True)
          return entry
  
@@ -53,7 +62,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      def irq(self, hold=False, prompt=False):
          """stat_irq against the model; hold keeps it still until the next transfer and then lets it move once."""
          if self.model.unknown & self.model.irq_enable:
-@@ -447,7 +476,7 @@
+@@ -447,7 +485,7 @@
              if self.mode != "sync" or last["op"] != H_WRITE or last["flags"]:
                  raise CaseError("a prompt stat_irq check must follow a plain write in a synchronous block")
              wait = IRQ_PROMPT_EDGES
@@ -62,7 +71,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
          entry = self._host(H_IRQ, d0=level, flags=F_HOLD if hold else 0, arg=wait)
          self._window(entry, {"end", "status"})
          if hold:
-@@ -498,6 +527,13 @@
+@@ -498,6 +536,27 @@
          entry = self._host(H_IDLE, arg=cycles)
          self._window(entry, set(), cost=cycles * 6 + 6)
  
@@ -73,10 +82,24 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +        self.pix.append((P_WAIT_HOST, 0, len(self.host) - 1))
 +        self.offset += cycles
 +
++    def sweep_begin(self, sweep, kind, bit):
++        """The steps up to sweep_end are sweep number sweep, one of which must meet its event in one pclk cycle."""
++        self._mark_sweep(sweep | kind << 8 | bit << 12)
++
++    def sweep_end(self):
++        self._mark_sweep(0)
++
++    def _mark_sweep(self, data):
++        if self.mode is None:
++            with self.sync():
++                self.write(ADDR_SWEEP, data)
++        else:
++            self.write(ADDR_SWEEP, data)
++
      @staticmethod
      def _times(delay_ps, low_ps):
          return (delay_ps // 10) | (low_ps // 10) << 16
-@@ -579,6 +615,24 @@
+@@ -579,6 +638,24 @@
          self.write(addr, data)
          self.read(addr)
  
@@ -101,7 +124,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      def read_crst(self, addr, delay_ps, low_ps=12000):
          self._unwatched()
          value = self.model.read(addr)
-@@ -1520,6 +1574,301 @@
+@@ -1520,6 +1597,307 @@
          case.read(dm.ADDR_STATUS)
  
  
@@ -226,6 +249,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +    with case.sync():
 +        case.write(dm.ADDR_STATUS, FULL)
 +        case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++    case.sweep_begin(1, M_CLEAR, 9)
 +    for step in list(range(steps)) * 3:
 +        with case.sync():
 +            case.write(dm.ADDR_COMMIT, 1)
@@ -247,8 +271,10 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +            case.irq_status()
 +            case.write(dm.ADDR_STATUS, FULL)
 +            irq_is(case, 0, prompt=True)
++    case.sweep_end()
 +
 +    # STATUS read across the load: COMMIT_BUSY falls at the edge that sets COMMIT_DONE
++    case.sweep_begin(2, M_READ_AFTER, 9)
 +    for step in list(range(steps)) * 2:
 +        with case.sync():
 +            case.write(dm.ADDR_STATUS, COMMIT_DONE)
@@ -260,10 +286,12 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +        case.idle(step)
 +        case.beat(first, sof=True)
 +        case.idle(40)
++    case.sweep_end()
 +
 +    # A second commit written across the take of the first. Before it, it is
 +    # the same commit; from the take on, the first still sets COMMIT_DONE and
 +    # the second stays pending.
++    case.sweep_begin(3, M_COMMIT_TAKE, 9)
 +    for step in list(range(steps)) * 2:
 +        with case.sync():
 +            case.write(dm.ADDR_STATUS, FULL)
@@ -280,6 +308,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +            case.read_split(dm.ADDR_COMMIT, 1, SEL_ALIKE, 4)
 +            case.write(dm.ADDR_COMMIT, 0)
 +            status_is(case, "STATUS once the second commit is withdrawn", both, COMMIT_DONE)
++    case.sweep_end()
 +    with case.sync():
 +        case.write(dm.ADDR_STATUS, FULL)
 +
@@ -403,7 +432,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  def irq_enable():
      case = Case("irq_enable", 10)
      rng = case.rng
-@@ -1536,6 +1885,7 @@
+@@ -1536,6 +1914,7 @@
              case.write(dm.ADDR_IRQ_ENABLE, value)
              case.read(dm.ADDR_IRQ_ENABLE)
          case.irq()
@@ -411,7 +440,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      # taken while a commit is busy, which sets no status bit and raises nothing
      with case.sync():
-@@ -1552,6 +1902,7 @@
+@@ -1552,6 +1931,7 @@
          case.read(dm.ADDR_STATUS)
          case.write(dm.ADDR_STATUS, 0xFF)
          case.irq(prompt=True)
@@ -419,15 +448,42 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      for bit, event in EVENTS:
          irq_bit(case, bit, event, picture)
-@@ -1625,6 +1976,7 @@
+@@ -1578,6 +1958,7 @@
+     lead, steps = 4, 28
+     with case.sync():
+         case.write(dm.ADDR_STATUS, 0xFF)
++    case.sweep_begin(7, M_ENABLE_ON, 5)
+     for step in range(steps):
+         with case.sync():
+             case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
+@@ -1592,6 +1973,8 @@
+         with case.sync():
+             case.read(dm.ADDR_STATUS)
+             case.irq()
++    case.sweep_end()
++    case.sweep_begin(8, M_ENABLE_OFF, 5)
+     for step in list(range(steps)) * 2:
+         with case.sync():
+             case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
+@@ -1607,6 +1990,8 @@
+             case.read(dm.ADDR_STATUS)
+             case.read(dm.ADDR_IRQ_ENABLE)
+             case.irq()
++    case.sweep_end()
++    case.sweep_begin(9, M_CLEAR, 5)
+     for step in list(range(steps)) * 2:
+         case.beat(word)
+         case.idle(30)
+@@ -1625,6 +2010,8 @@
              case.irq_status()
              case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
              case.irq(prompt=True)
++    case.sweep_end()
 +    commit_done_sweeps(case, picture)
      return case
  
  
-@@ -1753,6 +2105,7 @@
+@@ -1753,6 +2140,7 @@
          case.write(dm.ADDR_STATUS, dm.STAT_READY)
          case.irq(prompt=True)
          case.read(dm.ADDR_STATUS)

@@ -1,3 +1,312 @@
+diff -ru a/tb/bench_checks.sv b/tb/bench_checks.sv
+--- a/tb/bench_checks.sv
++++ b/tb/bench_checks.sv
+@@ -168,3 +168,305 @@
+   .mean_ce           (mean_ce),
+   .mean_we           (mean_we)
+ );
++
++// A register write that meets a commit or a status event in one pixel clock
++// cycle, which the bench reaches only by sweeping the write across the event.
++// The checker follows the register file's port as the interface describes it:
++// PENDING follows the COMMIT writes, a tuser beat that finds it set takes the
++// commit, and the commit loads nine edges later and sets COMMIT_DONE there. At each meeting it judges the outcome that
++// the interface's tables give, from PENDING or from the interrupt request flop,
++// which shows the enabled STATUS bits one edge late. The case generator marks
++// each sweep by a write of its number, kind and bit to 0xFF0, which the block
++// ignores, and every marked sweep must meet its event in at least one step.
++module commit_meeting_check (
++  input wire        clk,
++  input wire        rst,
++  input wire        access_valid,
++  input wire        access_write,
++  input wire [11:0] access_addr,
++  input wire [31:0] access_wdata,
++  input wire        sof_accept,
++  input wire        commit_pending,
++  input wire        fit_overrun,
++  input wire        eol_early,
++  input wire        eol_missing,
++  input wire        sof_early,
++  input wire        outside_beat,
++  input wire        output_stall,
++  input wire        irq_request
++);
++
++  localparam [11:0] ADDR_STATUS = 12'h001;
++  localparam [11:0] ADDR_COMMIT = 12'h002;
++  localparam [11:0] ADDR_IRQ_ENABLE = 12'h004;
++  localparam [11:0] ADDR_SWEEP = 12'hff0;
++  localparam [9:0] ENABLE_RESET = 10'h001;
++  localparam [9:0] ENABLE_BITS = 10'h2ff;
++  localparam [9:0] DONE_ONLY = 10'h200;
++
++  // meeting kinds, numbered as tests/gen_cases.py marks them
++  localparam integer M_CLEAR = 1;
++  localparam integer M_ENABLE_ON = 2;
++  localparam integer M_ENABLE_OFF = 3;
++  localparam integer M_COMMIT_TAKE = 4;
++  localparam integer M_WITHDRAW_TAKE = 5;
++  localparam integer M_COMMIT_LOAD = 6;
++  localparam integer M_CLEAR_LOADING = 7;
++  localparam integer M_READ_AFTER = 8;
++
++  function automatic string kind_text(input integer kind, input integer number);
++    case (kind)
++      M_CLEAR: return $sformatf("W1C of STATUS bit %0d in the cycle of its event", number);
++      M_ENABLE_ON: return $sformatf("IRQ_ENABLE write setting bit %0d in the cycle of its event", number);
++      M_ENABLE_OFF: return $sformatf("IRQ_ENABLE write clearing bit %0d in the cycle of its event", number);
++      M_COMMIT_TAKE: return "write of 1 to COMMIT in the take cycle";
++      M_WITHDRAW_TAKE: return "withdrawal in the take cycle";
++      M_COMMIT_LOAD: return "write of 1 to COMMIT in the load cycle";
++      M_CLEAR_LOADING: return "W1C of COMMIT_DONE while a commit loads, the bit set before";
++      M_READ_AFTER: return $sformatf("STATUS read in the cycle after bit %0d is set", number);
++      default: return $sformatf("meeting kind %0d", kind);
++    endcase
++  endfunction
++
++  // marked sweeps
++  string test = "workload";
++  integer sweep = 0;
++  integer sweep_kind [0:255];
++  integer sweep_bit [0:255];
++  integer sweep_hits [0:255];
++  logic sweep_marked [0:255];
++
++  initial begin
++    void'($value$plusargs("test=%s", test));
++    for (int number = 0; number < 256; number++) begin
++      sweep_marked[number] = 1'b0;
++      sweep_hits[number] = 0;
++    end
++  end
++
++  task automatic met(input integer in_sweep, input integer kind, input integer number);
++    if (in_sweep != 0 && sweep_kind[in_sweep] == kind && sweep_bit[in_sweep] == number) begin
++      sweep_hits[in_sweep]++;
++    end
++  endtask
++
++  // A judgement falls due at a later edge and reads PENDING or the request flop
++  // as they stand before that edge. It lapses when IRQ_ENABLE has changed since
++  // it was made, or when the flop one edge earlier shows that the meeting could
++  // not tell its outcome. A judged meeting counts for the sweep it fell in.
++  typedef struct {
++    integer due;
++    logic   pending;
++    logic   level;
++    logic   needs_prior;
++    logic   prior;
++    integer enable_changes;
++    integer sweep;
++    integer kind;
++    integer number;
++    string  text;
++  } judgement_t;
++
++  judgement_t judgements[$];
++  integer enable_changes = 0;
++  logic irq_prior = 1'b0;
++
++  task automatic expect_at(input integer due, input logic pending, input logic level, input logic needs_prior,
++                           input logic prior, input integer kind, input integer number, input string text);
++    judgement_t made;
++    made.due = due;
++    made.pending = pending;
++    made.level = level;
++    made.needs_prior = needs_prior;
++    made.prior = prior;
++    made.enable_changes = enable_changes;
++    made.sweep = sweep;
++    made.kind = kind;
++    made.number = number;
++    made.text = text;
++    judgements.push_back(made);
++  endtask
++
++  task automatic judge(input judgement_t made, input integer edge_number);
++    logic seen;
++    seen = made.pending ? commit_pending : irq_request;
++    if (made.enable_changes != enable_changes || (made.needs_prior && irq_prior !== made.prior)) begin
++      return;
++    end
++    met(made.sweep, made.kind, made.number);
++    if (seen !== made.level) begin
++      $error("%s (%s %b at pclk edge %0d, expected %b)", made.text, made.pending ? "PENDING" : "interrupt request", seen,
++             edge_number, made.level);
++    end
++  endtask
++
++  logic reset_seen = 1'b0;
++  integer edge_number = 0;
++  logic pending = 1'b0;
++  logic [8:0] taken = '0;
++  logic [9:0] enable = ENABLE_RESET;
++  logic [9:0] events_prior = '0;
++
++  always @(posedge clk) begin
++    logic write;
++    logic read;
++    logic take;
++    logic load;
++    logic [9:0] events;
++    logic [9:0] enable_next;
++    integer load_due;
++
++    edge_number++;
++    if (rst === 1'b1) begin
++      reset_seen = 1'b1;
++    end
++
++    // due at this edge
++    for (int index = judgements.size() - 1; index >= 0; index--) begin
++      if (judgements[index].due == edge_number) begin
++        judge(judgements[index], edge_number);
++        judgements.delete(index);
++      end
++    end
++
++    write = access_valid === 1'b1 && access_write === 1'b1;
++    read = access_valid === 1'b1 && access_write === 1'b0;
++    take = sof_accept === 1'b1 && pending;
++    load = taken[8];
++    events = {load, 2'b00, output_stall === 1'b1, outside_beat === 1'b1, sof_early === 1'b1, eol_missing === 1'b1,
++              eol_early === 1'b1, fit_overrun === 1'b1, 1'b0};
++    enable_next = write && access_addr == ADDR_IRQ_ENABLE ? access_wdata[9:0] & ENABLE_BITS : enable;
++    if (rst !== 1'b0 || write && access_addr == ADDR_IRQ_ENABLE) begin
++      enable_changes++;
++    end
++
++    if (write && access_addr == ADDR_SWEEP) begin
++      sweep = access_wdata[7:0];
++      if (sweep != 0) begin
++        sweep_marked[sweep] = 1'b1;
++        sweep_kind[sweep] = access_wdata[11:8];
++        sweep_bit[sweep] = access_wdata[15:12];
++      end
++    end
++
++    if (reset_seen && rst === 1'b0) begin
++      // W1C in the cycle of its bit's event: the event wins
++      if (write && access_addr == ADDR_STATUS) begin
++        for (int number = 1; number < 10; number++) begin
++          if (access_wdata[number] && events[number]) begin
++            if (enable_next == 10'd1 << number) begin
++              expect_at(edge_number + 2, 1'b0, 1'b1, 1'b0, 1'b0, M_CLEAR, number,
++                        $sformatf("W1C of STATUS bit %0d in the cycle of its event: the bit was cleared, the event must win",
++                                  number));
++            end else if (number < 9) begin
++              met(sweep, M_CLEAR, number);
++            end
++          end
++        end
++      end
++
++      // W1C of COMMIT_DONE while a commit loads: the bit from an earlier
++      // commit is cleared, and the load sets it again
++      if (write && access_addr == ADDR_STATUS && access_wdata[9] && |taken[7:0] && !load
++          && enable == DONE_ONLY && enable_next == DONE_ONLY) begin
++        load_due = 0;
++        for (int age = 0; age < 8; age++) begin
++          if (taken[age]) begin
++            load_due = edge_number + 10 - age;
++          end
++        end
++        expect_at(edge_number + 2, 1'b0, 1'b0, 1'b1, 1'b1, M_CLEAR_LOADING, 9,
++                  "W1C of COMMIT_DONE while a commit loads: the bit left from an earlier commit stayed set");
++        expect_at(load_due, 1'b0, 1'b1, 1'b0, 1'b0, 0, 9,
++                  "W1C of COMMIT_DONE while a commit loads: the bit was not set again when the commit loaded");
++      end
++
++      // IRQ_ENABLE written in the cycle in which an event sets a bit: the
++      // request follows the new enable with the bit set
++      if (write && access_addr == ADDR_IRQ_ENABLE) begin
++        for (int number = 1; number < 10; number++) begin
++          if (events[number] && enable[number] != access_wdata[number]) begin
++            if ((enable_next & ~(10'd1 << number)) == 10'd0) begin
++              expect_at(edge_number + 2, 1'b0, access_wdata[number], 1'b0, 1'b0,
++                        access_wdata[number] ? M_ENABLE_ON : M_ENABLE_OFF, number,
++                        $sformatf("IRQ_ENABLE write of %08h in the cycle that sets STATUS bit %0d: the request must follow the new enable",
++                                  access_wdata, number));
++            end else if (number < 9) begin
++              met(sweep, access_wdata[number] ? M_ENABLE_ON : M_ENABLE_OFF, number);
++            end
++          end
++        end
++      end
++
++      // COMMIT written as a tuser beat enters: a write of 1 is pending for the
++      // following frame, and a withdrawal is too late, so the commit sets
++      // COMMIT_DONE when it has loaded
++      if (write && access_addr == ADDR_COMMIT && sof_accept === 1'b1) begin
++        if (access_wdata[0]) begin
++          expect_at(edge_number + 1, 1'b1, 1'b1, 1'b0, 1'b0, M_COMMIT_TAKE, 9,
++                    "write of 1 to COMMIT in the take cycle: the new commit must be pending for the following frame");
++        end else if (take && enable == DONE_ONLY && enable_next == DONE_ONLY) begin
++          expect_at(edge_number + 11, 1'b0, 1'b1, 1'b1, 1'b0, M_WITHDRAW_TAKE, 9,
++                    "withdrawal in the take cycle: COMMIT_DONE not set at the load, the commit must be taken");
++        end
++      end
++
++      // COMMIT written in the load cycle: COMMIT_DONE is set for the commit
++      // that loaded, and the new one stays pending
++      if (write && access_addr == ADDR_COMMIT && access_wdata[0] && load) begin
++        expect_at(edge_number + 1, 1'b1, 1'b1, 1'b0, 1'b0, 0, 9,
++                  "write of 1 to COMMIT in the load cycle: the new commit must stay pending");
++        if (enable == DONE_ONLY && enable_next == DONE_ONLY) begin
++          expect_at(edge_number + 2, 1'b0, 1'b1, 1'b1, 1'b0, M_COMMIT_LOAD, 9,
++                    "write of 1 to COMMIT in the load cycle: COMMIT_DONE must be set for the commit that loaded");
++        end
++      end
++
++      // STATUS read in the cycle after an event
++      if (read && access_addr == ADDR_STATUS) begin
++        for (int number = 1; number < 10; number++) begin
++          if (events_prior[number]) begin
++            met(sweep, M_READ_AFTER, number);
++          end
++        end
++      end
++    end
++
++    // A pixel clock reset drops the commits in flight and what was due.
++    if (rst !== 1'b0) begin
++      judgements.delete();
++      pending = 1'b0;
++      taken = '0;
++      enable = ENABLE_RESET;
++      events_prior = '0;
++    end else begin
++      pending = write && access_addr == ADDR_COMMIT ? access_wdata[0] : pending && sof_accept !== 1'b1;
++      taken = {taken[7:0], take};
++      enable = enable_next;
++      events_prior = events;
++    end
++    irq_prior = irq_request;
++  end
++
++  final begin
++    for (int number = 1; number < 256; number++) begin
++      if (sweep_marked[number]) begin
++        $display("run %s: sweep %0d met its event in %0d steps (%s)", test, number, sweep_hits[number],
++                 kind_text(sweep_kind[number], sweep_bit[number]));
++        if (sweep_hits[number] == 0) begin
++          $error("sweep %0d: no step met its event in the same pixel cycle (%s)", number,
++                 kind_text(sweep_kind[number], sweep_bit[number]));
++        end
++      end
++    end
++    if (sweep != 0) begin
++      $error("sweep %0d was never closed", sweep);
++    end
++    if (judgements.size() != 0) begin
++      $error("%0d meetings were never judged, the first due at pclk edge %0d", judgements.size(), judgements[0].due);
++    end
++  end
++
++endmodule
++
++bind register_file commit_meeting_check meeting_check (.*);
 diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
 --- a/tb/sokcho_dm_x2_tb.sv
 +++ b/tb/sokcho_dm_x2_tb.sv
