@@ -36,9 +36,38 @@ DAMAGE_done_no_clear_SED = s/wire commit_done_clear = .*;/wire commit_done_clear
 DAMAGE_done_no_clear_SAYS = read of 001 returned 0000020[0-9a-f], expected 0000000[0-9a-f]
 DAMAGE_done_no_clear_RUNS = irq_enable irq_reset
 
-# Meetings in one pixel cycle, judged by the meeting checker: a COMMIT write that
-# loses to the take, which the bench's own reads pass, and a W1C of bits 1 to 7
-# that wins over their events
+# Meetings in one pixel cycle, judged by the meeting checker: an IRQ_ENABLE write
+# lost at the set, a withdrawal that wins over the take, a W1C ignored or
+# remembered while a commit loads, a COMMIT write in the load cycle that stops the
+# set or the new commit, a COMMIT write that loses to the take, and a W1C of bits
+# 1 to 7 that wins over their events. The bench's own reads pass four of these
+# (the withdrawal, the ignored W1C and both lost commits), since a sweep's reads
+# allow either outcome.
+DAMAGE_enable_at_set_FILE = $(DONE_FILE)
+DAMAGE_enable_at_set_SED = /irq_enable_done_q <= 1'b0;/,/irq_enable_done_q <= access_wdata/s/ADDR_IRQ_ENABLE)/ADDR_IRQ_ENABLE \&\& !commit_s08)/
+DAMAGE_enable_at_set_SAYS = in the cycle that sets STATUS bit 9: the request must follow the new enable
+DAMAGE_enable_at_set_RUNS = irq_enable
+DAMAGE_withdrawn_at_take_FILE = $(DONE_FILE)
+DAMAGE_withdrawn_at_take_SED = s/    assign commit_pending = pending_q;/    assign commit_pending = pending_q \& ~(write \&\& access_addr == ADDR_COMMIT \&\& ~access_wdata[0]);/
+DAMAGE_withdrawn_at_take_SAYS = withdrawal in the take cycle: COMMIT_DONE not set at the load
+DAMAGE_withdrawn_at_take_RUNS = irq_enable
+DAMAGE_clear_while_loading_FILE = $(DONE_FILE)
+DAMAGE_clear_while_loading_SED = s/wire commit_done_clear = write \&\& access_addr == ADDR_STATUS \&\& access_wdata\[9\];/wire commit_done_clear = write \&\& access_addr == ADDR_STATUS \&\& access_wdata[9] \&\& ~commit_in_flight;/
+DAMAGE_clear_while_loading_SAYS = while a commit loads: the bit left from an earlier commit stayed set
+DAMAGE_clear_while_loading_RUNS = irq_enable
+DAMAGE_clear_cancels_load_FILE = $(DONE_FILE)
+DAMAGE_clear_cancels_load_SED = s/^    wire commit_done_clear = .*;/&\n    reg  cleared_loading_q;\n\n    always @(posedge clk)\n        if (rst | commit_s08)\n            cleared_loading_q <= 1'b0;\n        else if (commit_done_clear \&\& commit_in_flight)\n            cleared_loading_q <= 1'b1;\n/; \
+	s/commit_done_q <= commit_s08 |/commit_done_q <= (commit_s08 \& ~cleared_loading_q) |/
+DAMAGE_clear_cancels_load_SAYS = while a commit loads: the bit was not set again when the commit loaded
+DAMAGE_clear_cancels_load_RUNS = irq_enable
+DAMAGE_done_at_load_FILE = $(DONE_FILE)
+DAMAGE_done_at_load_SED = s/commit_done_q <= commit_s08 |/commit_done_q <= (commit_s08 \& ~(write \&\& access_addr == ADDR_COMMIT \&\& access_wdata[0])) |/
+DAMAGE_done_at_load_SAYS = in the load cycle: COMMIT_DONE must be set for the commit that loaded
+DAMAGE_done_at_load_RUNS = irq_enable
+DAMAGE_pending_at_load_FILE = $(DONE_FILE)
+DAMAGE_pending_at_load_SED = s/            pending_q <= access_wdata\[0\];/            pending_q <= access_wdata[0] \& ~commit_s08;/
+DAMAGE_pending_at_load_SAYS = in the load cycle: the new commit must stay pending
+DAMAGE_pending_at_load_RUNS = irq_enable
 DAMAGE_pending_at_take_FILE = $(DONE_FILE)
 DAMAGE_pending_at_take_SED = s/            pending_q <= access_wdata\[0\];/            pending_q <= access_wdata[0] \& ~sof_accept;/
 DAMAGE_pending_at_take_SAYS = in the take cycle: the new commit must be pending for the following frame
@@ -84,7 +113,8 @@ DAMAGE_done_id_SAYS = read of 000 returned 53444d12, expected 53444d13
 DAMAGE_done_id_RUNS = irq_enable irq_reset
 
 DONE_DAMAGES = done_never done_withdrawn done_early done_pending done_clear_wins done_no_clear \
-	pending_at_take status_clear_wins done_irq done_irq_enable enable_bit8 enable_bit9 enable_reset done_prst done_id
+	enable_at_set withdrawn_at_take clear_while_loading clear_cancels_load done_at_load pending_at_load pending_at_take \
+	status_clear_wins done_irq done_irq_enable enable_bit8 enable_bit9 enable_reset done_prst done_id
 
 # Damaged copies of the case generator whose sweeps miss their event or take
 # one branch of the host's rule, or whose mid-commit resets come too late,
@@ -95,10 +125,13 @@ DONE_SWEEP_branch_RUN = irq_reset
 DONE_SWEEP_late_SED = s/case.wait_host(1)/case.wait_host(12)/
 DONE_SWEEP_late_SAYS = sweep 2 did not straddle its event
 DONE_SWEEP_late_RUN = irq_enable
+DONE_SWEEP_missed_SED = /IRQ_ENABLE written across the edge/,/sweep_end/s/case.wait_host(1)/case.wait_host(8)/
+DONE_SWEEP_missed_SAYS = sweep 10: no step met its event in the same pixel cycle
+DONE_SWEEP_missed_RUN = irq_enable
 DONE_SWEEP_stage_SED = s/^LOADING_DELAY, LOADING_LEAD = 200, 7$$/LOADING_DELAY, LOADING_LEAD = 200, 1/
 DONE_SWEEP_stage_SAYS = the pixel clock reset met the commit at stage [0-9]*, expected stage
 DONE_SWEEP_stage_RUN = irq_reset
-DONE_SWEEP_DAMAGES = branch late stage
+DONE_SWEEP_DAMAGES = branch late missed stage
 
 # $(call run_done_sweep_damage,NAME), with DONE_SOURCE the patched copy
 run_done_sweep_damage = dir=$(BENCH_DIR)/damaged_sweep_$(1); run=$(DONE_SWEEP_$(1)_RUN); log=$$dir/$$run.log; \

@@ -124,7 +124,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      def read_crst(self, addr, delay_ps, low_ps=12000):
          self._unwatched()
          value = self.model.read(addr)
-@@ -1520,6 +1597,307 @@
+@@ -1520,6 +1597,403 @@
          case.read(dm.ADDR_STATUS)
  
  
@@ -309,6 +309,102 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +            case.write(dm.ADDR_COMMIT, 0)
 +            status_is(case, "STATUS once the second commit is withdrawn", both, COMMIT_DONE)
 +    case.sweep_end()
++
++    # IRQ_ENABLE written across the edge that sets COMMIT_DONE, setting bit 9
++    # in sweep 10 and clearing it in sweep 11. The bit is set in every step,
++    # and stat_irq ends at the new enable.
++    for sweep, old, new in ((10, 0, COMMIT_DONE), (11, COMMIT_DONE, 0)):
++        case.sweep_begin(sweep, M_ENABLE_ON if new else M_ENABLE_OFF, 9)
++        for step in range(steps):
++            with case.sync():
++                case.write(dm.ADDR_STATUS, FULL)
++                case.write(dm.ADDR_IRQ_ENABLE, old)
++                case.write(dm.ADDR_COMMIT, 1)
++                irq_is(case, 0)
++            case.idle(lead)
++            with case.async_():
++                case.wait_host(1)
++                case.write(dm.ADDR_IRQ_ENABLE, new)
++            case.idle(step)
++            case.beat(first, sof=True)
++            case.idle(40)
++            with case.sync():
++                status_is(case, "STATUS after an enable write across the load", both, COMMIT_DONE)
++                expect(case, "IRQ_ENABLE after a write across the load", case.read(dm.ADDR_IRQ_ENABLE)["d0"], new)
++                irq_is(case, 1 if new else 0)
++        case.sweep_end()
++
++    # A withdrawal swept across the take. Before the take the commit is gone;
++    # from the take on it is too late, and the commit sets COMMIT_DONE. The
++    # shadow registers hold the active values, so the beat maps alike.
++    case.sweep_begin(12, M_WITHDRAW_TAKE, 9)
++    for step in list(range(steps)) * 2:
++        with case.sync():
++            case.write(dm.ADDR_STATUS, FULL)
++            case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++            case.write(dm.ADDR_COMMIT, 1)
++        case.idle(lead)
++        with case.async_():
++            case.write(dm.ADDR_COMMIT, 0, race=True)
++        case.idle(step)
++        case.beat(first, sof=True)
++        case.idle(40)
++        with case.sync():
++            case.read_split(dm.ADDR_STATUS, COMMIT_DONE, SEL_ALIKE, 12)
++            case.irq_status()
++            expect(case, "COMMIT after a withdrawal across the take", case.read(dm.ADDR_COMMIT)["d0"], 0)
++            case.write(dm.ADDR_STATUS, FULL)
++    case.sweep_end()
++
++    # A W1C of COMMIT_DONE swept across the loading of a second commit, with
++    # the bit left set by the first. Up to the load it clears the old bit and
++    # the load sets it again; after the load it clears the new one.
++    case.sweep_begin(13, M_CLEAR_LOADING, 9)
++    for step in range(steps):
++        with case.sync():
++            case.write(dm.ADDR_STATUS, FULL)
++            case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++            case.write(dm.ADDR_COMMIT, 1)
++        case.beat(first, sof=True)
++        case.idle(20)
++        with case.sync():
++            case.write(dm.ADDR_COMMIT, 1)
++            status_is(case, "STATUS with a commit done and the next pending", both, both)
++        case.idle(lead)
++        with case.async_():
++            case.wait_host(1)
++            case.write(dm.ADDR_STATUS, COMMIT_DONE, race=True)
++        case.idle(step)
++        case.beat(first, sof=True)
++        case.idle(40)
++        with case.sync():
++            case.read_split(dm.ADDR_STATUS, COMMIT_DONE, SEL_ALIKE, 13)
++            case.irq_status()
++            case.write(dm.ADDR_STATUS, FULL)
++    case.sweep_end()
++
++    # A second commit written across the load of the first. From the take on it
++    # is pending, so COMMIT_BUSY stays set, and the first still sets COMMIT_DONE.
++    case.sweep_begin(14, M_COMMIT_LOAD, 9)
++    for step in list(range(steps)) * 2:
++        with case.sync():
++            case.write(dm.ADDR_STATUS, FULL)
++            case.write(dm.ADDR_IRQ_ENABLE, COMMIT_DONE)
++            case.write(dm.ADDR_COMMIT, 1)
++        case.idle(lead)
++        with case.async_():
++            case.wait_host(2)
++            case.write(dm.ADDR_COMMIT, 1, race=True)
++        case.idle(step)
++        case.beat(first, sof=True)
++        case.idle(40)
++        with case.sync():
++            entry = case.read_split(dm.ADDR_STATUS, COMMIT_BUSY, SEL_ALIKE, 14)
++            expect(case, "COMMIT_DONE after a commit written across the load", entry["d0"] & COMMIT_DONE, COMMIT_DONE)
++            case.read_split(dm.ADDR_COMMIT, 1, SEL_ALIKE, 14)
++            case.write(dm.ADDR_COMMIT, 0)
++            status_is(case, "STATUS once the second commit is withdrawn", both, COMMIT_DONE)
++    case.sweep_end()
 +    with case.sync():
 +        case.write(dm.ADDR_STATUS, FULL)
 +
@@ -432,7 +528,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  def irq_enable():
      case = Case("irq_enable", 10)
      rng = case.rng
-@@ -1536,6 +1914,7 @@
+@@ -1536,6 +2010,7 @@
              case.write(dm.ADDR_IRQ_ENABLE, value)
              case.read(dm.ADDR_IRQ_ENABLE)
          case.irq()
@@ -440,7 +536,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      # taken while a commit is busy, which sets no status bit and raises nothing
      with case.sync():
-@@ -1552,6 +1931,7 @@
+@@ -1552,6 +2027,7 @@
          case.read(dm.ADDR_STATUS)
          case.write(dm.ADDR_STATUS, 0xFF)
          case.irq(prompt=True)
@@ -448,7 +544,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  
      for bit, event in EVENTS:
          irq_bit(case, bit, event, picture)
-@@ -1578,6 +1958,7 @@
+@@ -1578,6 +2054,7 @@
      lead, steps = 4, 28
      with case.sync():
          case.write(dm.ADDR_STATUS, 0xFF)
@@ -456,7 +552,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      for step in range(steps):
          with case.sync():
              case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
-@@ -1592,6 +1973,8 @@
+@@ -1592,6 +2069,8 @@
          with case.sync():
              case.read(dm.ADDR_STATUS)
              case.irq()
@@ -465,7 +561,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      for step in list(range(steps)) * 2:
          with case.sync():
              case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
-@@ -1607,6 +1990,8 @@
+@@ -1607,6 +2086,8 @@
              case.read(dm.ADDR_STATUS)
              case.read(dm.ADDR_IRQ_ENABLE)
              case.irq()
@@ -474,7 +570,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      for step in list(range(steps)) * 2:
          case.beat(word)
          case.idle(30)
-@@ -1625,6 +2010,8 @@
+@@ -1625,6 +2106,8 @@
              case.irq_status()
              case.write(dm.ADDR_STATUS, dm.OUTSIDE_BEAT)
              case.irq(prompt=True)
@@ -483,7 +579,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
      return case
  
  
-@@ -1753,6 +2140,7 @@
+@@ -1753,6 +2236,7 @@
          case.write(dm.ADDR_STATUS, dm.STAT_READY)
          case.irq(prompt=True)
          case.read(dm.ADDR_STATUS)
