@@ -606,6 +606,53 @@ Release 2.0 was rebuilt from a clean clone of 9a4e1a6 and signed off with
        from the patch.
      - The README.
 
+Release 2.1's bench
+-------------------
+
+Release 2.1's bench reaches the interface's meetings of a write with a take,
+a load or a status event by sweeping the write across the event one pixel
+cycle a step, because the register port's crossing does not let it pick the
+cycle. Nothing held a sweep to actually meeting its event, and four rows of
+the commit-done meeting table had no sweep at all. While the fix was made, the
+last of the three mid-commit resets turned out to act one cycle after the
+load, where it tests nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 31 31
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - Z-1
+     - Four meeting rows of commit done had no check of their own: an
+       ``IRQ_ENABLE`` write in the cycle that sets ``COMMIT_DONE``, a
+       withdrawal in the take cycle, a W1C while a commit loads that clears
+       the bit of an earlier commit, and a ``COMMIT`` write in the load
+       cycle. No sweep had to meet its event, and where the mid-commit
+       resets landed was measured once (stages 6, 5 and 10 from the take).
+     - A checker bound into the register file follows ``PENDING``, the take
+       and the load as the interface gives them, and judges each write that
+       meets one of them or a status event in one pixel cycle by the
+       interface's tables. Sweeps 10 to 14 reach the four rows, and every
+       sweep that the case generator marks must meet its event in at least
+       one step. The bench holds each mid-commit reset to a stage of the
+       load, measured at ``s_axis_tready`` (now 2, 5 and 7).
+     - Runs ``irq_enable`` and ``irq_reset`` (``make cd-bench``) and the
+       damaged copies of ``make cd-bench-fails``: ``enable_at_set``,
+       ``withdrawn_at_take``, ``clear_while_loading``,
+       ``clear_cancels_load``, ``done_at_load``, ``pending_at_load``,
+       ``pending_at_take`` and ``status_clear_wins`` for the checker,
+       ``missed`` for the sweeps and ``stage`` for the resets.
+
+The checker reaches into the design, so it runs in the bench's own runs and
+in CI, not in sign-off's bench, which takes no binds. The reset stages are
+measured at the ports and are held in both. Four of the damaged copies (the
+withdrawal, the ignored W1C and both lost commits) pass every read of the
+bench and fail on the checker alone, since a sweep's reads allow either
+outcome.
+
 Review of the release 3.0 plan
 ------------------------------
 

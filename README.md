@@ -289,7 +289,9 @@ checks on its layout and its hand-off views. The review of its plan (M-1 to
 M-5) and of release 2.0 (Y-1 to Y-4) are closed as their tables say, Y-1 with
 the margin kept as an allowance (below). Release 1.x's bench now compares
 with `===` (Y-2); release 1.0's and 1.1's function checks and gate-level runs
-gave the recorded figures again.
+gave the recorded figures again. Z-1 is closed: each meeting row of commit
+done has a check of its own, every sweep must meet its event, and the
+mid-commit resets are held to their stages of the load.
 
 Open and known weaknesses:
 
@@ -310,12 +312,14 @@ Open and known weaknesses:
   `equiv`, read copies in which the two new registers carry one name in both
   netlists (plan, Equivalence with spare names). A single proof of the routed
   netlist against the RTL gave no answer in 15 to 18 minutes.
-- Release 2.1's bench places its writes across an event by sweeping them one
-  pixel cycle a step; four meeting rows of the interface's table (an
-  `IRQ_ENABLE` write in the setting cycle, a withdrawal in the take cycle, a
-  W1C during loading that clears an earlier bit, a `COMMIT` write in the load
-  cycle) have no check of their own, and where each mid-commit reset lands
-  was measured once, not asserted.
+- Release 2.1: the meeting checker, which judges the meeting rows of commit
+  done (an `IRQ_ENABLE` write in the setting cycle, a withdrawal in the take
+  cycle, a W1C while a commit loads, a `COMMIT` write in the load cycle) and
+  holds every sweep to meeting its event, binds into the register file. It
+  runs in `make cd-bench` and CI, but not in sign-off's bench, which takes no
+  binds; the mid-commit resets' stages are checked at the ports in both. The
+  checker takes the cycle of a status event of bits 1 to 7 from the register
+  file's inputs, since the interface gives it for `OUTPUT_STALL` alone.
 - One mutant survives: the test enable of curve bank 0's clock gate stuck at
   1. The bench's gate checker catches it in the RTL (`make bench-checks-fails`),
   but sign-off refuses a bench that binds into the design and runs its
@@ -341,9 +345,13 @@ Open and known weaknesses:
   routed, since the chains are put in leaf order only at the clock tree.
 - Release 1.0 has no spare cells, so release 1.1's ECO changes the base
   layers; release 2.0 carries them, and release 2.1 uses 17 of its 155.
-- The interface's meeting rows where an `IRQ_ENABLE` write or a W1C falls in
-  the same pixel cycle as an event are tested by sweeping the write across
-  the event one pixel cycle a step, since the register port's crossing does
-  not let the bench pick the cycle.
+- The interface's meeting rows where a write falls in the same pixel cycle
+  as an event are reached by sweeping the write across the event one pixel
+  cycle a step, since the register port's crossing does not let the bench
+  pick the cycle. Every sweep must meet its event, but sweeps 7, 10 and 11
+  do so in one step only, so a change of the bench's timing can fail them on
+  that check and call for a wider sweep. The sweeps of the host's rule after
+  a register clock reset (5 and 6) step the reset, not a pixel cycle, and
+  have no such check.
 - The nine ECO flops load one clock leaf, so `s_axis_tready` leaves 4.0 ps
   later at SS than in release 1.0 (296.6 ps of slack).
