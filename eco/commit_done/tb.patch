@@ -1,20 +1,18 @@
 diff -ru a/tb/bench_checks.sv b/tb/bench_checks.sv
 --- a/tb/bench_checks.sv
 +++ b/tb/bench_checks.sv
-@@ -168,3 +168,305 @@
+@@ -168,3 +168,303 @@
    .mean_ce           (mean_ce),
    .mean_we           (mean_we)
  );
 +
-+// A register write that meets a commit or a status event in one pixel clock
-+// cycle, which the bench reaches only by sweeping the write across the event.
-+// The checker follows the register file's port as the interface describes it:
-+// PENDING follows the COMMIT writes, a tuser beat that finds it set takes the
-+// commit, and the commit loads nine edges later and sets COMMIT_DONE there. At each meeting it judges the outcome that
-+// the interface's tables give, from PENDING or from the interrupt request flop,
-+// which shows the enabled STATUS bits one edge late. The case generator marks
-+// each sweep by a write of its number, kind and bit to 0xFF0, which the block
-+// ignores, and every marked sweep must meet its event in at least one step.
++// Register writes that meet a take, a load or a status event in one pixel
++// clock cycle, which the bench reaches only by sweeping a write across the
++// event. We follow PENDING, the take and the load nine edges later as the
++// interface gives them, and judge each meeting by the interface's tables from
++// PENDING or from the interrupt request flop, which shows the enabled STATUS
++// bits one edge late. The case generator marks each sweep by a write to the
++// free address 0xFF0, and every marked sweep must meet its event at least once.
 +module commit_meeting_check (
 +  input wire        clk,
 +  input wire        rst,
@@ -326,9 +324,9 @@ diff -ru a/tb/sokcho_dm_x2_tb.sv b/tb/sokcho_dm_x2_tb.sv
    integer flush_limit = 0;
  
 +  // A pixel clock reset marked SEL_STAGE must meet the commit of the next tuser
-+  // beat while it loads, at a stage from d1's low byte to its next one. The
-+  // stage counts the edges from the one that takes the beat to the one at
-+  // which s_axis_tready shows the reset, so stage 9 would be the load itself.
++  // beat while it loads, at a stage from d1[7:0] to d1[15:8]. The stage counts
++  // the edges from the one that takes the beat to the one at which
++  // s_axis_tready shows the reset, so stage 9 would be the load itself.
 +  logic stage_armed = 1'b0;
 +  integer stage_take = -1;
 +  integer stage_low = 0;
