@@ -239,6 +239,39 @@ reached.
      - 61,596
      - 9,110 + 4,213 SRAM
      - Release 2.1: all four configurations SIGNOFF PASS with the release bars, own checks on all four layouts, hand-off checks
+   * - 1.25 GHz grade, trial
+     - 8980903
+     - placement
+     - +53.2
+     - 0
+     - -
+     - -
+     - -
+     - 43,290
+     - 6,707 + 4,213 SRAM
+     - ``speed_grade_1g25.rst``: 6,513 um2 at synthesis with scan flops, every stage in LVT with repair alone, no RTL change
+   * - 1.25 GHz grade, first layout
+     - before 8980903 (the pin placer's own pins)
+     - sign-off
+     - +36.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 44,817
+     - 6,898 + 4,213 SRAM
+     - ``speed_grade_1g25.rst``: every check passes but ``frozen`` (171 pins off release 1.1's) and ``record``
+   * - 1.25 GHz grade
+     - 8980903
+     - sign-off
+     - +34.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 44,904
+     - 6,923 + 4,213 SRAM
+     - ``speed_grade_1g25.rst``: SIGNOFF PASS, 29 checks, figures recorded; own checks and hand-off checks pass
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
@@ -250,4 +283,5 @@ both simulators. The interrupt enable ECO has its own record
 (``release_2.0.rst``). The commit-done ECO of release 2.1 has its run record
 (``x2_commit_done.rst``) and release 2.1 its release record
 (``release_2.1.rst``), and the derivative's port hold reference its own
-(``port_hold_reference.rst``).
+(``port_hold_reference.rst``). The 1.25 GHz grade of release 3.0 has its run
+record (``speed_grade_1g25.rst``).

@@ -11,9 +11,12 @@ lane, 1.125 Gpixel/s for the 4K120 products, in about 44,000 placed cells.
 Release 2.0 is the two-lane derivative `sokcho_dm_x2` for the 8K60 products,
 2.25 Gpixel/s in about 61,600 placed cells, laid out as a block of its own.
 Release 2.1 adds a commit-done interrupt to it by a change of metal and vias
-alone, made from the spare cells that release 2.0 carries.
+alone, made from the spare cells that release 2.0 carries. Release 3.0 is the
+one-lane block at 1.25 GHz, 1.25 Gpixel/s for the 4K120 products that use the
+CTA-861 timing, built from source as a drop-in for release 1.1 in about
+44,900 placed cells.
 
-![Routed layout of release 2.1: the SRAMs named, each lane's registers coloured, the placement regions outlined and the spare cells marked, free in green and used in red](runs/x2_commit_done.png)
+![Routed layout of release 3.0: the SRAMs named, standard cells coloured by pipeline stage with a legend, the x range of each stage below the die, and SLVT cells in black (there are none)](runs/1g25_layout.png)
 
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
@@ -26,6 +29,7 @@ records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 3.0 | see below | The 1.25 GHz grade of the one-lane block: release 1.1's function, ports, `ID`, outline and pins at a pclk of 800 ps, a new base built from source | `runs/release_3.0.rst`, `runs/speed_grade_1g25.rst` |
 | 2.1 | 9a1f7e3 | Release 2.0 with `COMMIT_DONE` (`STATUS[9]`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13), a metal-only ECO on 17 of its spare cells | `runs/release_2.1.rst`, `runs/x2_commit_done.rst` |
 | 2.0 | a649467 (tag `v2.0`) | The two-lane derivative `sokcho_dm_x2` for 8K60: release 1.1's function at two lanes, `ID` 0x5344_4D12, a new base with its own outline, floorplan and spare cells | `runs/release_2.0.rst`, `runs/x2_derivative.rst` |
 | 1.1 | 299b3b9 | Release 1.0 with the interrupt enable (`IRQ_ENABLE`, `ID` 0x5344_4D02) as a functional ECO on its routed database | `runs/release_1.1.rst`, `runs/eco_irq_enable.rst` |
@@ -72,7 +76,44 @@ release 2.0's ports, pins, outline, placement, clock tree (but the two new
 sinks) and base layers, and goals of zero cells added, removed, resized or
 moved and at most 417 nets rerouted.
 
+Release 3.0 is built from release 1.0's RTL, model, bench and case generator
+with release 1.1's patches, applied to a copy under `build/1g25/`, and
+`1g25/grade.mk` runs every step of this Makefile on that folder with the
+grade's settings: its constraints at 800 ps, release 1.1's pins from
+`1g25/pins.txt`, spare cells as release 2.0 places them, and a routed repair
+that counts port hold from sign-off's clock reference (plan, Release 3.0).
+The trial at 800 ps closed in LVT with repair alone, so the grade has no RTL
+patch of its own. Its configuration is `signoff/sokcho_dm_1g25.toml`, which
+includes the specification's limits for the grade and its own feed points,
+holds the latency at 15 cycles and keeps release 1.1's ports, pins, pin order
+and outline by a frozen table against release 1.1's routed DEF.
+
 ## Targets and results
+
+### Release 3.0, the 1.25 GHz grade
+
+The figures below come from the grade's whole sign-off at 8980903 and the
+checks on the same layout (routed DEF `decd2b9d49ff...`,
+`runs/speed_grade_1g25.rst`).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, latency | at least 1.249 Gpixel/s at one lane; 15 cycles as release 1.1 | 1.25 Gpixel/s, 15 in every run, RTL and gate level | sign-off, 8980903 |
+| Function | release 1.1's bench unchanged on the grade's RTL and netlists | all eleven runs and 22 gate-level items pass | sign-off `bench`, `gatesim`, `make 1g25-bench`, 8980903 |
+| Setup at 0.800 ns (SS, OCV 5%) | no violation | +34.9 ps (TT +179.1, FF +215.6) | sign-off, 8980903 |
+| Hold (SS, TT, FF) | no violation | +21.1, +11.8, +8.3 ps | sign-off, 8980903 |
+| Placed timing before routing | within 5% of the period (-40 ps) | +53.2 ps at SS, stage 8 worst | `make 1g25-trial`, 8980903 |
+| Standard cells at synthesis | at most 6,682 um2 with scan flops, LVT | 6,513 um2, 53.2% at the floorplan | `make 1g25-trial`, 8980903 |
+| Per-stage routed setup spread | within 120 ps of the worst | 92.5 ps (stage 13) | `make 1g25-routed-slack`, 8980903 |
+| SLVT share | at most 35% of cells, by repair only | 0% in every stage | `make 1g25-picture`, 8980903 |
+| pclk insertion and skew | 350 ps and 80 ps at SS | 207 ps and 21 ps at SS, 129 ps and 19 ps at FF | `make 1g25-clock-check`, 8980903 |
+| Mean pclk arrival at the registers | release 1.1's 173.7 ps within 10 ps at SS | 177.8 ps (+4.1) at SS, 106.5 ps (+4.2) at FF | `make 1g25-clock-check`, 8980903 |
+| Power, static IR drop | at most 45 mW; at most 3% per rail | 40.4 mW; 1.59% (11.1 mV) | sign-off, 8980903 |
+| Outline, pins | release 1.1's die, pins, pin order | 203.04 x 102.60 um, frozen check passes; abstract equal to release 1.1's in size, pins and layers | sign-off `frozen`, `make 1g25-handoff`, 8980903 |
+| Placed cells | at most 100,000 | 44,904, of them 150 spares | sign-off, 8980903 |
+| Coverage, mutants | 90%; at least 29 of 30 and 20 of 20 | 99.7% and 98.8%; 29 of 30, 20 of 20 | sign-off, 8980903 |
+| Scan chains | 16 on pclk within one flop, 1 on cfg_clk | 530 or 531 and 91; 17 of 17 shift clean in both simulators | `make 1g25-scan-sim`, `make 1g25-scan-sim-verilator`, 8980903 |
+| Hand-off views | each checked against the block | models within 2.3 ps of flat timing | `make 1g25-handoff`, 8980903 |
 
 ### Release 2.1, commit done on the derivative
 
@@ -180,11 +221,16 @@ of its placed netlist. For release 2.1 it runs the patched copy's bench with
 its checkers and the damaged copies that each must fail and sign-off's
 function checks on it, and, after the derivative's steps, routes the
 derivative, builds the metal-only ECO on it, runs the spare check with its
-failing case and proves the ECO's netlist equal to the patched RTL. The
-derivative's steps and release 2.1's bench run beside release 1.x's, since
-they build in folders of their own. It ends with a line `N passed, N failed`
-(29 steps: 29 passed, 0 failed in 28.3 minutes on a clean clone of 9a1f7e3
-with an empty `HOME`, beside the release run).
+failing case and proves the ECO's netlist equal to the patched RTL. For
+release 3.0 it runs the grade's bench with its checkers and sign-off's
+function checks on its copy, its flow through placement with the gates and
+their failing case, the floorplan check with its failing cases (a mirrored
+SRAM, and standard cells grown past the utilization band), the early
+sign-off run and the equivalence proof of its placed netlist. The
+derivative's steps, release 2.1's bench and the grade's steps run beside
+release 1.x's, since they build in folders of their own. It ends with a line
+`N passed, N failed` (38 steps: 38 passed, 0 failed in 23.2 minutes on a clean
+clone of 119e944 with an empty `HOME`).
 `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
@@ -197,8 +243,11 @@ derivative's flow to GDS, its configuration and the same checks on its
 layout (`make x2-signoff` alone), and then for release 2.1: the ECO stage,
 its configuration, the same checks on its layout, the spare check and the
 mask comparison, each with its failing case (`make cd-signoff` alone, 32
-minutes at 1c62e93). All four took 129 minutes in the release 2.1 run at
-9a1f7e3, on 8 threads. Such times vary by machine: a review run of release
+minutes at 1c62e93), and then for release 3.0: the grade's flow to GDS, its
+configuration and the same checks on its layout, with the clock check holding
+the mean pclk arrival to release 1.1's (`make 1g25-signoff` alone). All four
+of release 2.1 took 129 minutes in the release 2.1 run at 9a1f7e3, on 8
+threads, and the grade's sign-off alone about 19 minutes at 8980903. Such times vary by machine: a review run of release
 1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
@@ -242,9 +291,16 @@ the patched RTL, `make cd-difference` prints the bounds on the change,
 `make cd-function`, `make cd-steps` (or one check as `make cd-step-NAME`),
 `make cd-spares`, `make cd-masks`, `make cd-handoff` and `make cd-pictures`
 check and draw it; each check that the project wrote has a `-fails` twin.
-`make port-hold-reference` (`make x2-port-hold-reference`) prints the clock
-arrival that the port budgets count from, as sign-off and as the flow time
-it. A stage is rebuilt only when the content of its
+For release 3.0, `make 1g25-source` applies the patches and writes the
+cases, any target of the Makefile runs on the grade as `make 1g25-TARGET`
+(`1g25-synth`, `1g25-place`, `1g25-final`, `1g25-routed-slack`,
+`1g25-clock-check`, `1g25-routed-equivalence` and so on), and
+`make 1g25-trial`, `make 1g25-bench`, `make 1g25-function`,
+`make 1g25-signoff`, `make 1g25-handoff`, `make 1g25-picture`,
+`make 1g25-pin-places` and `make 1g25-check-utilization-fails` are its own.
+`make port-hold-reference` (`make x2-port-hold-reference`,
+`make 1g25-port-hold-reference`) prints the clock arrival that the port
+budgets count from, as sign-off and as the flow time it. A stage is rebuilt only when the content of its
 inputs changes. `python3 tests/gen_cases.py` writes the bench's cases from
 the model, `python3 model/pq_tables.py --measure --rtl rtl` remakes the PQ
 table modules, and `make power-sources` the feed points that
@@ -293,7 +349,24 @@ gave the recorded figures again. Z-1 is closed: each meeting row of commit
 done has a check of its own, every sweep must meet its event, and the
 mid-commit resets are held to their stages of the load.
 
+Release 3.0 adds the 1.25 GHz grade of the one-lane block: its constraints,
+its build folder and make rules, the trial at 800 ps read before routing,
+release 1.1's pins in its floorplan, spare cells, a routed repair that takes
+its port hold margin from sign-off's clock reference, the clock check's mean
+arrival against release 1.1's, a whole sign-off that passes with its own
+checks, and its hand-off views with the abstract held to release 1.1's. The
+review of its plan (S-1 to S-4) is closed as its table says, and Y-1 is
+closed for the grade: its flow derives the port hold margin from the layout
+itself.
+
 Open and known weaknesses:
+
+- Release 3.0: the trial's column for the earlier release is release 1.0's
+  placement, synthesized for 889 ps; release 1.1's RTL was not synthesized
+  for 889 ps and placed on its own, since release 1.1 was an ECO.
+- Release 3.0: the port hold margin (2.6 ps on this layout) is derived at the
+  routed repair from one session's arrivals; the hold difference that it
+  covers was measured on this layout alone.
 
 - Release 2.0: the lanes' clusters are kept by placement regions and judged
   by the lane pictures and tables of the run record, not by a check; the
