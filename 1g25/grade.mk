@@ -24,7 +24,7 @@ G_MAKE = $(MAKE) --no-print-directory BUILD=$(G_BUILD) TOP=sokcho_dm LANES=1 \
 	BENCH_FILES="$(G_SOURCE)/tb/bench_checks.sv $(G_SOURCE)/tb/sokcho_dm_tb.sv" \
 	SCAN_TB=$(G_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(G_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: 1g25-source 1g25-bench 1g25-function 1g25-signoff 1g25-trial 1g25-handoff 1g25-pin-places 1g25-check-utilization-fails 1g25-picture
+.PHONY: 1g25-source 1g25-bench 1g25-function 1g25-signoff 1g25-trial 1g25-handoff 1g25-pin-places 1g25-check-utilization-fails 1g25-picture 1g25-port-hold-reference-fails
 
 # Patched copy, with its cases and its design description
 $(G_BUILD)/source.sha: FORCE
@@ -137,3 +137,14 @@ G_HANDOFF_CHECK := $(G_BUILD)/handoff_check
 	@$(call stage_picture,$(G_BUILD)/10_eco.def,$(G_BUILD)/routed_stages.v) --mark-slvt --png $(G_BUILD)/stage_columns.png \
 	  --title "sokcho_dm at 1.25 GHz, routed: standard cells by pipeline stage, SLVT cells in black" > $(G_BUILD)/stage_columns.txt
 	@sed -n '1,/^$$/p;/^Stage  Registers/,/^All/p' $(G_BUILD)/stage_columns.txt
+
+# The port reference bound must fail when the flow's session picks its reference before
+# the parasitics, as the flow did before the grade
+1g25-port-hold-reference-fails: $(G_DESIGN_JSON)
+	@if $(G_MAKE) port-hold-reference FLOW_SDC_AFTER_PARASITICS=0 REFERENCE_DIR=$(G_BUILD)/port_hold_before \
+	  > $(G_BUILD)/logs/port_hold_before.out 2>&1; then \
+	  echo "port reference check passed a flow that reads its SDC before the parasitics"; exit 1; fi
+	@grep -q "^MISS .*the flow's reference is" $(G_BUILD)/logs/port_hold_before.out \
+	  || { tail -5 $(G_BUILD)/logs/port_hold_before.out; echo "port reference check failed, but not on the reference"; exit 1; }
+	@grep -h "^MISS" $(G_BUILD)/logs/port_hold_before.out
+	@echo "port reference check failed on a flow that reads its SDC before the parasitics, as it must"

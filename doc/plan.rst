@@ -1233,4 +1233,8 @@ finds, at each corner, the register that sign-off would take, and repairs
 the input ports with the largest amount by which the flow's register is
 clocked later than sign-off's as hold margin. This is the quantity that
 ``make 1g25-port-hold-reference`` reports as the hold difference, taken from
-the layout itself instead of from an earlier run.
+the layout itself instead of from an earlier run. That report also holds the
+flow's reference registers within 0.5 ps of sign-off's at SS and FF, and
+``make 1g25-port-hold-reference-fails`` shows the bound failing on a flow
+session that reads the SDC before the parasitics (1.2 ps off at SS on the
+release layout).
