@@ -29,7 +29,7 @@ G_MAKE = $(MAKE) --no-print-directory BUILD=$(G_BUILD) TOP=sokcho_dm LANES=1 \
 # Patched copy, with its cases and its design description
 $(G_BUILD)/source.sha: FORCE
 	@mkdir -p $(G_BUILD)/logs
-	@$(call inputs_hash,$(ECO_COPIED) $(G_PATCHES) $(ECO_DIR)/bench_runs.txt $(DESIGN_JSON) $(G_DIR)/design_json.py,$(G_PERIOD_NS))
+	@$(call inputs_hash,$(ECO_COPIED) $(G_PATCHES) $(ECO_DIR)/bench_runs.txt $(DESIGN_JSON) $(ECO_DIR)/design_json.py $(G_DIR)/design_json.py,$(G_PERIOD_NS))
 $(G_DESIGN_JSON): $(G_BUILD)/source.sha
 	@rm -rf $(G_SOURCE) && mkdir -p $(G_SOURCE)/tests
 	@cp -r rtl tb model $(G_SOURCE)/ && cp tests/gen_cases.py $(G_SOURCE)/tests/
@@ -37,7 +37,8 @@ $(G_DESIGN_JSON): $(G_BUILD)/source.sha
 	  patch -s -d $(G_SOURCE) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@python3 $(G_SOURCE)/tests/gen_cases.py > $(G_BUILD)/logs/cases.log 2>&1 || { tail -5 $(G_BUILD)/logs/cases.log; exit 1; }
-	@python3 $(G_DIR)/design_json.py $(DESIGN_JSON) $(G_SOURCE) $(ECO_DIR)/bench_runs.txt $(G_PERIOD_NS) > $@
+	@python3 $(ECO_DIR)/design_json.py $(DESIGN_JSON) $(G_SOURCE) $(ECO_DIR)/bench_runs.txt \
+	  | python3 $(G_DIR)/design_json.py $(G_PERIOD_NS) > $@
 	@echo "1g25 source: $(words $(G_PATCHES)) patches applied in $(G_SOURCE), cases generated"
 1g25-source: $(G_DESIGN_JSON)
 
