@@ -272,6 +272,17 @@ reached.
      - 44,904
      - 6,923 + 4,213 SRAM
      - ``speed_grade_1g25.rst``: SIGNOFF PASS, 29 checks, figures recorded; own checks and hand-off checks pass
+   * - release 3.0
+     - 36a85cf
+     - sign-off
+     - +34.9
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 44,904
+     - 6,923 + 4,213 SRAM
+     - Release 3.0: all five configurations SIGNOFF PASS with the release bars, own checks on all five layouts, hand-off checks
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
@@ -284,4 +295,5 @@ both simulators. The interrupt enable ECO has its own record
 (``x2_commit_done.rst``) and release 2.1 its release record
 (``release_2.1.rst``), and the derivative's port hold reference its own
 (``port_hold_reference.rst``). The 1.25 GHz grade of release 3.0 has its run
-record (``speed_grade_1g25.rst``).
+record (``speed_grade_1g25.rst``) and release 3.0 its release record
+(``release_3.0.rst``).

@@ -29,7 +29,7 @@ records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
-| 3.0 | see below | The 1.25 GHz grade of the one-lane block: release 1.1's function, ports, `ID`, outline and pins at a pclk of 800 ps, a new base built from source | `runs/release_3.0.rst`, `runs/speed_grade_1g25.rst` |
+| 3.0 | 36a85cf | The 1.25 GHz grade of the one-lane block: release 1.1's function, ports, `ID`, outline and pins at a pclk of 800 ps, a new base built from source | `runs/release_3.0.rst`, `runs/speed_grade_1g25.rst` |
 | 2.1 | 9a1f7e3 | Release 2.0 with `COMMIT_DONE` (`STATUS[9]`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13), a metal-only ECO on 17 of its spare cells | `runs/release_2.1.rst`, `runs/x2_commit_done.rst` |
 | 2.0 | a649467 (tag `v2.0`) | The two-lane derivative `sokcho_dm_x2` for 8K60: release 1.1's function at two lanes, `ID` 0x5344_4D12, a new base with its own outline, floorplan and spare cells | `runs/release_2.0.rst`, `runs/x2_derivative.rst` |
 | 1.1 | 299b3b9 | Release 1.0 with the interrupt enable (`IRQ_ENABLE`, `ID` 0x5344_4D02) as a functional ECO on its routed database | `runs/release_1.1.rst`, `runs/eco_irq_enable.rst` |
@@ -64,7 +64,12 @@ Releases 1.0 and 1.1 rebuilt there to their recorded routed DEFs (sha256
 `make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** for all four
 configurations in 129 minutes, every own check passes on all four layouts, the
 hand-off views of all four pass their checks, and release 2.1's routed DEF
-is `f7c66bbab9cf...`.
+is `f7c66bbab9cf...`. From a clean clone at the release 3.0 commit (36a85cf),
+`make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** for all five
+configurations in 110 minutes, every own check passes on all five layouts,
+the hand-off views of all five pass their checks, the four earlier releases
+rebuild to their recorded routed DEFs, and release 3.0's routed DEF is
+`decd2b9d49ff...` (`runs/release_3.0.rst`).
 
 Release 2.1 is the ECO in `eco/commit_done/`: patches of the derivative's
 RTL, model, bench and case generator, applied after release 2.0's to a copy
@@ -94,7 +99,9 @@ and outline by a frozen table against release 1.1's routed DEF.
 
 The figures below come from the grade's whole sign-off at 8980903 and the
 checks on the same layout (routed DEF `decd2b9d49ff...`,
-`runs/speed_grade_1g25.rst`).
+`runs/speed_grade_1g25.rst`). The release 3.0 run from a clean clone at
+36a85cf gave the same layout and figures, with **SIGNOFF PASS** for all five
+configurations (`runs/release_3.0.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -229,8 +236,8 @@ SRAM, and standard cells grown past the utilization band), the early
 sign-off run and the equivalence proof of its placed netlist. The
 derivative's steps, release 2.1's bench and the grade's steps run beside
 release 1.x's, since they build in folders of their own. It ends with a line
-`N passed, N failed` (38 steps: 38 passed, 0 failed in 23.2 minutes on a clean
-clone of 119e944 with an empty `HOME`).
+`N passed, N failed` (38 steps: 38 passed, 0 failed in 28.0 minutes on a clean
+clone of 36a85cf with an empty `HOME`, beside the release run).
 `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
@@ -246,8 +253,8 @@ mask comparison, each with its failing case (`make cd-signoff` alone, 32
 minutes at 1c62e93), and then for release 3.0: the grade's flow to GDS, its
 configuration and the same checks on its layout, with the clock check holding
 the mean pclk arrival to release 1.1's (`make 1g25-signoff` alone). All four
-of release 2.1 took 129 minutes in the release 2.1 run at 9a1f7e3, on 8
-threads, and the grade's sign-off alone about 19 minutes at 8980903. Such times vary by machine: a review run of release
+of release 2.1 took 129 minutes in the release 2.1 run at 9a1f7e3, and all
+five 110 minutes in the release 3.0 run at 36a85cf, on 8 threads. Such times vary by machine: a review run of release
 1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
@@ -297,7 +304,8 @@ cases, any target of the Makefile runs on the grade as `make 1g25-TARGET`
 `1g25-clock-check`, `1g25-routed-equivalence` and so on), and
 `make 1g25-trial`, `make 1g25-bench`, `make 1g25-function`,
 `make 1g25-signoff`, `make 1g25-handoff`, `make 1g25-picture`,
-`make 1g25-pin-places` and `make 1g25-check-utilization-fails` are its own.
+`make 1g25-pin-places`, `make 1g25-check-utilization-fails` and
+`make 1g25-port-hold-reference-fails` are its own.
 `make port-hold-reference` (`make x2-port-hold-reference`,
 `make 1g25-port-hold-reference`) prints the clock arrival that the port
 budgets count from, as sign-off and as the flow time it. A stage is rebuilt only when the content of its
