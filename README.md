@@ -252,9 +252,9 @@ its configuration, the same checks on its layout, the spare check and the
 mask comparison, each with its failing case (`make cd-signoff` alone, 32
 minutes at 1c62e93), and then for release 3.0: the grade's flow to GDS, its
 configuration and the same checks on its layout, with the clock check holding
-the mean pclk arrival to release 1.1's (`make 1g25-signoff` alone). All four
-of release 2.1 took 129 minutes in the release 2.1 run at 9a1f7e3, and all
-five 110 minutes in the release 3.0 run at 36a85cf, on 8 threads. Such times vary by machine: a review run of release
+the mean pclk arrival to release 1.1's (`make 1g25-signoff` alone). The four
+configurations took 129 minutes in the release 2.1 run at 9a1f7e3, and all
+five took 110 minutes in the release 3.0 run at 36a85cf, on 8 threads. Such times vary by machine: a review run of release
 1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
