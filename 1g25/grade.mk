@@ -24,7 +24,8 @@ G_MAKE = $(MAKE) --no-print-directory BUILD=$(G_BUILD) TOP=sokcho_dm LANES=1 \
 	BENCH_FILES="$(G_SOURCE)/tb/bench_checks.sv $(G_SOURCE)/tb/sokcho_dm_tb.sv" \
 	SCAN_TB=$(G_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(G_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: 1g25-source 1g25-bench 1g25-function 1g25-signoff 1g25-trial 1g25-handoff 1g25-pin-places 1g25-check-utilization-fails 1g25-picture 1g25-port-hold-reference-fails
+.PHONY: 1g25-source 1g25-bench 1g25-function 1g25-signoff 1g25-trial 1g25-handoff 1g25-pin-places 1g25-check-utilization-fails 1g25-picture 1g25-port-hold-reference-fails \
+	1g25-sdc-check 1g25-sdc-check-fails
 
 # Patched copy, with its cases and its design description
 $(G_BUILD)/source.sha: FORCE
@@ -149,3 +150,26 @@ G_HANDOFF_CHECK := $(G_BUILD)/handoff_check
 	  || { tail -5 $(G_BUILD)/logs/port_hold_before.out; echo "port reference check failed, but not on the reference"; exit 1; }
 	@grep -h "^MISS" $(G_BUILD)/logs/port_hold_before.out
 	@echo "port reference check failed on a flow that reads its SDC before the parasitics, as it must"
+
+# The grade's SDCs held to release 1.0's, line by line, but for the title, the pclk
+# period and the one-period bounds. Shift mode runs pclk at 10 ns, so its bounds take
+# the functional periods.
+G_SDC_PERIODS = --periods-from constraints/func.sdc $(G_DIR)/func.sdc
+1g25-sdc-check:
+	@status=0; for mode in func shift; do \
+	  python3 scripts/compare_sdc.py constraints/$$mode.sdc $(G_DIR)/$$mode.sdc $(G_SDC_PERIODS) || status=1; \
+	done; exit $$status
+
+# The comparison must fail on a copy of the functional SDC with the pixel input budget
+# at 300 ps
+1g25-sdc-check-fails:
+	@mkdir -p $(G_BUILD)/logs
+	@sed '/^set_input_delay .* -max 356 \$$pixel_inputs$$/s/ 356 / 300 /' $(G_DIR)/func.sdc > $(G_BUILD)/budget_changed.sdc
+	@! cmp -s $(G_DIR)/func.sdc $(G_BUILD)/budget_changed.sdc || { echo "budget_changed: the damage matched nothing"; exit 1; }
+	@if python3 scripts/compare_sdc.py constraints/func.sdc $(G_BUILD)/budget_changed.sdc $(G_SDC_PERIODS) \
+	  > $(G_BUILD)/logs/compare_sdc_budget.log 2>&1; then \
+	  echo "SDC comparison passed a copy with the pixel input budget changed"; exit 1; fi
+	@grep -qF -- '-max 300 $$pixel_inputs" differs from constraints/func.sdc' $(G_BUILD)/logs/compare_sdc_budget.log \
+	  || { cat $(G_BUILD)/logs/compare_sdc_budget.log; echo "SDC comparison failed, but not on the budget"; exit 1; }
+	@grep -h "^MISS" $(G_BUILD)/logs/compare_sdc_budget.log
+	@echo "SDC comparison failed on a copy with one budget changed, as it must"
