@@ -20,7 +20,8 @@
 # Release 3.0, the 1.25 GHz grade, runs in a fourth list from its own build folder:
 # its bench with its checkers and sign-off's function checks on its copy, the flow
 # through placement with its gates and the floorplan check, each with its failing
-# case, the early sign-off run, and equivalence of the placed netlist.
+# case, the early sign-off run, equivalence of the placed netlist, and the comparison
+# of its SDCs with release 1.0's with its failing case.
 #
 # The derivative builds in a folder of its own, so its steps run at the same time
 # as release 1.x's, each list in order, and the logs follow one after the other.
@@ -31,7 +32,7 @@ CI_X2_STEPS := x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x
 	x2-ci-early x2-ci-equivalence cd-spares cd-spares-fails cd-equivalence
 CI_CD_STEPS := cd-bench cd-bench-fails cd-function
 CI_1G25_STEPS := 1g25-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails 1g25-check-utilization-fails \
-	1g25-ci-early 1g25-ci-equivalence
+	1g25-ci-early 1g25-ci-equivalence 1g25-sdc-check 1g25-sdc-check-fails
 
 .PHONY: ci ci-steps ci-function
 

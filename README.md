@@ -233,11 +233,13 @@ release 3.0 it runs the grade's bench with its checkers and sign-off's
 function checks on its copy, its flow through placement with the gates and
 their failing case, the floorplan check with its failing cases (a mirrored
 SRAM, and standard cells grown past the utilization band), the early
-sign-off run and the equivalence proof of its placed netlist. The
+sign-off run, the equivalence proof of its placed netlist, and the
+comparison of its SDCs with release 1.0's with its failing case. The
 derivative's steps, release 2.1's bench and the grade's steps run beside
 release 1.x's, since they build in folders of their own. It ends with a line
-`N passed, N failed` (38 steps: 38 passed, 0 failed in 28.0 minutes on a clean
-clone of 36a85cf with an empty `HOME`, beside the release run).
+`N passed, N failed` over 40 steps. At 36a85cf, before the SDC comparison's
+two steps, its 38 steps gave 38 passed, 0 failed in 28.0 minutes on a clean
+clone with an empty `HOME`, beside the release run.
 `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
