@@ -1177,6 +1177,9 @@ Uncertainty, derates, drivers and loads are unchanged, and so are the pixel
 budgets: 356 ps at the input and 445 ps at the output. The compositor's
 output path and the channel to the panel block do not get faster with our
 clock, so scaled budgets would leave the top short on both sides.
+``make 1g25-sdc-check`` compares both of the grade's SDCs with release 1.0's
+line by line and fails on any other difference, so a later fix to the base
+constraints has to be made in ``1g25/`` too before CI passes.
 
 Trial at 800 ps
 ~~~~~~~~~~~~~~~
