@@ -231,6 +231,58 @@ nothing else feeds the block. A sparser M8 grid, or one that does not reach
 every strap, gives a higher drop, and the block's drop must then be judged
 again with the real feed points.
 
+Every measured power figure in these notes and in the README is sign-off's
+figure for its configuration on the workload. It counts each SRAM by both
+its own Liberty view and the fixed 2 mW for each SRAM of the plan (Power).
+The view charges 1.345 pJ on every edge of the SRAM's clock pin, enabled or
+not, so almost all of its 3.2 mW (3.5 mW at 1.25 GHz) is clock power. The table below splits each release's figure, in mW. It was
+printed by ``scripts/power_split.py`` from sign-off's power report by
+instance and ``report.json`` of each configuration in the release 3.0 run
+(``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone at
+36a85cf), and the script checks that the three parts add up to each
+``power_mw`` within 0.01 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 20 16
+
+   * - Release
+     - Sign-off power
+     - SRAMs' views (sum)
+     - Each SRAM's view
+     - Fixed SRAM figures
+     - Standard cells
+   * - 1.0
+     - 36.9
+     - 15.8
+     - 3.16
+     - 5 x 2 = 10.0
+     - 11.1
+   * - 1.1
+     - 36.9
+     - 15.8
+     - 3.16
+     - 5 x 2 = 10.0
+     - 11.1
+   * - 2.0
+     - 46.7
+     - 15.8
+     - 3.16 to 3.17
+     - 5 x 2 = 10.0
+     - 20.9
+   * - 2.1
+     - 46.7
+     - 15.8
+     - 3.16 to 3.17
+     - 5 x 2 = 10.0
+     - 20.9
+   * - 3.0
+     - 40.4
+     - 17.5
+     - 3.49 to 3.50
+     - 5 x 2 = 10.0
+     - 12.9
+
 Clocks and port budgets
 -----------------------
 

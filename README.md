@@ -206,6 +206,14 @@ SRAM timing, power and IR drop rest on the typical-only SRAM views and the
 2 mW a macro of the specification, so they are estimates. The design is flat,
 so there is no hierarchy to time flat.
 
+Each power figure above is sign-off's, and it counts every SRAM by both its
+own Liberty view and the specification's fixed 2 mW. The view charges a
+fixed energy at its clock pin on every clock edge, which makes almost all of
+its 3.2 mW an SRAM (3.5 mW at 1.25 GHz). Of release 1.1's 36.9 mW, the five
+views take 15.8 mW, the fixed figures 10 mW and the standard cells 11.1 mW.
+The integration notes (Outline, pins and supply) split the figure of every
+release in the same way, from the release 3.0 run.
+
 ## Test command
 
     make ci
