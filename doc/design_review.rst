@@ -719,3 +719,44 @@ found one serious fault and three moderate ones, fixed as below.
      - The clock check on the grade, with its failing case at a 1 ps window
        (``make 1g25-clock-check-fails``); the integration notes' section
        for the grade.
+
+Review of release 3.0
+---------------------
+
+Release 3.0 was read again after its release run at 36a85cf, and two
+findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 31 31
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - F-1
+     - The grade's SDCs (``1g25/func.sdc`` and ``1g25/shift.sdc``) are
+       copies of release 1.0's with pclk and the one-period bounds at
+       800 ps and a longer title. Nothing held them to release 1.0's, so a
+       later fix to the base constraints would not have reached the grade.
+     - ``scripts/compare_sdc.py`` compares each of them with release 1.0's
+       line by line. Beside the title, only the pclk period and the
+       ``set_max_delay -ignore_clock_latency`` bounds may differ, and they
+       must be 800 ps wherever release 1.0's are 889 ps. Any other difference fails with a
+       ``MISS`` line that names the line in both files.
+     - ``make 1g25-sdc-check`` and its failing case
+       ``make 1g25-sdc-check-fails`` (the pixel input budget at 300 ps),
+       both in CI.
+   * - F-2
+     - The README and the integration notes gave each release's power
+       (36.9, 40.4 and 46.7 mW) without saying that sign-off's figure
+       counts each SRAM by its own Liberty view, about 3.2 mW and almost
+       all of it on the clock pin, and by the specification's fixed 2 mW
+       as well.
+     - Both say so now, and the integration notes split the figure of
+       every release into the SRAMs' views, the fixed 5 x 2 mW and the
+       standard cells, from the power reports by instance of the release
+       3.0 run.
+     - The table in the integration notes (Outline, pins and supply),
+       printed by ``scripts/power_split.py``, which checks the sums against
+       each configuration's ``power_mw``.
