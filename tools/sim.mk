@@ -17,7 +17,7 @@ SCAN_TB ?= tb/scan_shift_tb.sv
 RESET_TB ?= tb/reset_known_tb.sv
 
 .PHONY: scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails \
-	sim-netlist scan-chains bench-checks bench-gates bench-checks-fails
+	sim-netlist scan-chains bench-checks bench-gates bench-load-shares bench-checks-fails
 
 # Netlist with the kit's model names
 # The kit has models of the RVT cells only. Every flavour has the same function, so
@@ -146,6 +146,14 @@ bench-checks:
 	  else grep -h "^ERROR\|^BENCH" $$log | head -5; echo "FAIL $$plusargs"; status=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	grep -h "^clock gate" $(BENCH_DIR)/test-workload.log; exit $$status
+
+# The workload run of design.json alone, with the load shares that its bound counters print
+bench-load-shares:
+	@$(call copy_rtl,$(BENCH_DIR)/rtl_copy)
+	@plusargs=$$(python3 -c 'import json; print(next(run for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if run.startswith("+test=workload ")))') \
+	  && $(call run_bench,$(BENCH_DIR)/rtl_copy,$$plusargs,$(BENCH_DIR)/workload.log); status=$$?; \
+	  grep -h "^load share\|^ERROR\|^BENCH" $(BENCH_DIR)/workload.log; \
+	  grep -q "^load share" $(BENCH_DIR)/workload.log || { echo "no load shares in $(BENCH_DIR)/workload.log"; exit 1; }; exit $$status
 
 # The workload run alone, with its clock gate table
 bench-gates:
