@@ -30,6 +30,7 @@ include eco/irq_enable/eco.mk
 include x2/x2.mk
 include eco/commit_done/commit_done.mk
 include 1g25/grade.mk
+include x2lp/x2lp.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
@@ -207,6 +208,10 @@ routed-slack: $(ROUTED).odb
 # The mean pclk arrival that a design is held to, where it names one: corner and ps pairs
 CLOCK_MEAN_REFERENCE ?=
 export CLOCK_MEAN_REFERENCE
+
+# SRAM clock gates that the floorplan check expects at the pin channels' mouths, where a design has them
+SRAM_GATES ?=
+export SRAM_GATES
 
 # A flow that reads its SDC again on the extracted layout, and the bound that holds its
 # port reference to sign-off's, where a design has them

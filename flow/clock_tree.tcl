@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {[$pin getNet] eq "NULL"} continue
+    # A gated SRAM stays on its gate, whose clock pin the tree balances with the registers.
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     lappend sram_clocks [list $pin [$pin getNet]]
     $pin disconnect
 }

@@ -113,6 +113,48 @@ foreach channel $channels {
     check [expr {[llength $intruders] == 0}] "no logic in the pin channel at $where ([llength $intruders] cells[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}])"
 }
 
+# SRAM clock gates (SRAM_GATES, the count where a design gates its SRAM clocks)
+# Each gate stands fixed outside its channel, under the mouth of a 256x64 pair's
+# channel or east of the 256x128's channel level with its clock pin.
+if {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES) ne ""} {
+    set gates 0
+    foreach sram [concat $sum_rams $mean_rams] {
+        set pin [$sram findITerm clk]
+        set driver [[$pin getNet] getFirstOutput]
+        while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            set driver [[[lindex [lmap iterm [[$driver getInst] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            check 0 "clock of [$sram getName] through a clock gate"
+            continue
+        }
+        incr gates
+        set gate [$driver getInst]
+        set cell [$gate getBBox]
+        set box [$sram getBBox]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        if {[[$sram getMaster] getName] eq "fakeram_256x128"} {
+            set mouth [list [expr {[$box xMax] + round(10 * $dbu)}] $pin_y]
+        } elseif {[$sram getOrient] eq "MY"} {
+            set mouth [list [expr {[$box xMax] + round(5 * $dbu)}] [$box yMin]]
+        } else {
+            set mouth [list [expr {[$box xMin] - round(5 * $dbu)}] [$box yMin]]
+        }
+        set center_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set center_y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        set distance [um [expr {max(abs($center_x - [lindex $mouth 0]), abs($center_y - [lindex $mouth 1]))}]]
+        set inside 0
+        foreach channel $channels {
+            lassign $channel x1 y1 x2 y2
+            if {[$cell xMin] < $x2 && [$cell xMax] > $x1 && [$cell yMin] < $y2 && [$cell yMax] > $y1} { set inside 1 }
+        }
+        check [expr {[$gate getPlacementStatus] in {FIRM LOCKED FIXED} && !$inside && $distance <= 3.0}] \
+            [format "clock gate %s of %s %s at (%.2f, %.2f) um, %.2f um from its channel's mouth%s" [$gate getName] [$sram getName] \
+            [string tolower [$gate getPlacementStatus]] [um [$cell xMin]] [um [$cell yMin]] $distance [expr {$inside ? ", inside the channel" : ""}]]
+    }
+    check [expr {$gates == $::env(SRAM_GATES)}] "$gates SRAM clocks gated, $::env(SRAM_GATES) expected"
+}
+
 # Pin sides
 proc side {bterm} {
     set box [$bterm getBBox]
