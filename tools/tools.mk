@@ -39,16 +39,18 @@ run_timer = $(TIMER_CMD) $(1) > $(2) 2>&1 || { grep -E 'Error|MISS' $(2) | tail 
 # $(call run_picture,SCRIPT,LOG)
 run_picture = $(PICTURE_CMD) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-# $(call run_equivalence,DIR,LOG): absolute LOG, DIR/inputs holds the reference with its findings, the netlist and the stages
+# $(call run_equivalence,DIR,LOG): absolute LOG, DIR/inputs holds the reference with its findings, the netlist and the stages;
+# EQUIV_JOB names the job template
 # eqcheck refuses paths through links, so it runs in the real folder behind DIR.
 comma := ,
 space := $(subst ,, )
 EQUIV_LIBERTY = $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(SRAM_LIBERTY)
+EQUIV_JOB ?= tools/eqcheck_job.yaml.in
 run_equivalence = golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/inputs/reference.findings && golden_x=dont_care; \
 	sed -e 's|@DIR@|inputs|g' -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBERTY)))|' \
-	  -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_job.yaml.in > $(1)/job.yaml \
+	  -e "s|@GOLDEN_X@|$$golden_x|" $(EQUIV_JOB) > $(1)/job.yaml \
 	&& cd $(1) && cd "$$(pwd -P)" && /usr/bin/time -f "equivalence: %e s" -o $(2:.log=.time) \
 	$(EQUIV_CMD) --config job.yaml > $(2) 2>&1; \
 	status=$$?; grep -h "Verdict" $(2); cat $(2:.log=.time); exit $$status
