@@ -17,15 +17,23 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the registers, so their pins leave the clock net until the tree stands.
+# Where an SRAM's clock is gated, its gate's clock pin leaves instead: the gates
+# stand at the north edge, and as sinks they drew the tree's root 21 um north of
+# where the registers put it, which made every register 15 ps later.
 set block [ord::get_db_block]
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     if {[$pin getNet] eq "NULL"} continue
-    # A gated SRAM stays on its gate, whose clock pin the tree balances with the registers.
     set driver [[$pin getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate_clock [[$driver getInst] findITerm CLK]
+        lappend sram_gates [list $gate_clock [$gate_clock getNet]]
+        $gate_clock disconnect
+        continue
+    }
     lappend sram_clocks [list $pin [$pin getNet]]
     $pin disconnect
 }
@@ -105,6 +113,32 @@ foreach entry $sram_clocks {
     puts [format "SRAM clock %s/clk on %s, a copy of %s fed from %s" [$sram getName] [$buffer getName] \
         [$nearest getName] [$parent getName]]
     incr index
+}
+
+# SRAM clock gates onto the register tree
+# Each gate's clock pin joins the parent net of the leaf buffer nearest to it. The
+# gate then stands in the place of a leaf buffer, so that its macro's clock pin
+# arrives about with the registers.
+foreach entry $sram_gates {
+    lassign $entry pin net
+    set gate [$pin getInst]
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest ""
+    foreach buffer [leaf_buffers $net] {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf buffer on [$net getName] for the SRAM clock gate [$gate getName]"
+    }
+    set parent [[lindex [lmap iterm [$nearest getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+    $pin connect $parent
+    puts [format "SRAM clock gate %s on %s, the input of %s, %.1f um away" [$gate getName] [$parent getName] \
+        [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
 }
 global_connect
 detailed_placement

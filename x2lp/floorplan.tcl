@@ -62,6 +62,9 @@ proc place_gate {inst x y {top ""}} {
     }
     error "no free site for [$inst getName] near ([expr {double($x) / $dbu}], [expr {double([$box yMin]) / $dbu}])"
 }
+# An SRAM clock pin loads 25 fF, and with the channel's wire the wrapper's ICGx1 gave
+# it a 410 ps edge at SS. Each SRAM gate becomes the kit's strongest ICG, about 50 ps.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 set gated 0
 foreach sram [concat $sum_rams $mean_rams] {
     set clock_net [[$sram findITerm clk] getNet]
@@ -70,6 +73,8 @@ foreach sram [concat $sum_rams $mean_rams] {
         error "the clock of [$sram getName] is not driven by a clock gate"
     }
     set gate [$driver getInst]
+    $gate swapMaster $gate_master
+    set width [$gate_master getWidth]
     set box [$sram getBBox]
     lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
     if {[[$sram getMaster] getName] eq "fakeram_256x128"} {
@@ -78,7 +83,7 @@ foreach sram [concat $sum_rams $mean_rams] {
         # Pins face east on an MY macro and west on an R0 one, into the pair's channel.
         set channel_middle [expr {[$sram getOrient] eq "MY" ? [$box xMax] + round($channel_width / 2 * $dbu) \
             : [$box xMin] - round($channel_width / 2 * $dbu)}]
-        set x [expr {[$sram getOrient] eq "MY" ? $channel_middle - round(1.5 * $dbu) : $channel_middle + round(0.5 * $dbu)}]
+        set x [expr {[$sram getOrient] eq "MY" ? $channel_middle - round(0.2 * $dbu) - $width : $channel_middle + round(0.2 * $dbu)}]
         place_gate $gate $x [expr {[$box yMin] - 1}] [$box yMin]
     }
     set location [$gate getLocation]

@@ -86,3 +86,92 @@ lp-load-shares: cd-source
 	@mkdir -p $(LP_SHARES)
 	@$(CD_MAKE) bench-load-shares BENCH_DIR=$(LP_SHARES) \
 	  BENCH_FILES="$(CD_SOURCE)/tb/bench_checks.sv $(LP_DIR)/load_shares.sv $(CD_SOURCE)/tb/sokcho_dm_x2_tb.sv"
+
+# The base's synthesized netlist proved against release 2.1's RTL (P-2). The register
+# groups that moved from a load enable to a clock gate keep their registers, and the
+# proof reads each library clock gate as an enable. The SRAMs are black boxes compared
+# at their pins, and their clock pins differ from release 2.1's in every cycle without
+# ce_in, so the netlist's copy clocks each macro from pclk as release 2.1 does: the
+# proof compares ce_in, we_in, address and write data, and the gated clock pin is
+# left to the SRAM clock check and the lock-step run.
+LP_R21_EQUIV_DIR := $(LP_BUILD)/equivalence_release_2.1
+.PHONY: lp-equivalence-release-2.1 lp-run-equivalence-release-2.1
+lp-equivalence-release-2.1: cd-synth lp-synth
+	@rm -rf $(LP_R21_EQUIV_DIR) && mkdir -p $(LP_R21_EQUIV_DIR)/inputs
+	@cp -r $(LP_BUILD)/1_synth/stages $(LP_R21_EQUIV_DIR)/inputs/stages
+	@cp $(CD_BUILD)/1_synth/reference/sokcho_dm_x2.v $(LP_R21_EQUIV_DIR)/inputs/reference.v
+	@cp $(CD_BUILD)/1_synth/reference/sokcho_dm_x2.v.boxes $(LP_R21_EQUIV_DIR)/inputs/reference.v.boxes
+	@cp $(CD_BUILD)/1_synth/reference/findings.txt $(LP_R21_EQUIV_DIR)/inputs/reference.findings
+	@sed -e '/^module sokcho_dm_x2(/,/;/s/, scan_out)/)/' -e 's/^  output \[16:0\] scan_out;/  wire [16:0] scan_out;/' \
+	  $(LP_BUILD)/1_synth/sokcho_dm_x2.v > $(LP_R21_EQUIV_DIR)/inputs/scan_out_removed.v
+	@! grep -q 'output.*scan_out' $(LP_R21_EQUIV_DIR)/inputs/scan_out_removed.v || { echo "scan_out is still a port of the netlist's copy"; exit 1; }
+	@python3 $(LP_DIR)/sram_clocks_ungated.py $(LP_R21_EQUIV_DIR)/inputs/scan_out_removed.v $(LP_R21_EQUIV_DIR)/inputs/netlist.v
+	@rm $(LP_R21_EQUIV_DIR)/inputs/scan_out_removed.v
+	@echo "equivalence, the base's synthesized netlist against release 2.1's RTL"
+	@$(MAKE) --no-print-directory TOP=sokcho_dm_x2 EQUIV_JOB=tools/eqcheck_gates.yaml.in lp-run-equivalence-release-2.1
+lp-run-equivalence-release-2.1:
+	@$(call run_equivalence,$(LP_R21_EQUIV_DIR),$(abspath $(LP_BUILD)/logs)/equivalence_release_2.1.log)
+
+# The trial before routing: per-stage slack, SRAM paths, the scan enable bound and the
+# clock gating checks on the placed layout with scan flops, the gates, OCV and
+# uncertainty
+LP_TRIAL := $(LP_BUILD)/trial
+.PHONY: lp-gate-checks lp-trial
+lp-trial: $(LP_DESIGN_JSON)
+	@$(LP_MAKE) slack
+	@rm -rf $(LP_TRIAL) && mkdir -p $(LP_TRIAL)
+	@{ grep -h "FLOW-040" $(LP_BUILD)/logs/1_synth.log; sed -n '/^Outline derivation/,/^  die/p' $(LP_BUILD)/logs/2_floorplan.log; } \
+	  | tee $(LP_TRIAL)/synthesis.txt
+	@cp $(LP_BUILD)/6_place.slack.txt $(LP_TRIAL)/stage_slack.txt
+	@TRIAL_DB=$(LP_BUILD)/6_place.odb $(call run_pnr,scripts/trial_paths.tcl,$(LP_TRIAL)/paths.log)
+	@sed -n '/^SRAM paths/,$$p' $(LP_TRIAL)/paths.log | tee $(LP_TRIAL)/paths.txt
+	@for corner in ss ff; do \
+	  GATE_DB=$(LP_BUILD)/6_place.odb GATE_CORNER=$$corner $(call run_pnr,scripts/gate_checks.tcl,$(LP_TRIAL)/gate_checks_$$corner.log); \
+	  sed -n '/^Clock gating checks/,$$p' $(LP_TRIAL)/gate_checks_$$corner.log | tee $(LP_TRIAL)/gate_checks_$$corner.txt; \
+	done
+
+# The clock gating checks on the routed, extracted layout at SS and FF
+lp-gate-checks: $(LP_DESIGN_JSON)
+	@$(LP_MAKE) eco
+	@for corner in ss ff; do \
+	  GATE_DB=$(LP_BUILD)/10_eco.odb GATE_CORNER=$$corner GATE_SPEF=$(LP_BUILD)/10_eco.spef \
+	    $(call run_pnr,scripts/gate_checks.tcl,$(LP_BUILD)/logs/gate_checks_$$corner.log); \
+	  sed -n '/^Clock gating checks/,$$p' $(LP_BUILD)/logs/gate_checks_$$corner.log | tee $(LP_BUILD)/gate_checks_$$corner.txt; \
+	done
+
+# The floorplan check must fail on a placed copy with one SRAM gate moved 20 um up its
+# pin channel
+.PHONY: lp-check-gate-fails
+lp-check-gate-fails: $(LP_DESIGN_JSON)
+	@$(LP_MAKE) place
+	@CHECK_DB=$(LP_BUILD)/6_place.odb DAMAGED_DB=$(LP_BUILD)/damaged_gate.odb \
+	  $(call run_pnr,scripts/damage_sram_gate.tcl,$(LP_BUILD)/logs/damage_sram_gate.log)
+	@if CHECK_DB=$(LP_BUILD)/damaged_gate.odb FLOORPLAN_DEF=$(LP_BUILD)/3_scan_swap.def SRAM_GATES=5 \
+	  $(PNR_CMD) scripts/check_floorplan.tcl > $(LP_BUILD)/logs/check_gate_moved.log 2>&1; then \
+	  echo "floorplan check passed an SRAM gate moved into its channel"; exit 1; fi
+	@grep -q "^MISS clock gate .*inside the channel" $(LP_BUILD)/logs/check_gate_moved.log \
+	  || { grep -h "^MISS" $(LP_BUILD)/logs/check_gate_moved.log; echo "floorplan check missed the moved gate"; exit 1; }
+	@grep -h "^MISS" $(LP_BUILD)/logs/check_gate_moved.log; echo "floorplan check failed on an SRAM gate moved into its channel, as it must"
+
+# Hand-off views of the base, checked as release 2.1's are, and its abstract held to
+# release 2.1's in size, pins and pin layers. The comparison must fail on a copy with
+# m_axis_tvalid one track over and on one with it on M5.
+LP_HANDOFF := $(LP_BUILD)/handoff
+LP_HANDOFF_CHECK := $(LP_BUILD)/handoff_check
+lp-handoff: $(LP_DESIGN_JSON)
+	@test -f $(CD_HANDOFF)/sokcho_dm_x2.lef || $(MAKE) --no-print-directory cd-handoff
+	@$(LP_MAKE) handoff
+	@python3 scripts/compare_abstracts.py $(CD_HANDOFF)/sokcho_dm_x2.lef $(LP_HANDOFF)/sokcho_dm_x2.lef
+	@awk '/^  PIN m_axis_tvalid$$/ { pin = 1 } /^  END m_axis_tvalid$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); $$0 = "        " $$0 } { print }' \
+	  $(LP_HANDOFF)/sokcho_dm_x2.lef > $(LP_HANDOFF_CHECK)/moved_pin.lef
+	@awk '/^  PIN m_axis_tvalid$$/ { pin = 1 } /^  END m_axis_tvalid$$/ { pin = 0 } \
+	  pin && $$1 == "LAYER" { $$2 = "M5"; $$0 = "      " $$0 } { print }' \
+	  $(LP_HANDOFF)/sokcho_dm_x2.lef > $(LP_HANDOFF_CHECK)/pin_layer.lef
+	@for damaged in moved_pin pin_layer; do \
+	  ! cmp -s $(LP_HANDOFF)/sokcho_dm_x2.lef $(LP_HANDOFF_CHECK)/$$damaged.lef || { echo "$$damaged: the damage matched nothing"; exit 1; }; \
+	  if python3 scripts/compare_abstracts.py $(CD_HANDOFF)/sokcho_dm_x2.lef $(LP_HANDOFF_CHECK)/$$damaged.lef \
+	    > $(LP_BUILD)/logs/compare_abstracts_$$damaged.log; then echo "abstract comparison passed $$damaged"; exit 1; fi; \
+	  grep -h "^MISS" $(LP_BUILD)/logs/compare_abstracts_$$damaged.log; \
+	  echo "abstract comparison failed on $$damaged, as it must"; \
+	done
