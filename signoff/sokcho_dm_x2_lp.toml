@@ -28,9 +28,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The SRAM clock checker is bound into both models and travels with them, because
+# the bench may not reach into the design. It is listed once, with the first macro.
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
+model = ["tb/models/fakeram_256x64.v", "x2lp/sram_clock_check.sv"]
 
 [[macro]]
 name = "fakeram_256x128"

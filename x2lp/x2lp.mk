@@ -15,7 +15,8 @@ LP_SOURCE := $(LP_BUILD)/src
 LP_PATCHES := $(CD_PATCHES) $(LP_DIR)/rtl.patch
 LP_DESIGN_JSON := $(LP_BUILD)/design.json
 LP_CONFIG := signoff/sokcho_dm_x2_lp.toml
-# Checkers that sign-off's bench runs carry beside the locked bench
+# Checkers bound into the macro models. Sign-off's bench may not reach into the
+# design, so sign-off takes them with the macro models (signoff/sokcho_dm_x2_lp.toml).
 LP_CHECKERS := $(LP_DIR)/sram_clock_check.sv
 
 # The base's settings for a run of this Makefile on its build folder
@@ -32,8 +33,7 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 # Patched copy, with its cases and its design description
 $(LP_BUILD)/source.sha: FORCE
 	@mkdir -p $(LP_BUILD)/logs
-	@$(call inputs_hash,$(ECO_COPIED) $(LP_PATCHES) $(X2_RUNS) $(DESIGN_JSON) $(X2_DIR)/design_json.py \
-	  $(LP_DIR)/design_json.py,$(LP_CHECKERS))
+	@$(call inputs_hash,$(ECO_COPIED) $(LP_PATCHES) $(X2_RUNS) $(DESIGN_JSON) $(X2_DIR)/design_json.py,)
 $(LP_DESIGN_JSON): $(LP_BUILD)/source.sha
 	@rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)/tests
 	@cp -r rtl tb model $(LP_SOURCE)/ && cp tests/gen_cases.py $(LP_SOURCE)/tests/
@@ -41,8 +41,7 @@ $(LP_DESIGN_JSON): $(LP_BUILD)/source.sha
 	  patch -s -d $(LP_SOURCE) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@python3 $(LP_SOURCE)/tests/gen_cases.py > $(LP_BUILD)/logs/cases.log 2>&1 || { tail -5 $(LP_BUILD)/logs/cases.log; exit 1; }
-	@python3 $(X2_DIR)/design_json.py $(DESIGN_JSON) $(LP_SOURCE) $(X2_RUNS) \
-	  | python3 $(LP_DIR)/design_json.py $(LP_CHECKERS) > $@
+	@python3 $(X2_DIR)/design_json.py $(DESIGN_JSON) $(LP_SOURCE) $(X2_RUNS) > $@
 	@echo "x2 lp source: $(words $(LP_PATCHES)) patches applied in $(LP_SOURCE), cases generated"
 lp-source: $(LP_DESIGN_JSON)
 
