@@ -28,7 +28,7 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 	BENCH_FILES="$(LP_SOURCE)/tb/bench_checks.sv $(LP_CHECKERS) $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(LP_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(LP_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: lp-source lp-bench lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
+.PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
 
 # Patched copy, with its cases and its design description
 $(LP_BUILD)/source.sha: FORCE
@@ -44,6 +44,23 @@ $(LP_DESIGN_JSON): $(LP_BUILD)/source.sha
 	@python3 $(X2_DIR)/design_json.py $(DESIGN_JSON) $(LP_SOURCE) $(X2_RUNS) > $@
 	@echo "x2 lp source: $(words $(LP_PATCHES)) patches applied in $(LP_SOURCE), cases generated"
 lp-source: $(LP_DESIGN_JSON)
+
+# Release 2.1's RTL with its modules renamed r21_NAME, which the lock-step bench
+# runs beside the base. The kit models the RVT clock gate only, so the bench takes
+# a copy that names that twin, as it does for the base. That copy also has its own
+# copies of the SRAM models, renamed r21_fakeram_*, because a bind may not reach
+# below a bound instance and the SRAM clock checker binds into the models.
+LP_REFERENCE := $(LP_BUILD)/reference
+$(LP_REFERENCE)/files.txt: $(CD_DESIGN_JSON) $(LP_DIR)/prefix_modules.py $(SRAM_MODELS)
+	@rm -rf $(LP_REFERENCE)
+	@python3 $(LP_DIR)/prefix_modules.py $(CD_DESIGN_JSON) $(LP_REFERENCE)/rtl
+	@mkdir -p $(LP_REFERENCE)/bench && for file in $$(cat $(LP_REFERENCE)/rtl/files.txt) $(SRAM_MODELS); do \
+	  sed -e 's/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_R/' -e 's/\bfakeram_/r21_fakeram_/g' $$file \
+	    > $(LP_REFERENCE)/bench/$$(basename $$file) || exit 1; \
+	done
+	@! grep -n "\bfakeram_" $(LP_REFERENCE)/bench/*.v
+	@echo $(LP_REFERENCE)/bench/*.v > $@
+lp-reference: $(LP_REFERENCE)/files.txt
 
 # The pixel bench with its bound checkers on the base's copy, and sign-off's function
 # checks (bench, coverage, mutants) on it
@@ -174,3 +191,17 @@ lp-handoff: $(LP_DESIGN_JSON)
 	  grep -h "^MISS" $(LP_BUILD)/logs/compare_abstracts_$$damaged.log; \
 	  echo "abstract comparison failed on $$damaged, as it must"; \
 	done
+
+# A copy of release 2.1's top with a comment between the register port's module
+# and instance names, which the rename does not see and must refuse
+LP_REFERENCE_DAMAGED := $(LP_BUILD)/damaged_reference
+lp-reference-fails: $(CD_DESIGN_JSON)
+	@rm -rf $(LP_REFERENCE_DAMAGED) && mkdir -p $(LP_REFERENCE_DAMAGED)
+	@sed 's/^    register_port u_port (/    register_port \/* cfg_clk side *\/ u_port (/' $(CD_SOURCE)/rtl/sokcho_dm_x2.v > $(LP_REFERENCE_DAMAGED)/sokcho_dm_x2.v
+	@! cmp -s $(CD_SOURCE)/rtl/sokcho_dm_x2.v $(LP_REFERENCE_DAMAGED)/sokcho_dm_x2.v || { echo "damage to sokcho_dm_x2.v matched nothing"; exit 1; }
+	@sed 's#"$(CD_SOURCE)/rtl/sokcho_dm_x2.v"#"$(LP_REFERENCE_DAMAGED)/sokcho_dm_x2.v"#' $(CD_DESIGN_JSON) > $(LP_REFERENCE_DAMAGED)/design.json
+	@if python3 $(LP_DIR)/prefix_modules.py $(LP_REFERENCE_DAMAGED)/design.json $(LP_REFERENCE_DAMAGED)/out \
+	  > $(LP_REFERENCE_DAMAGED)/rename.log 2>&1; then echo "the rename passed a module left unrenamed"; exit 1; fi
+	@grep -h "sokcho_dm_x2.v:[0-9]*: register_port left unrenamed" $(LP_REFERENCE_DAMAGED)/rename.log \
+	  || { cat $(LP_REFERENCE_DAMAGED)/rename.log; echo "the rename failed without naming register_port"; exit 1; }
+	@echo "the rename refused the copy with register_port left unrenamed, as it must"
