@@ -1,13 +1,5 @@
 // SRAM clock gates held to the macro's chip enable, at the macro's pins
 
-package sram_clock_checks;
-
-  // Macros below this scope are counted but not judged. The lock-step bench sets
-  // it to its copy of release 2.1, whose macros take pclk on every cycle.
-  string reference_scope = "";
-
-endpackage
-
 // In functional mode the macro's clock must rise exactly once in a pclk cycle
 // whose ce_in was 1 at the rising edge, and never in one whose ce_in was 0. The
 // checker is bound into the macro models, because the wrappers do not survive
@@ -33,9 +25,7 @@ module sram_clock_check (
   logic functional_sampled = 1'b0;
   logic reset_seen = 1'b0;
   logic armed = 1'b0;
-  logic reference = 1'b0;
   string name;
-  string scope;
 
   task automatic report(input string text);
     failures++;
@@ -55,7 +45,7 @@ module sram_clock_check (
 
   // cycle end, then the next cycle's samples
   always @(negedge sokcho_dm_x2.pclk) begin
-    if (armed && !reference && functional_sampled && sokcho_dm_x2.scan_en === 1'b0) begin
+    if (armed && functional_sampled && sokcho_dm_x2.scan_en === 1'b0) begin
       cycles++;
       macro_edges += rises;
       if (ce_sampled === 1'b1) begin
@@ -78,18 +68,13 @@ module sram_clock_check (
     // Judging starts with the first cycle after prst_n was low and rose again.
     if (sokcho_dm_x2.prst_n === 1'b0) begin
       reset_seen = 1'b1;
-    end else if (reset_seen && !armed && sokcho_dm_x2.prst_n === 1'b1) begin
+    end else if (reset_seen && sokcho_dm_x2.prst_n === 1'b1) begin
       armed = 1'b1;
-      scope = {sram_clock_checks::reference_scope, "."};
-      reference = sram_clock_checks::reference_scope != "" && name.len() > scope.len()
-        && name.substr(0, scope.len() - 1) == scope;
     end
   end
 
   final begin
-    if (reference) begin
-      $display("sram clock %s: reference copy, not judged", name);
-    end else if (cycles == 0) begin
+    if (cycles == 0) begin
       $error("sram clock %s: no cycle judged", name);
     end else begin
       $display("sram clock %s: %0d cycles judged, %0d enabled, %0d macro clock edges, %0d failed", name, cycles,

@@ -25,7 +25,8 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 	SPARE_LIST=$(LP_BUILD)/spares.txt SRAM_GATES=5 CLOCK_MEAN_REFERENCE="ss 212.7 ff 124.6" \
 	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=0.5 \
 	CHECK_FAILS_SAYS='"256x128 mirrored" "s_axis_tdata: lane 0 pins"' \
-	BENCH_FILES="$(LP_SOURCE)/tb/bench_checks.sv $(LP_CHECKERS) $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
+	BENCH_FILES="$(LP_SOURCE)/tb/bench_checks.sv $(LP_CHECKERS) $$(cat $(LP_REFERENCE)/files.txt 2>/dev/null) \
+	  $(LP_DIR)/lockstep.sv $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(LP_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(LP_SOURCE)/tb/reset_known_tb.sv
 
 .PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
@@ -62,15 +63,24 @@ $(LP_REFERENCE)/files.txt: $(CD_DESIGN_JSON) $(LP_DIR)/prefix_modules.py $(SRAM_
 	@echo $(LP_REFERENCE)/bench/*.v > $@
 lp-reference: $(LP_REFERENCE)/files.txt
 
-# The pixel bench with its bound checkers on the base's copy, and sign-off's function
-# checks (bench, coverage, mutants) on it
-lp-bench: $(LP_DESIGN_JSON)
+# The pixel bench with its bound checkers and the lock-step comparison on the base's
+# copy, and sign-off's function checks (bench, coverage, mutants) on it. Every run
+# must report its comparison, its gates and its macros with no failure.
+lp-bench: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt
 	@$(LP_MAKE) bench-checks BENCH_DIR=$(LP_BUILD)/bench
+	@grep -h "^lock-step\|^sram clock" $(LP_BUILD)/bench/test-workload.log
+	@status=0; for log in $(LP_BUILD)/bench/test-*.log; do \
+	  comparisons=$$(grep -c "^lock-step: outputs compared at [1-9][0-9]* clock edges, .*, no difference$$" $$log); \
+	  gates=$$(grep -c "^lock-step gate .* failed 0$$" $$log); \
+	  macros=$$(grep -c "^sram clock .* [1-9][0-9]* cycles judged, .* 0 failed$$" $$log); \
+	  if [ "$$comparisons $$gates $$macros" != "1 16 5" ]; then \
+	    echo "$$log: $$comparisons comparisons, $$gates of 16 gates and $$macros of 5 macros passed"; status=1; fi; \
+	done; exit $$status
 lp-function: $(LP_DESIGN_JSON)
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/x2_lp_function -j $(THREADS)
 
 # Any other target of this Makefile on the base: make lp-synth, lp-place ...
-lp-%: $(LP_DESIGN_JSON) FORCE
+lp-%: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt FORCE
 	@$(LP_MAKE) $*
 
 # Sign-off of the base from its own build folder: the layout to GDS, its feed points
