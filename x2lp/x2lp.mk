@@ -29,7 +29,7 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 	  $(LP_DIR)/lockstep.sv $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(LP_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(LP_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
+.PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-bench-fails bench-gate-fails lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
 
 # Patched copy, with its cases and its design description
 $(LP_BUILD)/source.sha: FORCE
@@ -66,16 +66,18 @@ lp-reference: $(LP_REFERENCE)/files.txt
 # The pixel bench with its bound checkers and the lock-step comparison on the base's
 # copy, and sign-off's function checks (bench, coverage, mutants) on it. Every run
 # must report its comparison, its gates and its macros with no failure.
-lp-bench: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt
-	@$(LP_MAKE) bench-checks BENCH_DIR=$(LP_BUILD)/bench
-	@grep -h "^lock-step\|^sram clock" $(LP_BUILD)/bench/test-workload.log
-	@status=0; for log in $(LP_BUILD)/bench/test-*.log; do \
+# $(call lp_run_reports,LOGS)
+lp_run_reports = status=0; for log in $(1); do \
 	  comparisons=$$(grep -c "^lock-step: outputs compared at [1-9][0-9]* clock edges, .*, no difference$$" $$log); \
-	  gates=$$(grep -c "^lock-step gate .* failed 0$$" $$log); \
+	  gates=$$(grep -c "^lock-step gate .* [1-9][0-9]* cycles judged .* failed 0$$" $$log); \
 	  macros=$$(grep -c "^sram clock .* [1-9][0-9]* cycles judged, .* 0 failed$$" $$log); \
 	  if [ "$$comparisons $$gates $$macros" != "1 16 5" ]; then \
 	    echo "$$log: $$comparisons comparisons, $$gates of 16 gates and $$macros of 5 macros passed"; status=1; fi; \
 	done; exit $$status
+lp-bench: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt
+	@$(LP_MAKE) bench-checks BENCH_DIR=$(LP_BUILD)/bench
+	@grep -h "^lock-step\|^sram clock" $(LP_BUILD)/bench/test-workload.log
+	@$(call lp_run_reports,$(LP_BUILD)/bench/test-*.log)
 lp-function: $(LP_DESIGN_JSON)
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/x2_lp_function -j $(THREADS)
 
@@ -202,6 +204,76 @@ lp-handoff: $(LP_DESIGN_JSON)
 	  echo "abstract comparison failed on $$damaged, as it must"; \
 	done
 
+# Damaged copies of the base's RTL, in the style of release 2.0's: the file, the
+# damage, the checker's message that must follow and the runs that must fail with
+# it. Each damaged copy then runs through the locked bench alone, to show what the
+# checkers add.
+LP_LOCKED_BENCH = $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv
+
+# one output bit inverted in one pclk cycle, chosen by a cycle count from the pixel reset
+LP_DAMAGE_COUNTER = s/^    localparam LANES = 2;/&\n    reg  [17:0] damage_cycle_q;/; \
+	s/^    \/\/ ports$$/    always @(posedge pclk) begin\n        if (pclk_rst[0])\n            damage_cycle_q <= 18'd0;\n        else if (damage_cycle_q != 18'h3ffff)\n            damage_cycle_q <= damage_cycle_q + 18'd1;\n    end\n\n&/
+DAMAGE_lp_output_bit_FILE = $(call x2_rtl,sokcho_dm_x2.v)
+DAMAGE_lp_output_bit_SED = $(LP_DAMAGE_COUNTER); \
+	s/(m_axis_tdata\[36\*lane +: 36\])/(lane_pixel[36*lane +: 36])/; \
+	s/^    localparam LANES = 2;/&\n    wire [71:0] lane_pixel;\n    assign m_axis_tdata = lane_pixel ^ {71'd0, damage_cycle_q == 18'd3000};/
+DAMAGE_lp_output_bit_SAYS = lock-step: m_axis_tdata is [0-9a-f]*, release 2.1 gives
+DAMAGE_lp_output_bit_RUNS = workload
+DAMAGE_lp_read_bit_FILE = $(call x2_rtl,sokcho_dm_x2.v)
+DAMAGE_lp_read_bit_SED = $(LP_DAMAGE_COUNTER); \
+	s/^        .cfg_rdata    (cfg_rdata),/        .cfg_rdata    (port_rdata),/; \
+	s/^    localparam LANES = 2;/&\n    wire [31:0] port_rdata;\n    assign cfg_rdata = port_rdata ^ {31'd0, damage_cycle_q == 18'd3000};/
+DAMAGE_lp_read_bit_SAYS = lock-step: cfg_rdata is [0-9a-f]*, release 2.1 gives
+DAMAGE_lp_read_bit_RUNS = workload
+
+# an SRAM gate's enable one cycle late, and an SRAM gate's test pin tied high
+DAMAGE_lp_sram_late_FILE = $(call x2_rtl,sram_256x128.v)
+DAMAGE_lp_sram_late_SED = s/^        .enable    (ce),/        .enable    (ce_late_q),/; \
+	s/^    wire macro_clk;/&\n    reg  ce_late_q;\n\n    always @(posedge clk) begin\n        ce_late_q <= ce;\n    end/
+DAMAGE_lp_sram_late_SAYS = sram clock .*u_sum_ram.*: macro clock \(did not rise\|rose\) in a pclk cycle whose ce_in was [01]
+DAMAGE_lp_sram_late_RUNS = workload
+DAMAGE_lp_sram_test_FILE = $(call x2_rtl,sram_256x64.v)
+DAMAGE_lp_sram_test_SED = s/^        .scan_en   (scan_en),/        .scan_en   (1'b1),/
+DAMAGE_lp_sram_test_SAYS = sram clock .*u_mean_ram_[0-3].*: macro clock rose in a pclk cycle whose ce_in was 0
+DAMAGE_lp_sram_test_RUNS = workload
+
+# register-group gates: a new gate's enable one cycle late and another's test pin
+# tied high, and the same two damages on curve bank 0's gate of release 1.0
+DAMAGE_lp_read_late_FILE = $(call x2_rtl,detail_block_sums.v)
+DAMAGE_lp_read_late_SED = s/^        .enable    (read_captured_q),/        .enable    (read_late_q),/; \
+	s/^    wire       read_clk;/&\n    reg        read_late_q;\n\n    always @(posedge clk) begin\n        read_late_q <= read_captured_q;\n    end/
+DAMAGE_lp_read_late_SAYS = lock-step gate u_detail.u_block_sums.u_cg_read: gated clock \(did not rise\|rose\) in a cycle
+DAMAGE_lp_read_late_RUNS = workload
+DAMAGE_lp_min_test_FILE = $(call x2_rtl,frame_stats.v)
+DAMAGE_lp_min_test_SED = /u_cg_min (/,/);/s/(scan_en)/(1'b1)/
+DAMAGE_lp_min_test_SAYS = lock-step gate u_stats.u_cg_min: gated clock rose in a cycle in which release 2.1 does not load
+DAMAGE_lp_min_test_RUNS = workload
+DAMAGE_lp_bank0_late_FILE = $(call x2_rtl,tone_curve.v)
+DAMAGE_lp_bank0_late_SED = /u_cg_bank0 (/,/);/s/(bank0_enable)/(bank0_late_q)/; \
+	s/^    wire bank1_clk;/&\n    reg  bank0_late_q;\n\n    always @(posedge clk) begin\n        bank0_late_q <= bank0_enable;\n    end/
+DAMAGE_lp_bank0_late_SAYS = lock-step gate u_curve.u_cg_bank0: gated clock \(did not rise\|rose\) in a cycle
+DAMAGE_lp_bank0_late_RUNS = workload
+DAMAGE_lp_bank0_test_FILE = $(call x2_rtl,tone_curve.v)
+DAMAGE_lp_bank0_test_SED = /u_cg_bank0 (/,/);/s/(scan_en)/(1'b1)/
+DAMAGE_lp_bank0_test_SAYS = lock-step gate u_curve.u_cg_bank0: gated clock rose in a cycle in which release 2.1 does not load
+DAMAGE_lp_bank0_test_RUNS = workload
+
+LP_DAMAGES = lp_output_bit lp_read_bit lp_sram_late lp_sram_test lp_read_late lp_min_test lp_bank0_late lp_bank0_test
+
+# $(call run_lp_damage,NAME)
+run_lp_damage = $(call run_lane_damage,$(1)); \
+	for run in $(DAMAGE_$(1)_RUNS); do \
+	  log=$(BENCH_DIR)/damaged_$(1)/$$run.locked.log; plusargs=$$(grep "^+test=$$run " $(BENCH_DIR)/runs.txt); \
+	  if $(let BENCH_FILES,$(LP_LOCKED_BENCH),$(call run_bench,$(BENCH_DIR)/damaged_$(1),$$plusargs,$$log)); then \
+	    echo "  $$run: the locked bench alone passes this copy"; \
+	  else echo "  $$run: the locked bench alone fails it too: $$(grep -h -m 1 "^ERROR\|^BENCH" $$log)"; fi; \
+	done
+
+bench-gate-fails:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@$(foreach name,$(LP_DAMAGES),$(call run_lp_damage,$(name));)
+
 # A copy of release 2.1's top with a comment between the register port's module
 # and instance names, which the rename does not see and must refuse
 LP_REFERENCE_DAMAGED := $(LP_BUILD)/damaged_reference
@@ -215,3 +287,15 @@ lp-reference-fails: $(CD_DESIGN_JSON)
 	@grep -h "sokcho_dm_x2.v:[0-9]*: register_port left unrenamed" $(LP_REFERENCE_DAMAGED)/rename.log \
 	  || { cat $(LP_REFERENCE_DAMAGED)/rename.log; echo "the rename failed without naming register_port"; exit 1; }
 	@echo "the rename refused the copy with register_port left unrenamed, as it must"
+
+# Every damaged copy must fail its runs with its checker's message, and a run of the
+# locked bench alone, which has none of the checkers' reports, must fail lp-bench's
+# count of them
+lp-bench-fails: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt lp-reference-fails
+	@$(LP_MAKE) bench-gate-fails BENCH_DIR=$(LP_BUILD)/bench LP_LOCKED_BENCH=$(LP_LOCKED_BENCH)
+	@log=$(LP_BUILD)/bench/damaged_lp_read_bit/workload.locked.log; \
+	if ($(call lp_run_reports,$$log)) > $(LP_BUILD)/bench/reports_missing.txt; then \
+	  echo "the count of the checkers' reports passed a run without them"; exit 1; fi; \
+	grep -h "0 comparisons, 0 of 16 gates and 0 of 5 macros passed" $(LP_BUILD)/bench/reports_missing.txt \
+	  || { cat $(LP_BUILD)/bench/reports_missing.txt; echo "the count failed without naming the missing reports"; exit 1; }; \
+	echo "the count of the checkers' reports failed a run without them, as it must"
