@@ -1,14 +1,39 @@
 // SRAM clock gates held to the macro's chip enable, at the macro's pins
 
+// The top's pclk, prst_n and scan_en, as a probe bound into the top copies them.
+// The checker reads them here and not by a name in the top's scope, so that the
+// macro models still build alone, as sign-off's macro check builds them.
+package sram_clock_reference;
+
+  logic pclk = 1'b0;
+  logic prst_n = 1'b1;
+  logic scan_en = 1'b0;
+
+endpackage
+
+module sram_clock_probe (
+  input wire pclk,
+  input wire prst_n,
+  input wire scan_en
+);
+
+  always_comb begin
+    sram_clock_reference::pclk = pclk;
+    sram_clock_reference::prst_n = prst_n;
+    sram_clock_reference::scan_en = scan_en;
+  end
+
+endmodule
+
 // In functional mode the macro's clock must rise exactly once in a pclk cycle
 // whose ce_in was 1 at the rising edge, and never in one whose ce_in was 0. The
 // checker is bound into the macro models, because the wrappers do not survive
-// flattening, and it reads pclk, prst_n and scan_en at the top's ports by an
-// upward name, which resolves at RTL, on a netlist and in a flattened copy alike.
-// Sign-off takes it as part of the macro models, since its bench may not reach
-// into the design. Each pclk cycle runs from one falling edge to the next, and
-// ce_in, a register output, is sampled at the falling edge that opens the cycle,
-// which keeps the sample clear of the rising edge in every simulator.
+// flattening, and the probe into the top, whose ports are the same at RTL, on a
+// netlist and in a flattened copy. Sign-off takes both as part of the macro
+// models, since its bench may not reach into the design. Each pclk cycle runs
+// from one falling edge to the next, and ce_in, a register output, is sampled at
+// the falling edge that opens the cycle, which keeps the sample clear of the
+// rising edge in every simulator.
 module sram_clock_check (
   input wire clk,
   input wire ce_in
@@ -44,8 +69,8 @@ module sram_clock_check (
   end
 
   // cycle end, then the next cycle's samples
-  always @(negedge sokcho_dm_x2.pclk) begin
-    if (armed && functional_sampled && sokcho_dm_x2.scan_en === 1'b0) begin
+  always @(negedge sram_clock_reference::pclk) begin
+    if (armed && functional_sampled && sram_clock_reference::scan_en === 1'b0) begin
       cycles++;
       macro_edges += rises;
       if (ce_sampled === 1'b1) begin
@@ -63,12 +88,12 @@ module sram_clock_check (
     end
     rises = 0;
     ce_sampled = ce_in;
-    functional_sampled = sokcho_dm_x2.scan_en === 1'b0;
+    functional_sampled = sram_clock_reference::scan_en === 1'b0;
 
     // Judging starts with the first cycle after prst_n was low and rose again.
-    if (sokcho_dm_x2.prst_n === 1'b0) begin
+    if (sram_clock_reference::prst_n === 1'b0) begin
       reset_seen = 1'b1;
-    end else if (reset_seen && sokcho_dm_x2.prst_n === 1'b1) begin
+    end else if (reset_seen && sram_clock_reference::prst_n === 1'b1) begin
       armed = 1'b1;
     end
   end
@@ -83,6 +108,12 @@ module sram_clock_check (
   end
 
 endmodule
+
+bind sokcho_dm_x2 sram_clock_probe sram_clock_probe (
+  .pclk    (pclk),
+  .prst_n  (prst_n),
+  .scan_en (scan_en)
+);
 
 bind fakeram_256x64 sram_clock_check sram_clock_check (
   .clk   (clk),
