@@ -35,6 +35,7 @@ include x2lp/x2lp.mk
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth \
+	power-groups power-groups-fails \
 	exception-table exception-table-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -451,6 +452,29 @@ worst-paths: $(ROUTED).odb
 # Cells that placement, the clock tree and repair added to the synthesized netlist, by class
 cell-growth: $(ROUTED).odb
 	@python3 scripts/cell_growth.py $(BUILD)/1_synth/$(TOP).v $(ROUTED).v | tee $(BUILD)/cell_growth.txt
+
+# Power of a sign-off run by group, its sums held to the run's report.json
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_DAMAGED := $(BUILD)/power_groups_damaged/$(notdir $(POWER_SIGNOFF))
+POWER_TITLE ?=
+power-groups:
+	@python3 scripts/power_groups.py $(POWER_SIGNOFF) $(if $(POWER_TITLE),--title "$(POWER_TITLE)")
+
+# The table must stop on a power report cut inside a row and on one that lost its last rows
+power-groups-fails:
+	@rm -rf $(POWER_DAMAGED) && mkdir -p $(POWER_DAMAGED)/power $(POWER_DAMAGED)/activity
+	@cp $(POWER_SIGNOFF)/report.json $(POWER_DAMAGED)/
+	@cp $(POWER_SIGNOFF)/power/clocks.log $(POWER_SIGNOFF)/power/*.lib $(POWER_DAMAGED)/power/
+	@cp $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_DAMAGED)/activity/
+	@for damage in "cut:head -c -60" "short:head -n -2000"; do \
+	  name=$${damage%%:*}; $${damage#*:} $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DAMAGED)/power/instances.tsv; \
+	  if python3 scripts/power_groups.py $(POWER_DAMAGED) > $(POWER_DAMAGED)/$$name.log 2>&1; then \
+	    echo "power groups passed a report with damage $$name"; exit 1; fi; \
+	  grep -h "^power groups:\|^MISS total" $(POWER_DAMAGED)/$$name.log; \
+	done
+	@grep -q "fields, not 6\|unparsed power" $(POWER_DAMAGED)/cut.log || { echo "power groups missed the cut row"; exit 1; }
+	@grep -q "^MISS total" $(POWER_DAMAGED)/short.log || { echo "power groups missed the lost rows"; exit 1; }
+	@echo "power groups failed on both damaged reports, as it must"
 
 # Endpoints that each exception of both modes covers on the routed layout, by class;
 # only the scan input bound may cover a pixel-path endpoint
