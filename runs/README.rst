@@ -297,4 +297,5 @@ both simulators. The interrupt enable ECO has its own record
 (``port_hold_reference.rst``). The 1.25 GHz grade of release 3.0 has its run
 record (``speed_grade_1g25.rst``) and release 3.0 its release record
 (``release_3.0.rst``). The clock gate checks and the lock-step bench of release
-4.0 have their record (``x2_lp_checks.rst``).
+4.0 have their record (``x2_lp_checks.rst``). Release 2.1's power by group, from
+its sign-off run, is in ``power_groups_2.1.txt``.
