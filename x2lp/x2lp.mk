@@ -31,6 +31,9 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 
 .PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-bench-fails bench-gate-fails lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
 
+.PHONY: lp-source lp-bench lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares lp-load-costs \
+	lp-load-costs-fails
+
 # Patched copy, with its cases and its design description
 $(LP_BUILD)/source.sha: FORCE
 	@mkdir -p $(LP_BUILD)/logs
@@ -299,3 +302,22 @@ lp-bench-fails: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt lp-reference-fails
 	grep -h "0 comparisons, 0 of 16 gates and 0 of 5 macros passed" $(LP_BUILD)/bench/reports_missing.txt \
 	  || { cat $(LP_BUILD)/bench/reports_missing.txt; echo "the count failed without naming the missing reports"; exit 1; }; \
 	echo "the count of the checkers' reports failed a run without them, as it must"
+
+# What each of those groups cost in release 2.1's sign-off run, and with LP_COST_AFTER
+# (a power run of the same form, such as an early estimate) what it draws in the base
+LP_COST_SIGNOFF ?= $(BUILD)/signoff/sokcho_dm_x2_eco1
+LP_COST_AFTER ?=
+lp-load-costs: lp-load-shares
+	@python3 $(LP_DIR)/load_costs.py $(LP_SHARES)/workload.log $(LP_COST_SIGNOFF) $(if $(LP_COST_AFTER),--after $(LP_COST_AFTER))
+
+# The costs must stop where a group's output toggles in more cycles than it loads in,
+# here the read word at a load share cut from 4.78% to 1%
+lp-load-costs-fails:
+	@test -f $(LP_SHARES)/workload.log || { echo "no load shares in $(LP_SHARES): make lp-load-shares"; exit 1; }
+	@sed 's/\(read word .* loads \) *2520 /\1    527 /' $(LP_SHARES)/workload.log > $(LP_SHARES)/damaged.log
+	@! cmp -s $(LP_SHARES)/workload.log $(LP_SHARES)/damaged.log || { echo "the damage matched nothing"; exit 1; }
+	@if python3 $(LP_DIR)/load_costs.py $(LP_SHARES)/damaged.log $(LP_COST_SIGNOFF) > $(LP_SHARES)/damaged_costs.log 2>&1; then \
+	  echo "load costs passed a read word that toggles more often than it loads"; exit 1; fi
+	@grep -h "^MISS block sums, read word: an output toggles" $(LP_SHARES)/damaged_costs.log \
+	  || { cat $(LP_SHARES)/damaged_costs.log; echo "load costs failed, but not on the read word"; exit 1; }
+	@echo "load costs failed on the damaged share, as it must"
