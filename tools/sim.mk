@@ -155,6 +155,20 @@ bench-load-shares:
 	  grep -h "^load share\|^ERROR\|^BENCH" $(BENCH_DIR)/workload.log; \
 	  grep -q "^load share" $(BENCH_DIR)/workload.log || { echo "no load shares in $(BENCH_DIR)/workload.log"; exit 1; }; exit $$status
 
+# $(call run_activity,NETLIST,SAIF,LOG): the workload run of design.json on a netlist, with
+# the toggles of the netlist's nets in SAIF. The bench alone is compiled, without the
+# checkers that bind into RTL modules. Every cell takes its RVT twin's model.
+ACTIVITY_BENCH ?= $(lastword $(BENCH_FILES))
+ACTIVITY_SCOPE ?= dut
+run_activity = plusargs=$$(python3 -c 'import json; print(next(run for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if run.startswith("+test=workload ")))') \
+	&& sed -E 's/_ASAP7_75t_(L|SL|R) /_ASAP7_75t_R /' $(1) > $(1:.v=_rvt.v) \
+	&& /usr/bin/time -f "activity run: %e s" -o $(3:.log=.time) \
+	  $(SIM_CMD) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) $(CELL_MODELS) $(SRAM_MODELS) $(1:.v=_rvt.v) \
+	  $(ACTIVITY_BENCH) $$plusargs +period_ns=$(BENCH_PERIOD) --activity $(2) --activity-scope $(BENCH_TOP).$(ACTIVITY_SCOPE) \
+	  < /dev/null > $(3) 2>&1 \
+	&& ! grep -q "^ERROR" $(3) && grep "^BENCH " $(3) | tail -1 | grep -q "^BENCH PASS$$" \
+	|| { grep -h "^ERROR\|^BENCH\|rror" $(3) | head -10; echo "activity run failed, see $(3)"; exit 1; }
+
 # The workload run alone, with its clock gate table
 bench-gates:
 	@$(call copy_rtl,$(BENCH_DIR)/rtl_copy)
