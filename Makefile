@@ -35,7 +35,7 @@ include x2lp/x2lp.mk
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth \
-	power-groups power-groups-fails \
+	power-groups power-groups-fails early-power early-power-fails \
 	exception-table exception-table-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -475,6 +475,43 @@ power-groups-fails:
 	@grep -q "fields, not 6\|unparsed power" $(POWER_DAMAGED)/cut.log || { echo "power groups missed the cut row"; exit 1; }
 	@grep -q "^MISS total" $(POWER_DAMAGED)/short.log || { echo "power groups missed the lost rows"; exit 1; }
 	@echo "power groups failed on both damaged reports, as it must"
+
+# Power of a layout at TT before sign-off: the workload run of design.json on the
+# layout's netlist gives each net's activity, which the timer takes with estimated or
+# extracted parasitics (EARLY_PARASITICS: placement, global_routing or a SPEF file).
+# EARLY_TREE=1 for a layout with its clock trees.
+EARLY_DB ?= $(BUILD)/6_place.odb
+EARLY_DIR ?= $(BUILD)/early_power/$(basename $(notdir $(EARLY_DB)))
+EARLY_PARASITICS ?= placement
+EARLY_TREE ?=
+EARLY_TITLE ?= Power by group of $(EARLY_DB), estimated with $(EARLY_PARASITICS) parasitics
+early-power:
+	@test -f $(EARLY_DB) || { echo "no layout $(EARLY_DB)"; exit 1; }
+	@rm -rf $(EARLY_DIR) && mkdir -p $(EARLY_DIR)
+	@NETLIST_DB=$(EARLY_DB) NETLIST_V=$(abspath $(EARLY_DIR))/netlist.v \
+	  $(call run_pnr,scripts/power_netlist.tcl,$(EARLY_DIR)/netlist.log)
+	@$(call run_activity,$(EARLY_DIR)/netlist.v,$(EARLY_DIR)/workload.saif,$(EARLY_DIR)/workload.log)
+	@grep -h "^BENCH\|^FIGURE cycles" $(EARLY_DIR)/workload.log; cat $(EARLY_DIR)/workload.time
+	@EARLY_SAIF=$(EARLY_DIR)/workload.saif EARLY_SCOPE=$(BENCH_TOP)/$(ACTIVITY_SCOPE) EARLY_DIR=$(EARLY_DIR) \
+	  EARLY_DB=$(EARLY_DB) EARLY_PARASITICS=$(EARLY_PARASITICS) EARLY_TREE=$(EARLY_TREE) \
+	  $(call run_pnr,scripts/early_power.tcl,$(EARLY_DIR)/power.log)
+	@python3 scripts/power_groups.py $(EARLY_DIR) --config $(basename $(notdir $(SIGNOFF_CONFIG))) \
+	  --analysis $(EARLY_DIR)/power/report_power.json --liberty $(SRAM_LIBERTY) --title "$(EARLY_TITLE)" \
+	  > $(EARLY_DIR)/groups.txt || { cat $(EARLY_DIR)/groups.txt; exit 1; }
+	@cat $(EARLY_DIR)/groups.txt
+
+# The estimate must stop on a SAIF file that lost one net in a hundred
+early-power-fails:
+	@test -f $(EARLY_DIR)/workload.saif || { echo "no activity in $(EARLY_DIR): make early-power"; exit 1; }
+	@mkdir -p $(EARLY_DIR)/damaged
+	@awk '/^\(_[0-9]+_ \(T0/ && ++count % 100 == 0 {next} {print}' $(EARLY_DIR)/workload.saif > $(EARLY_DIR)/damaged/workload.saif
+	@if EARLY_SAIF=$(EARLY_DIR)/damaged/workload.saif EARLY_SCOPE=$(BENCH_TOP)/$(ACTIVITY_SCOPE) EARLY_DIR=$(EARLY_DIR)/damaged \
+	  EARLY_DB=$(EARLY_DB) EARLY_PARASITICS=$(EARLY_PARASITICS) EARLY_TREE=$(EARLY_TREE) \
+	  $(PNR_CMD) scripts/early_power.tcl > $(EARLY_DIR)/damaged/power.log 2>&1; then \
+	  echo "early power passed a SAIF file without every net"; exit 1; fi
+	@grep -h "nets without activity" $(EARLY_DIR)/damaged/power.log \
+	  || { tail -5 $(EARLY_DIR)/damaged/power.log; echo "early power failed, but not on the missing nets"; exit 1; }
+	@echo "early power stopped on a SAIF file without every net, as it must"
 
 # Endpoints that each exception of both modes covers on the routed layout, by class;
 # only the scan input bound may cover a pixel-path endpoint

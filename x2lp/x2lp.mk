@@ -32,7 +32,7 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 .PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-bench-fails bench-gate-fails lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
 
 .PHONY: lp-source lp-bench lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares lp-load-costs \
-	lp-load-costs-fails
+	lp-load-costs-fails lp-early-power lp-early-power-fails
 
 # Patched copy, with its cases and its design description
 $(LP_BUILD)/source.sha: FORCE
@@ -321,3 +321,29 @@ lp-load-costs-fails:
 	@grep -h "^MISS block sums, read word: an output toggles" $(LP_SHARES)/damaged_costs.log \
 	  || { cat $(LP_SHARES)/damaged_costs.log; echo "load costs failed, but not on the read word"; exit 1; }
 	@echo "load costs failed on the damaged share, as it must"
+
+# Early power of the base on its placed and globally routed layouts, and of release
+# 2.1's routed layout by the same method, against which it is calibrated: once with
+# placement parasitics as for the base, once with the layout's extracted SPEF. The
+# base's layouts are brought up to date first; release 2.1's comes from make cd-layout.
+LP_EARLY_PLACED ?= $(LP_BUILD)/6_place.odb
+LP_EARLY_ROUTED ?= $(LP_BUILD)/8_global_route.odb
+LP_EARLY_RELEASE ?= $(CD_LAYOUT).odb
+LP_EARLY_DIR := $(LP_BUILD)/early_power
+lp-early-power: $(LP_DESIGN_JSON) cd-source
+	@$(LP_MAKE) global-route
+	@$(LP_MAKE) early-power EARLY_DB=$(LP_EARLY_PLACED) EARLY_DIR=$(LP_EARLY_DIR)/placed \
+	  EARLY_TITLE="Release 4.0 placed ($(LP_EARLY_PLACED)), placement parasitics, no clock trees"
+	@$(LP_MAKE) early-power EARLY_DB=$(LP_EARLY_ROUTED) EARLY_DIR=$(LP_EARLY_DIR)/global_route EARLY_TREE=1 \
+	  EARLY_TITLE="Release 4.0 globally routed ($(LP_EARLY_ROUTED)), placement parasitics"
+	@$(CD_MAKE) early-power EARLY_DB=$(LP_EARLY_RELEASE) EARLY_DIR=$(LP_EARLY_DIR)/release_2.1 EARLY_TREE=1 \
+	  EARLY_TITLE="Release 2.1 routed ($(LP_EARLY_RELEASE)), placement parasitics"
+	@$(CD_MAKE) early-power EARLY_DB=$(LP_EARLY_RELEASE) EARLY_DIR=$(LP_EARLY_DIR)/release_2.1_spef EARLY_TREE=1 \
+	  EARLY_PARASITICS=$(LP_EARLY_RELEASE:.odb=.spef) \
+	  EARLY_TITLE="Release 2.1 routed ($(LP_EARLY_RELEASE)), its extracted SPEF"
+	@for run in placed global_route release_2.1 release_2.1_spef; do \
+	  printf "%-18s %s\n" $$run "$$(grep -h '^Total' $(LP_EARLY_DIR)/$$run/groups.txt)"; done
+
+# The estimate must stop on the placed layout's activity with nets taken out
+lp-early-power-fails: $(LP_DESIGN_JSON)
+	@$(LP_MAKE) early-power-fails EARLY_DB=$(LP_EARLY_PLACED) EARLY_DIR=$(LP_EARLY_DIR)/placed
