@@ -298,4 +298,6 @@ both simulators. The interrupt enable ECO has its own record
 record (``speed_grade_1g25.rst``) and release 3.0 its release record
 (``release_3.0.rst``). The clock gate checks and the lock-step bench of release
 4.0 have their record (``x2_lp_checks.rst``). Release 2.1's power by group, from
-its sign-off run, is in ``power_groups_2.1.txt``.
+its sign-off run, is in ``power_groups_2.1.txt``. The early power estimate of the
+release 4.0 base, calibrated on release 2.1, has its run record
+(``x2_lp_early_power.rst``).
