@@ -23,6 +23,13 @@
 # case, the early sign-off run, equivalence of the placed netlist, and the comparison
 # of its SDCs with release 1.0's with its failing case.
 #
+# Release 4.0, the two-lane block at reduced power, runs in a fifth list from its own
+# build folder: its bench with the SRAM clock checker and the lock-step comparison
+# against release 2.1's RTL, their damaged copies, sign-off's function checks on its
+# copy, the flow through placement with its gates, the floorplan check with its
+# failing cases (a moved SRAM gate among them), the early sign-off run, and
+# equivalence of the placed netlist.
+#
 # The derivative builds in a folder of its own, so its steps run at the same time
 # as release 1.x's, each list in order, and the logs follow one after the other.
 
@@ -33,6 +40,8 @@ CI_X2_STEPS := x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x
 CI_CD_STEPS := cd-bench cd-bench-fails cd-function
 CI_1G25_STEPS := 1g25-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails 1g25-check-utilization-fails \
 	1g25-ci-early 1g25-ci-equivalence 1g25-sdc-check 1g25-sdc-check-fails
+CI_LP_STEPS := lp-bench lp-bench-fails lp-function lp-ci-flow lp-ci-flow-fails lp-check lp-check-fails lp-check-gate-fails \
+	lp-ci-early lp-ci-equivalence
 
 .PHONY: ci ci-steps ci-function
 
@@ -52,11 +61,12 @@ ci:
 	@$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_X2_STEPS)" > $(BUILD)/ci_x2.log 2>&1 & x2=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_CD_STEPS)" > $(BUILD)/ci_commit_done.log 2>&1 & commit_done=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_1G25_STEPS)" > $(BUILD)/ci_1g25.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_LP_STEPS)" > $(BUILD)/ci_lp.log 2>&1 & low_power=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_STEPS)" > $(BUILD)/ci_release_1.log 2>&1; \
-	wait $$x2; wait $$commit_done; wait $$grade; \
-	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log; \
+	wait $$x2; wait $$commit_done; wait $$grade; wait $$low_power; \
+	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log; \
 	passed=0; failed=0; \
-	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log; do \
+	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log; do \
 	  set -- $$(tail -1 $$log | awk '$$2 == "passed," && $$4 == "failed" { print $$1, $$3 }'); \
 	  if [ $$# -ne 2 ]; then echo "$$log ends without its count"; failed=$$((failed + 1)); continue; fi; \
 	  passed=$$((passed + $$1)); failed=$$((failed + $$2)); \

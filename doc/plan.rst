@@ -1241,3 +1241,165 @@ flow's reference registers within 0.5 ps of sign-off's at SS and FF, and
 ``make 1g25-port-hold-reference-fails`` shows the bound failing on a flow
 session that reads the SDC before the parasitics (1.2 ps off at SS on the
 release layout).
+
+Release 4.0: the 8K block at reduced power
+------------------------------------------
+
+The 8K60 SoC's budget for this block is 35 mW on the workload, a quarter
+below release 2.1's 46.7 mW. Release 4.0 is release 2.1's block (two lanes,
+``COMMIT_DONE``, ``ID`` 0x5344_4D13) with that power recovered. Its ports,
+function in ``func`` cycle for cycle, latency, budgets, outline and pins are
+release 2.1's, so it drops into the same place. It is a new base, built from
+source, and its sign-off configuration is ``signoff/sokcho_dm_x2_lp.toml``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power figure adds each SRAM's Liberty view and the
+specification's fixed 2 mW for each SRAM to the standard cells. The SRAM
+view charges 1.345 pJ on every rising edge of its clock pin, whatever
+``ce_in`` is, so each of the five macros costs about 3.2 mW at 1.125 GHz
+although the workload enables it in few cycles. ``make lp-load-shares``
+counts, over release 2.1's workload run, the cycles in which each SRAM is
+enabled and in which each candidate register group loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 16 26
+
+   * - Group
+     - Flops
+     - Loads (%)
+     - Release 4.0
+   * - Block sums SRAM, ``ce_in``
+     - 
+     - 9.56
+     - clock gated
+   * - Mean row SRAMs 0 to 3, ``ce_in``
+     - 
+     - 4.78, 3.87, 2.85, 1.93
+     - clock gated
+   * - Block sums, completed blocks 0, 1 and 2
+     - 3 x 15
+     - 5.46 each
+     - one gate each
+   * - Block sums, read word
+     - 72
+     - 4.78
+     - gated
+   * - Blur window, first and second word ahead
+     - 72, 72
+     - 4.40, 0.15
+     - one gate each
+   * - Blur window, columns
+     - 198
+     - 5.46
+     - gated
+   * - Statistics, minimum and maximum
+     - 12, 12
+     - 0.02, 0.40
+     - one gate each
+   * - Block sums, running sum
+     - 15
+     - 87.41
+     - ungated
+   * - Statistics, sum
+     - 37
+     - 87.41
+     - ungated
+   * - Block sums, read capture and SRAM port
+     - 72, 80
+     - 100
+     - ungated
+   * - Mean ring, read capture
+     - 256
+     - 100
+     - ungated
+   * - Blur window, blurred sums; upsampler
+     - 52, 24
+     - 100
+     - ungated
+
+A group takes a gate when it loads in fewer than about half the cycles and
+has about 8 flops or more. The running sum and the statistics sum load in
+every beat of a frame, and the capture and port registers have no load
+enable at all: they take their input in every cycle, and only some of those
+values are used. Gating the mean ring's 256 capture flops on the cycle after
+a read would change what they hold in the other cycles. That is a change of
+function inside the block, not a load enable moved onto a gate, so it is
+left out, as are the other registers without an enable.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper now clocks its macro through a clock gate whose enable is
+the registered chip enable that also drives ``ce_in``, with the test enable
+on ``scan_en`` like every gate. The cell latches its enable while the clock
+is low, so the macro sees a rising edge in exactly the cycles in which it
+samples ``ce_in`` high. A read result is held while the macro is idle, where
+release 2.1's macro model returned an unknown word; no output reads the
+capture registers in those cycles.
+
+The pin channels hold buffers only, and the pairs' channels are 42 um deep
+and closed at the north edge. ``x2lp/floorplan.tcl`` therefore places each
+gate as a fixed cell under the mouth of its pair's channel, or east of the
+block sums' channel level with its clock pin, and the gated net runs up the
+channel. The floorplan check knows the five places and fails on a gate
+moved into a channel (``make lp-check-gate-fails``). A macro's clock pin
+loads 25 fF, and with the channel's wire the wrapper's ICGx1 gave it a
+410 ps edge at SS, so the floorplan makes each SRAM gate the kit's ICGx8DC.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The nine register gates take the load enables of release 2.1 unchanged:
+``read_captured_q`` for the read word, the block's last beat for each
+completed block, ``load_first``, ``load_second`` and the line or word step
+for the blur window, and the frame start or a new extreme for the minimum
+and maximum. The registers keep their names and widths, and the stage
+registers that load in every active cycle stay ungated.
+
+Proof and checks
+~~~~~~~~~~~~~~~~
+
+The register groups are proved against release 2.1's RTL by the equivalence
+checker, which reads each library clock gate as the enable of its flops
+(``make lp-equivalence-release-2.1``). The SRAM gates cannot be proved this
+way: the macros are black boxes, and their clock pins differ from release
+2.1's in every cycle without ``ce_in``. The proof's copy of the netlist
+therefore clocks each macro from ``pclk``, so that ``ce_in``, ``we_in``,
+address and write data are compared and the gated clock pin is left to the
+two checks below.
+
+An enable a cycle late, or a test enable stuck at 1, leaves every port as
+release 2.1 has it, so the locked bench cannot see it. Two checks of our
+own do:
+
+* ``x2lp/sram_clock_check.sv`` is bound into both macro models, so that it
+  runs in sign-off's bench, netlist and mutant runs beside the locked files.
+  In every ``func`` cycle after the pixel reset, each macro's clock pin
+  must rise exactly once when ``ce_in`` is high and never when it is low.
+* ``x2lp/lockstep.sv`` runs release 2.1's RTL beside the new RTL in every run
+  of our own bench (``make lp-bench``). Release 2.1's copy is renamed with
+  the prefix ``r21_`` before elaboration (``make lp-reference``), every
+  output port is compared at every clock edge once both resets have acted,
+  and each gated register group, the seven older gates included, must see
+  a clock edge in exactly the cycles in which release 2.1's copy loads it.
+
+``make lp-bench-fails`` shows both checks failing on damaged copies: an
+output bit inverted in one cycle, an enable a cycle late and a test enable
+stuck at 1, for an SRAM gate, a new register gate and curve bank 0's gate.
+
+Clock tree
+~~~~~~~~~~
+
+The top balances the compositor and the panel block to release 2.1's mean
+pclk arrival at the registers, 212.7 ps at SS, and the clock check holds
+the base within 10 ps of it. As tree sinks at the north edge, the five SRAM
+gates drew the tree's root 21 um north of where the registers put it. The
+pclk port then drove a longer wire into the root, and every register came
+15 ps later (+14.6 ps on the mean). The flow now takes the SRAM gates' clock
+pins off the net while the tree is built, as it did with the macros' own
+pins, and then joins each gate to the input of the leaf buffer nearest to
+it. A gate so takes the place of a leaf buffer, and its macro is clocked
+about with the registers.

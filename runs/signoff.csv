@@ -94,3 +94,22 @@ sokcho_dm_x2_eco1,synth_cells,56880
 sokcho_dm_x2_eco1,throughput_gpixel_s,2.24972
 sokcho_dm_x2_eco1,timed_endpoints,50784
 sokcho_dm_x2_eco1,wire_length_um,704552
+sokcho_dm_x2_lp,bench_cycles,52718
+sokcho_dm_x2_lp,bench_lanes,2
+sokcho_dm_x2_lp,bench_latency_cycles,15
+sokcho_dm_x2_lp,bench_pixels_per_cycle,2
+sokcho_dm_x2_lp,cell_area_um2,9108.01
+sokcho_dm_x2_lp,core_area_um2,23796.9
+sokcho_dm_x2_lp,die_area_um2,24508.4
+sokcho_dm_x2_lp,excepted_endpoints,30271
+sokcho_dm_x2_lp,exceptions,15
+sokcho_dm_x2_lp,hold_slack_ns,0.007899
+sokcho_dm_x2_lp,max_delays_ns,0.889
+sokcho_dm_x2_lp,period_ns,0.889
+sokcho_dm_x2_lp,pixels_per_lane_cycle,1
+sokcho_dm_x2_lp,power_mw,31.2036
+sokcho_dm_x2_lp,setup_slack_ns,0.052456
+sokcho_dm_x2_lp,synth_cells,56616
+sokcho_dm_x2_lp,throughput_gpixel_s,2.24972
+sokcho_dm_x2_lp,timed_endpoints,50826
+sokcho_dm_x2_lp,wire_length_um,753481

@@ -29,10 +29,8 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 	  $(LP_DIR)/lockstep.sv $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(LP_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(LP_SOURCE)/tb/reset_known_tb.sv
 
-.PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-bench-fails bench-gate-fails lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares
-
-.PHONY: lp-source lp-bench lp-function lp-signoff lp-trial lp-handoff lp-pin-places lp-load-shares lp-load-costs \
-	lp-load-costs-fails lp-early-power lp-early-power-fails
+.PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-bench-fails bench-gate-fails lp-function lp-signoff \
+	lp-trial lp-handoff lp-pin-places lp-load-shares lp-load-costs lp-load-costs-fails lp-early-power lp-early-power-fails
 
 # Patched copy, with its cases and its design description
 $(LP_BUILD)/source.sha: FORCE
