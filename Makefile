@@ -296,7 +296,9 @@ corners: $(BUILD)/6_place.odb
 clock-check: $(ROUTED).odb
 	@CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef \
 	  $(call run_pnr,scripts/clock_check.tcl,$(LOGS)/clock_check.log)
-	@grep -h "^ok\|^MISS\|mean register arrival\|^clock check" $(LOGS)/clock_check.log
+	@grep -h "^ok\|^MISS\|mean register arrival" $(LOGS)/clock_check.log
+	@sed -n '/^Gated SRAM clocks/,/^clock check/p' $(LOGS)/clock_check.log | grep -v "^clock check" || true
+	@grep -h "^clock check" $(LOGS)/clock_check.log
 
 # Feed points of the SoC grid for the IR-drop analysis, as TOML
 power-sources: $(ROUTED).odb

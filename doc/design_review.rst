@@ -760,3 +760,80 @@ findings followed.
      - The table in the integration notes (Outline, pins and supply),
        printed by ``scripts/power_split.py``, which checks the sums against
        each configuration's ``power_mw``.
+
+Review of the release 4.0 plan
+------------------------------
+
+The plan's section for release 4.0 (the two-lane block at reduced power)
+was read against the requirements, the rest of the plan and the one-lane
+sign-off power report before any work on it. It found no serious fault and
+five minor ones, fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 31 31
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - P-1
+     - The mean rows' ``ce_in`` share was taken from the one-lane workload
+       (about 2.5%). At two lanes the workload runs about half the cycles
+       for the same frames, so the shares double, and no power was
+       predicted for the gated design.
+     - The shares come from release 2.1's own workload (``make
+       lp-load-shares``: 1.93 to 4.78% for the mean rows, 9.56% for the
+       block sums), and the plan expects about 32.2 mW with the SRAM gates
+       alone. A macro still near 3 mW after gating would mean that the power
+       run missed the gated clock.
+     - The power record by group of release 4.0's sign-off run: each mean
+       row's clock pin 0.06 to 0.15 mW and the block sums' 0.29 mW, each
+       toggling in exactly its ``ce_in`` share.
+   * - P-2
+     - The proof was to cover "a change that only moves a load enable to a
+       clock gate", which does not fit the SRAM gates. Release 2.1 has no
+       enable there, and the macros are black boxes whose clock pin differs
+       from release 2.1's in every cycle without ``ce_in``, so the proof
+       as worded fails.
+     - The register groups are proved with library clock gates read as
+       enables. For the SRAMs the proof compares ``ce_in``, ``we_in``,
+       address and write data, and a copy of the netlist clocks each macro
+       from ``pclk`` so that the clock pin is left out. Both are also
+       covered by the lock-step run.
+     - ``make lp-equivalence-release-2.1`` (equivalent, with five boxes
+       compared at their pins) and the lock-step comparison in every run of
+       ``make lp-bench``.
+   * - P-3
+     - The gate was to sit beside its macro's clock pin. The pin channels
+       take buffers only, and the pairs' channels are 42 um deep and closed
+       at the north edge, so that place is illegal.
+     - The floorplan fixes each gate just outside its channel, and the
+       floorplan check knows the five places. The gated net's edge and the
+       macro's clock arrival are read at SS.
+     - ``make lp-check`` with ``make lp-check-gate-fails`` (a gate moved
+       20 um up its channel); the clock check's table of gated SRAM clocks
+       (236 to 272 ps, edges of 37 to 66 ps).
+   * - P-4
+     - A checker that watches a gate's own enable passes a copy whose
+       enable is a cycle late before the gate. An enable or test enable
+       stuck at 1 clocks a macro every cycle, which is release 2.1's
+       behaviour at every port, so it passes the locked bench and survives
+       its mutants.
+     - The SRAM clock checker holds each macro's clock pin to ``ce_in`` at
+       the macro, in sign-off's runs too. The lock-step run holds every
+       gated register group, the older gates included, to release 2.1's
+       load condition.
+     - ``make lp-bench-fails`` (eight damaged copies, five of which the
+       locked bench alone passes) and sign-off's mutant report, whose one
+       survivor, curve bank 0's test enable stuck at 1, fails the lock-step
+       gate check.
+   * - P-5
+     - The lock-step run elaborates both releases in one simulation, where
+       every module name is defined twice, so it either fails or keeps one
+       definition and compares the design with itself.
+     - ``make lp-reference`` renames release 2.1's copy with the prefix
+       ``r21_`` and stops on any name it missed. The comparison is shown
+       failing on a copy with one output bit inverted in one cycle.
+     - ``make lp-reference-fails`` and the inverted-bit copies of ``make
+       lp-bench-fails``.

@@ -720,3 +720,13 @@ register, rule and latency of this document holds as for release 1.1, and
 and needs no change. Only the scan chains differ: the sixteen ``pclk`` chains have
 530 flops (chain 15 has 531), the ``cfg_clk`` chain has 91, and only chains
 15 and 16 invert their data.
+
+The 8K block at reduced power (release 4.0)
+-------------------------------------------
+
+Release 4.0 is release 2.1 with the SRAM clocks and nine register groups
+gated. Every port, register, rule and latency of this document holds as for
+release 2.1, and ``ID`` reads 0x5344_4D13, so software cannot tell the two
+apart and needs no change. Only the scan chains differ: the sixteen ``pclk``
+chains have 616 or 617 flops and the ``cfg_clk`` chain 91, as in release 2.1,
+but chains 2, 4, 6, 9, 11, 13, 15 and 16 invert their data.

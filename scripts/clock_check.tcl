@@ -86,6 +86,30 @@ foreach corner {ss ff} {
     }
 }
 
+# Gated SRAM clock pins (SRAM_GATES, where a design gates them)
+# Each macro's clock arrival and edge at SS, beside its gate's clock pin, since the
+# gated net runs the length of a pin channel.
+if {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES) ne ""} {
+    puts "Gated SRAM clocks at SS (ps)"
+    puts [format "%-32s  %-30s  %8s  %8s  %8s" SRAM Gate "Gate CLK" Arrival Slew]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [get_pins [$inst getName]/clk]
+        set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        foreach {name target} [list gate [get_pins [get_full_name $gate]/CLK] macro $pin] {
+            with_output_to_variable text [list report_arrival -scene ss -digits 3 $target]
+            if {![regexp {\(pclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                puts "no pclk arrival at [get_full_name $target]"
+                incr failures
+                set late 0.0
+            }
+            set arrival($name) $late
+        }
+        set slew [get_property $pin slew_max_rise]
+        puts [format "%-32s  %-30s  %8.1f  %8.1f  %8.1f" [$inst getName] [get_full_name $gate] $arrival(gate) $arrival(macro) $slew]
+    }
+}
+
 if {$failures} {
     puts "clock check: $failures misses"
     exit 1

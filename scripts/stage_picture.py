@@ -421,7 +421,7 @@ PALETTE = [0xcab2d6, 0x6a3d9a, 0xa6cee3, 0x1f78b4, 0x80cdc1, 0x01665e, 0xb2df8a,
 NO_STAGE = 0xdcdcdc
 
 
-def draw(path, width, die, instances, stages, stage_of, rows, title, mark_slvt=False):
+def draw(path, width, die, instances, stages, stage_of, rows, title, mark_slvt=False, mark_gates=None):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -460,6 +460,14 @@ def draw(path, width, die, instances, stages, stage_of, rows, title, mark_slvt=F
             top.shapes(layer("slvt")).insert(
                 box(instance.x, instance.y, instance.x + instance.width, instance.y + instance.height))
 
+    # Marked clock gates: a ring around each, since the cells are a few um wide
+    if mark_gates:
+        for instance in instances.values():
+            if instance.placed and mark_gates.search(instance.name):
+                x = instance.x + instance.width / 2
+                y = instance.y + instance.height / 2
+                top.shapes(layer("gates")).insert(box(x - unit * 1.2, y - unit * 1.2, x + unit * 1.2, y + unit * 1.2))
+
     # Outline and SRAMs
     top.shapes(layer("outline")).insert(box(*die))
     for instance in instances.values():
@@ -496,6 +504,9 @@ def draw(path, width, die, instances, stages, stage_of, rows, title, mark_slvt=F
     if mark_slvt:
         layer("slvt")
         entries.append(("slvt", "SLVT cell"))
+    if mark_gates:
+        layer("gates")
+        entries.append(("gates", "new gate"))
     step = die_height / len(entries)
     for index, (key, label) in enumerate(entries):
         y = die[3] - (index + 1) * step
@@ -531,6 +542,8 @@ def draw(path, width, die, instances, stages, stage_of, rows, title, mark_slvt=F
     if mark_slvt:
         show("slvt", 0x000000, 0x000000)
     show("macro", 0xf2f2f2, 0x000000, frame_width=2)
+    if mark_gates:
+        show("gates", 0xffffff, 0x000000, solid=False, frame_width=3)
     show("outline", 0x000000, 0x000000, solid=False, frame_width=1)
     show("text", 0x000000, 0x000000)
     view.max_hier()
@@ -549,6 +562,7 @@ def main():
     parser.add_argument("--title", default="", help="line above the die")
     parser.add_argument("--lane", type=int, help="colour only the cells of this lane's units (g_lane[N])")
     parser.add_argument("--mark-slvt", action="store_true", help="draw SLVT cells in black, over their stage")
+    parser.add_argument("--mark-gates", help="draw a ring around each cell whose name matches this expression")
     args = parser.parse_args()
 
     try:
@@ -578,7 +592,12 @@ def main():
     print()
     print_units(unit_table(stage_of, unit_of, instances))
     if args.png:
-        width, height = draw(args.png, args.width, die, instances, stages, stage_of, rows, args.title, args.mark_slvt)
+        marked = re.compile(args.mark_gates) if args.mark_gates else None
+        if marked and not any(marked.search(name) for name in instances):
+            print(f"stage picture: no cell matches {args.mark_gates}", file=sys.stderr)
+            return 1
+        width, height = draw(args.png, args.width, die, instances, stages, stage_of, rows, args.title, args.mark_slvt,
+                             marked)
         print(f"\nPicture {args.png}, {width} x {height} px")
     return 0
 

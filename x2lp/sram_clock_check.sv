@@ -5,9 +5,9 @@
 // macro models still build alone, as sign-off's macro check builds them.
 package sram_clock_reference;
 
-  logic pclk = 1'b0;
-  logic prst_n = 1'b1;
-  logic scan_en = 1'b0;
+  logic pclk;
+  logic prst_n;
+  logic scan_en;
 
 endpackage
 
@@ -17,7 +17,9 @@ module sram_clock_probe (
   input wire scan_en
 );
 
-  always_comb begin
+  // A package variable that always_comb or a continuous assignment writes wakes
+  // no process in Verilator, so the copy is made by an event-driven process.
+  always @(pclk or prst_n or scan_en) begin
     sram_clock_reference::pclk = pclk;
     sram_clock_reference::prst_n = prst_n;
     sram_clock_reference::scan_en = scan_en;

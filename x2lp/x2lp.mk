@@ -345,3 +345,17 @@ lp-early-power: $(LP_DESIGN_JSON) cd-source
 # The estimate must stop on the placed layout's activity with nets taken out
 lp-early-power-fails: $(LP_DESIGN_JSON)
 	@$(LP_MAKE) early-power-fails EARLY_DB=$(LP_EARLY_PLACED) EARLY_DIR=$(LP_EARLY_DIR)/placed
+
+# The routed layout's cells by pipeline stage, SLVT cells marked and a ring around each
+# new clock gate, with the table of stages and their SLVT share
+LP_NEW_GATES := u_cg\.u_icg$$|u_cg_(read|done_[0-2]|ahead|second|columns|min|max)\.u_icg$$
+.PHONY: lp-picture
+lp-picture: $(LP_DESIGN_JSON)
+	@$(LP_MAKE) eco
+	@NETLIST_DB=$(LP_BUILD)/10_eco.odb NETLIST_V=$(abspath $(LP_BUILD)/routed_stages.v) \
+	  $(call run_pnr,scripts/equivalence_netlist.tcl,$(LP_BUILD)/logs/routed_stages_netlist.log)
+	@$(call stage_picture,$(LP_BUILD)/10_eco.def,$(LP_BUILD)/routed_stages.v) --mark-slvt --mark-gates '$(LP_NEW_GATES)' \
+	  --png $(LP_BUILD)/stage_columns.png \
+	  --title "sokcho_dm_x2 at reduced power, routed: cells by pipeline stage, SLVT in black, new gates ringed" \
+	  > $(LP_BUILD)/stage_columns.txt
+	@sed -n '1,/^$$/p;/^Stage  Registers/,/^All/p' $(LP_BUILD)/stage_columns.txt
