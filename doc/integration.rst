@@ -670,3 +670,59 @@ abstract to release 1.1's in size, pins and pin layers.
    * - Views
      - every view is new: GDS, LEF, netlist, SPEF, both SDCs and the four
        timing models
+
+Release 4.0: the 8K block at reduced power (``sokcho_dm_x2``)
+-------------------------------------------------------------
+
+Release 4.0 is release 2.1's block with the SRAM clocks and nine register
+groups gated, for the 8K60 SoC's 35 mW budget. The cell name, ports, ``ID``
+(0x5344_4D13), function in ``func`` cycle for cycle, latency, budgets,
+outline and pins are release 2.1's, so the block drops into release 2.1's
+place in the 8K top and software sees no difference. It is laid out from
+source, so every view is its own. ``make lp-handoff`` writes the views into
+``build/x2_lp/handoff/``, checks them as release 2.1's are, and holds the
+abstract to release 2.1's in size, pins and pin layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 4.0 against release 2.1
+   * - Power
+     - 31.2 mW by sign-off's figure on the workload, against 46.7 mW. As
+       for every release, the figure counts each SRAM by its Liberty view
+       and by the plan's fixed 2 mW. The views now charge only the cycles
+       that read or write a macro, 1.4 mW for all five against 15.8 mW;
+       the standard cells draw 19.8 mW against 20.9 mW. On silicon the
+       SRAMs' saving follows the vendor's energy for a cycle without
+       ``ce_in``, which the view does not model.
+   * - Clock gates
+     - one ICGx8DC before each SRAM's clock pin, enabled by the registered
+       chip enable that drives its ``ce_in``, fixed just outside the
+       macro's pin channel; nine ICGx1 on register groups of the local
+       detail and the statistics. Every gate's test enable is ``scan_en``.
+   * - Mean pclk arrival at the registers
+     - 215.7 ps at SS and 126.6 ps at FF, against release 2.1's 212.7 and
+       124.6 ps (``make lp-clock-check``). The top balances the compositor
+       and the panel block to the new figure, 3.0 ps later at SS and 2.0 ps
+       later at FF than release 2.1's.
+   * - SRAM clock arrival at SS
+     - 236.5 ps at the block sums' macro and 262 to 272 ps at the mean
+       rows', behind their gates; the mean rows' gated nets run the 42 um
+       of their channels (edges of 63 to 66 ps)
+   * - Timing models
+     - new, for both modes at SS and FF, each within 3 ps of the block
+       timed flat at every port
+   * - Scan chains
+     - the sixteen ``pclk`` chains have 616 or 617 flops and the
+       ``cfg_clk`` chain 91, as in release 2.1, but chains 2, 4, 6, 9, 11,
+       13, 15 and 16 invert their data (3, 4, 5, 6, 9, 12, 15 and 16 in
+       release 2.1). The test patterns are the base's own.
+   * - Spares
+     - 155 cells, placed as on release 2.0: 16 ``SDFHx1`` and 64 gates
+       beside the register file and thirteen four-gate clusters, listed with
+       their places in ``sokcho_dm_x2_spares.txt``. None is used.
+   * - Views
+     - every view is new: GDS, LEF, netlist, SPEF, both SDCs and the four
+       timing models

@@ -18,6 +18,7 @@ RELEASES = [
     ("2.0", "sokcho_dm_x2"),
     ("2.1", "sokcho_dm_x2_eco1"),
     ("3.0", "sokcho_dm_1g25"),
+    ("4.0", "sokcho_dm_x2_lp"),
 ]
 TOLERANCE_MW = 0.01
 ROOT = Path(__file__).resolve().parent.parent
