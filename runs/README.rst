@@ -283,6 +283,50 @@ reached.
      - 44,904
      - 6,923 + 4,213 SRAM
      - Release 3.0: all five configurations SIGNOFF PASS with the release bars, own checks on all five layouts, hand-off checks
+   * - Low-power base, trial
+     - d2681d2
+     - placement
+     - +66.8
+     - 0
+     - -
+     - -
+     - -
+     - 59,986
+     - 8,816 + 4,213 SRAM
+     - ``x2_lp.rst``: nine register gates and five SRAM gates, every clock gating check met at SS and FF
+   * - Low-power base, SRAM gates as tree sinks
+     - before daafa41
+     - routed (flow)
+     - +43.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - -
+     - -
+     - ``x2_lp.rst``: mean SS register arrival 227.3 ps, 14.6 ps over release 2.1's, the root drawn 21 um north
+   * - Low-power base, ICGx1 SRAM gates joined after the tree
+     - before daafa41
+     - routed (flow)
+     - +33.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - -
+     - -
+     - ``x2_lp.rst``: mean within 4 ps, but the mean row macros clocked at 404.8 ps with a 411 ps edge
+   * - Low-power base
+     - b9bf664 (layout of daafa41)
+     - sign-off
+     - +52.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 62,514
+     - 9,108 + 4,213 SRAM
+     - ``x2_lp.rst``: 31.20 mW; every check passes but ``macros`` (the SRAM checker's upward name) and ``record``
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage

@@ -57,13 +57,22 @@ Sign-off's design check failed on that::
 
 We moved the checker into the macro models' file list of
 ``signoff/sokcho_dm_x2_lp.toml``, and the design description no longer adds
-it to the bench. Sign-off elaborates the models with the RTL alone, where the
-bench's names do not exist, so the checker reads ``pclk``, ``prst_n`` and
-``scan_en`` by an upward name (``sokcho_dm_x2.pclk``). That name resolves at RTL,
-in the flattened copy of the mutant runs and on the synthesized netlist, as the
-count lines below show. Verilator 5.046 ignores a bind whose target module is
-absent without a word, so every run must print one line per macro, and
-``make lp-bench`` fails a run that lacks one.
+it to the bench. The checker first read ``pclk``, ``prst_n`` and ``scan_en``
+by an upward name (``sokcho_dm_x2.pclk``), which resolves at RTL, in the
+flattened copy of the mutant runs and on the synthesized netlist. Sign-off's
+macro check, however, builds the models alone, where no top exists, and
+failed on that name (``Can't find definition of scope/variable:
+'sokcho_dm_x2'``). At 0c2c93f a probe bound into the top copies the three
+pins into a package that the checker reads. The copy is made by an
+event-driven process, since Verilator woke no process on a package variable
+that ``always_comb`` wrote, and sign-off's bench then judged no cycle. With
+that checker, sign-off's ``design``, ``macros``, ``bench``, ``gatesim``,
+``coverage`` and ``mutants`` checks passed on the base's layout, each run
+printing its five macro lines (workload: ``52695 cycles judged, 5040
+enabled, 5040 macro clock edges, 0 failed`` for the block sums). Verilator
+5.046 ignores a bind whose target module is absent without a word, so every
+run must print one line per macro, and ``make lp-bench`` fails a run that
+lacks one.
 
 Results
 -------
