@@ -66,7 +66,9 @@ scan-sim-fails: scan-chains
 # output of a full adder open where nothing reads it, which Verilator would stop on.
 VERILATOR_CMD = verilator --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
 	--x-initial unique --x-assign unique -Wno-SPECIFYIGN -Wno-PINMISSING -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
-VERILATOR_CELL_MODELS = $(COMBINATIONAL_MODELS) tb/models/asap7_sequential_cells.v
+# A design with cells that those models lack names its own (VERILATOR_EXTRA_MODELS).
+VERILATOR_EXTRA_MODELS ?=
+VERILATOR_CELL_MODELS = $(COMBINATIONAL_MODELS) tb/models/asap7_sequential_cells.v $(VERILATOR_EXTRA_MODELS)
 
 # $(call run_scan_verilator,NETLIST,DIR)
 run_scan_verilator = rm -rf $(2)/obj && mkdir -p $(2) && \
