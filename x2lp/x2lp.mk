@@ -89,9 +89,10 @@ lp-%: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt FORCE
 
 # Sign-off of the base from its own build folder: the layout to GDS, its feed points
 # held to the committed ones, the sign-off command, then the project's own checks on
-# its layout
+# its layout. Release 2.1's routed layout comes first, since the frozen table of the
+# base's configuration compares with it.
 LP_STEPS = clock-check $(SIGNOFF_STEPS)
-lp-signoff: $(LP_DESIGN_JSON)
+lp-signoff: $(LP_DESIGN_JSON) cd-layout
 	@$(LP_MAKE) final power-sources
 	@sed -n '/^\[power\]/,$$p' signoff/sokcho_dm_x2_lp.power_sources.toml | cmp -s - $(LP_BUILD)/power_sources.toml \
 	  || { echo "signoff/sokcho_dm_x2_lp.power_sources.toml differs from the base's feed points: make lp-power-sources and copy it"; exit 1; }
