@@ -235,12 +235,15 @@ Every measured power figure in these notes and in the README is sign-off's
 figure for its configuration on the workload. It counts each SRAM by both
 its own Liberty view and the fixed 2 mW for each SRAM of the plan (Power).
 The view charges 1.345 pJ on every edge of the SRAM's clock pin, enabled or
-not, so almost all of its 3.2 mW (3.5 mW at 1.25 GHz) is clock power. The table below splits each release's figure, in mW. It was
-printed by ``scripts/power_split.py`` from sign-off's power report by
-instance and ``report.json`` of each configuration in the release 3.0 run
+not, so almost all of its 3.2 mW (3.5 mW at 1.25 GHz) is clock power.
+Release 4.0 clocks each SRAM only in the cycles that read or write it, so its
+views draw 0.19 to 0.42 mW. The table below splits each release's figure, in
+mW. It was printed by ``scripts/power_split.py`` from sign-off's power report
+by instance and ``report.json`` of each configuration in the release 4.0 run
 (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone at
-36a85cf), and the script checks that the three parts add up to each
-``power_mw`` within 0.01 mW.
+b02cd9a), and the script checks that the three parts add up to each
+``power_mw`` within 0.01 mW. The five earlier releases gave the same split in
+the release 3.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +285,12 @@ instance and ``report.json`` of each configuration in the release 3.0 run
      - 3.49 to 3.50
      - 5 x 2 = 10.0
      - 12.9
+   * - 4.0
+     - 31.2
+     - 1.4
+     - 0.19 to 0.42
+     - 5 x 2 = 10.0
+     - 19.8
 
 Clocks and port budgets
 -----------------------

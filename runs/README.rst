@@ -327,6 +327,28 @@ reached.
      - 62,514
      - 9,108 + 4,213 SRAM
      - ``x2_lp.rst``: 31.20 mW; every check passes but ``macros`` (the SRAM checker's upward name) and ``record``
+   * - release 4.0, all six configurations
+     - b02cd9a
+     - sign-off
+     - +52.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 62,514
+     - 9,108 + 4,213 SRAM
+     - ``release_4.0.rst``: all six SIGNOFF PASS with the release bars, the five earlier DEFs as recorded, hand-off checks; own checks pass but the base's Verilator scan shift (no ICGx8DC model)
+   * - release 4.0
+     - 8295162
+     - sign-off
+     - +52.5
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 62,514
+     - 9,108 + 4,213 SRAM
+     - ``release_4.0.rst``: the base's SIGNOFF PASS with the release bars, all 11 own checks, hand-off checks, the same routed DEF
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage

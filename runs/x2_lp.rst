@@ -114,8 +114,9 @@ Trial before routing
 --------------------
 
 Placed at SS with scan flops, clock gates, OCV and uncertainty in (ideal
-clocks, ``make lp-trial``), the worst setup slack is +66.8 ps at stage 8,
-within 5% of the period. The clock gating checks all pass, the tightest
+clocks, ``make lp-trial`` at 8295162), the worst setup slack is +67.2 ps at
+stage 1 of lane 0, within 5% of the period (+66.8 ps at stage 8 on the first
+placement at d2681d2, before the SRAM gates became ICGx8DC). The clock gating checks all pass, the tightest
 being the statistics' gates, whose enables compare the beat's extremes:
 
 .. code-block:: text

@@ -14,9 +14,12 @@ Release 2.1 adds a commit-done interrupt to it by a change of metal and vias
 alone, made from the spare cells that release 2.0 carries. Release 3.0 is the
 one-lane block at 1.25 GHz, 1.25 Gpixel/s for the 4K120 products that use the
 CTA-861 timing, built from source as a drop-in for release 1.1 in about
-44,900 placed cells.
+44,900 placed cells. Release 4.0 is the two-lane block at reduced power: its
+SRAM clocks and nine register groups are gated, which brings it from 46.7 to
+31.2 mW on the workload as a drop-in for release 2.1, built from source in
+about 62,500 placed cells.
 
-![Routed layout of release 3.0: the SRAMs named, standard cells coloured by pipeline stage with a legend, the x range of each stage below the die, and SLVT cells in black (there are none)](runs/1g25_layout.png)
+![Routed layout of release 4.0: the SRAMs named, standard cells coloured by pipeline stage with a legend, the x range of each stage below the die, SLVT cells in black (there are none), and a ring around each of the fourteen new clock gates, five of them at the SRAM pin channels](runs/x2_lp_layout.png)
 
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
@@ -29,6 +32,7 @@ records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 4.0 | 8295162 | The two-lane block at reduced power: release 2.1's function, ports, `ID`, outline and pins with its SRAM clocks and nine register groups gated, a new base built from source | `runs/release_4.0.rst`, `runs/x2_lp.rst` |
 | 3.0 | 36a85cf | The 1.25 GHz grade of the one-lane block: release 1.1's function, ports, `ID`, outline and pins at a pclk of 800 ps, a new base built from source | `runs/release_3.0.rst`, `runs/speed_grade_1g25.rst` |
 | 2.1 | 9a1f7e3 | Release 2.0 with `COMMIT_DONE` (`STATUS[9]`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13), a metal-only ECO on 17 of its spare cells | `runs/release_2.1.rst`, `runs/x2_commit_done.rst` |
 | 2.0 | a649467 (tag `v2.0`) | The two-lane derivative `sokcho_dm_x2` for 8K60: release 1.1's function at two lanes, `ID` 0x5344_4D12, a new base with its own outline, floorplan and spare cells | `runs/release_2.0.rst`, `runs/x2_derivative.rst` |
@@ -69,7 +73,16 @@ is `f7c66bbab9cf...`. From a clean clone at the release 3.0 commit (36a85cf),
 configurations in 110 minutes, every own check passes on all five layouts,
 the hand-off views of all five pass their checks, the four earlier releases
 rebuild to their recorded routed DEFs, and release 3.0's routed DEF is
-`decd2b9d49ff...` (`runs/release_3.0.rst`).
+`decd2b9d49ff...` (`runs/release_3.0.rst`). From a clean clone at b02cd9a,
+`make signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS** for all six
+configurations in 119 minutes, the five earlier releases rebuild to their
+recorded routed DEFs, and the hand-off views of all six pass their checks.
+Every own check passed on the five earlier layouts, and on release 4.0's all
+but the scan shift in Verilator, whose cell models lacked the SRAM gates'
+ICGx8DC. The release 4.0 commit (8295162) adds that model; from a clean
+clone of it, `make lp-signoff SIGNOFF_ARGS=--release` gives **SIGNOFF PASS**
+and every own check passes on release 4.0's layout, whose routed DEF is
+`fd1107195123...` as at b02cd9a (`runs/release_4.0.rst`).
 
 Release 2.1 is the ECO in `eco/commit_done/`: patches of the derivative's
 RTL, model, bench and case generator, applied after release 2.0's to a copy
@@ -80,6 +93,19 @@ derivative's locked limits and feed points, a frozen table that keeps
 release 2.0's ports, pins, outline, placement, clock tree (but the two new
 sinks) and base layers, and goals of zero cells added, removed, resized or
 moved and at most 417 nets rerouted.
+
+Release 4.0 is built from release 2.1's source (release 1.0's RTL, model,
+bench and case generator with the patches of releases 1.1, 2.0 and 2.1) with
+its own patch (`x2lp/rtl.patch`), applied to a copy under `build/x2_lp/`, and
+`x2lp/x2lp.mk` runs every step of this Makefile on that folder with the
+derivative's settings, release 2.1's pins from `x2lp/pins.txt`, the five SRAM
+gates fixed at their pin channels and the port hold repair of release 3.0
+(plan, Release 4.0). Its configuration is `signoff/sokcho_dm_x2_lp.toml`,
+which includes the specification's limits for the base and its own feed
+points, holds the latency at 15 cycles, keeps release 2.1's ports, pins, pin
+order and outline by a frozen table against release 2.1's routed DEF, and
+carries the SRAM clock checker with the macro models, so that sign-off's
+bench, gate-level and mutant runs hold each macro's clock to its `ce_in`.
 
 Release 3.0 is built from release 1.0's RTL, model, bench and case generator
 with release 1.1's patches, applied to a copy under `build/1g25/`, and
@@ -94,6 +120,36 @@ holds the latency at 15 cycles and keeps release 1.1's ports, pins, pin order
 and outline by a frozen table against release 1.1's routed DEF.
 
 ## Targets and results
+
+### Release 4.0, the 8K block at reduced power
+
+The figures below come from the release 4.0 runs from clean clones at
+b02cd9a (all six configurations **SIGNOFF PASS** with the release bars) and at
+the release commit 8295162 (the base's sign-off and own checks), which gave
+the same layout and figures, and from the checks on that layout
+(`runs/release_4.0.rst`, `runs/x2_lp.rst`).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Power on the workload | at most 35.0 mW, each SRAM counted by its view and 2 mW | 31.20 mW: SRAM views 1.37, fixed 10.00, standard cells 19.84 (release 2.1: 46.70) | sign-off `power`, `make power-groups`, 8295162 |
+| Static IR drop | at most 3% per rail | 0.81% (5.6 mV) | sign-off, 8295162 |
+| Function | release 2.1's bench unchanged on the base's RTL and netlists | all twelve runs and 24 gate-level items pass | sign-off `bench`, `gatesim`, 8295162 |
+| Cycle for cycle with release 2.1 | every output port in every cycle | no difference in any of the twelve runs (124,080 edges in the workload); the synthesized netlist EQUIVALENT to release 2.1's RTL, gates read as enables | `make lp-bench`, `make lp-equivalence-release-2.1`, 8295162 |
+| SRAM clock gates | an edge in exactly the `func` cycles with `ce_in` high | five macros, no failure at RTL, on both netlists and in the mutant runs; a late enable and a tied test enable fail | sign-off `bench`, `gatesim`, `mutants`, `make lp-bench-fails`, 8295162 |
+| Register clock gates | each group loads in exactly release 2.1's cycles | all 16 gates (9 new, 7 older), no failure; a late enable and a tied test enable fail | `make lp-bench`, `make lp-bench-fails`, 8295162 |
+| Setup at 0.889 ns (SS, OCV 5%) | no violation | +52.5 ps (TT +218.4, FF +267.9) | sign-off, 8295162 |
+| Hold (SS, TT, FF) | no violation | +20.9, +10.6, +7.9 ps | sign-off, 8295162 |
+| Placed timing before routing | within 5% of the period (-44 ps) | +67.2 ps at SS, stage 1 of lane 0 worst | `make lp-trial`, 8295162 |
+| Clock gating checks | no violation | placed +119.1 ps setup at SS; routed +73.2 ps setup at SS, +60.2 ps hold at FF | `make lp-trial`, `make lp-gate-checks`, 8295162 |
+| Per-stage routed setup spread, each lane | within 120 ps of the worst | 75.0 ps (stage 5, lane 1) | `make lp-routed-slack`, 8295162 |
+| SLVT share | at most 35% of cells, by repair only | 0% in every stage | `make lp-picture`, 8295162 |
+| pclk insertion and skew | 350 ps and 80 ps at SS, registers and gated SRAM pins | 272 ps and 55 ps at SS, 164 ps and 35 ps at FF | `make lp-clock-check`, 8295162 |
+| Mean pclk arrival at the registers | release 2.1's 212.7 ps within 10 ps at SS | 215.7 ps (+3.0) at SS, 126.6 ps (+2.0) at FF | `make lp-clock-check`, 8295162 |
+| Outline, pins | release 2.1's die, pins, pin order | 220.32 x 111.24 um, frozen check passes; abstract equal to release 2.1's in size, pins and layers | sign-off `frozen`, `make lp-handoff`, 8295162 |
+| Placed cells | at most 100,000 | 62,514, of them 155 spares | sign-off, 8295162 |
+| Coverage, mutants | at least release 2.1's (99.7% and 98.8%; 29 of 30, 20 of 20) | 99.7% and 98.77% (the same five branches uncovered, of 405 in place of 422); 29 of 30, 20 of 20 | sign-off, 8295162 |
+| Scan chains | 16 on pclk within one flop, 1 on cfg_clk | 616 or 617 and 91; 17 of 17 shift clean in both simulators | `make lp-signoff`, 8295162 |
+| Hand-off views | each checked against the block | models within 2.9 ps of flat timing | `make lp-handoff`, 8295162 |
 
 ### Release 3.0, the 1.25 GHz grade
 
@@ -211,8 +267,9 @@ own Liberty view and the specification's fixed 2 mW. The view charges a
 fixed energy at its clock pin on every clock edge, which makes almost all of
 its 3.2 mW an SRAM (3.5 mW at 1.25 GHz). Of release 1.1's 36.9 mW, the five
 views take 15.8 mW, the fixed figures 10 mW and the standard cells 11.1 mW.
-The integration notes (Outline, pins and supply) split the figure of every
-release in the same way, from the release 3.0 run.
+Release 4.0 gates each SRAM's clock by its chip enable, so its five views
+draw 1.4 mW. The integration notes (Outline, pins and supply) split the
+figure of every release in the same way, from the release 4.0 run.
 
 ## Test command
 
@@ -242,12 +299,19 @@ function checks on its copy, its flow through placement with the gates and
 their failing case, the floorplan check with its failing cases (a mirrored
 SRAM, and standard cells grown past the utilization band), the early
 sign-off run, the equivalence proof of its placed netlist, and the
-comparison of its SDCs with release 1.0's with its failing case. The
-derivative's steps, release 2.1's bench and the grade's steps run beside
-release 1.x's, since they build in folders of their own. It ends with a line
-`N passed, N failed` over 40 steps. At 36a85cf, before the SDC comparison's
-two steps, its 38 steps gave 38 passed, 0 failed in 28.0 minutes on a clean
-clone with an empty `HOME`, beside the release run.
+comparison of its SDCs with release 1.0's with its failing case. For
+release 4.0 it runs the base's bench with the SRAM clock checker and the
+lock-step comparison against release 2.1's renamed RTL, their damaged copies
+and the rename's failing case, sign-off's function checks on its copy, its
+flow through placement with the gates and their failing case, the floorplan
+check with its failing cases (a mirrored SRAM, a lane's pins moved, and an
+SRAM gate moved into its channel), the early sign-off run and the
+equivalence proof of its placed netlist. The derivative's steps, release
+2.1's bench, the grade's steps and the base's steps run beside release
+1.x's, since they build in folders of their own. It ends with a line
+`N passed, N failed` over 50 steps. At the release 4.0 commit 8295162 they
+gave 50 passed, 0 failed in 18.1 minutes on a clean clone with an empty
+`HOME` (24.1 minutes at b02cd9a, beside a release run).
 `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
@@ -262,9 +326,13 @@ its configuration, the same checks on its layout, the spare check and the
 mask comparison, each with its failing case (`make cd-signoff` alone, 32
 minutes at 1c62e93), and then for release 3.0: the grade's flow to GDS, its
 configuration and the same checks on its layout, with the clock check holding
-the mean pclk arrival to release 1.1's (`make 1g25-signoff` alone). The four
-configurations took 129 minutes in the release 2.1 run at 9a1f7e3, and all
-five took 110 minutes in the release 3.0 run at 36a85cf, on 8 threads. Such times vary by machine: a review run of release
+the mean pclk arrival to release 1.1's (`make 1g25-signoff` alone), and then
+for release 4.0: the base's flow to GDS, its configuration and the same checks
+on its layout, with the clock check holding the mean pclk arrival to release
+2.1's and tabling the gated SRAM clocks (`make lp-signoff` alone). The four
+configurations took 129 minutes in the release 2.1 run at 9a1f7e3, all five
+110 minutes in the release 3.0 run at 36a85cf, and all six 119 minutes in the
+release 4.0 run at b02cd9a, on 8 threads. Such times vary by machine: a review run of release
 1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
@@ -315,7 +383,17 @@ cases, any target of the Makefile runs on the grade as `make 1g25-TARGET`
 `make 1g25-trial`, `make 1g25-bench`, `make 1g25-function`,
 `make 1g25-signoff`, `make 1g25-handoff`, `make 1g25-picture`,
 `make 1g25-pin-places`, `make 1g25-check-utilization-fails` and
-`make 1g25-port-hold-reference-fails` are its own.
+`make 1g25-port-hold-reference-fails` are its own. For release 4.0,
+`make lp-source` applies the patches and writes the cases, any target of the
+Makefile runs on the base as `make lp-TARGET` (`lp-synth`, `lp-place`,
+`lp-final`, `lp-routed-slack`, `lp-clock-check`, `lp-worst-paths` and so on),
+and `make lp-load-shares`, `make lp-load-costs`, `make lp-trial`,
+`make lp-early-power`, `make lp-gate-checks`, `make lp-reference`,
+`make lp-bench`, `make lp-bench-fails`, `make lp-function`,
+`make lp-equivalence-release-2.1`, `make lp-check-gate-fails`,
+`make lp-signoff`, `make lp-handoff`, `make lp-picture` and
+`make lp-pin-places` are its own. `make power-groups POWER_SIGNOFF=build/signoff/NAME`
+splits a sign-off run's power by group.
 `make port-hold-reference` (`make x2-port-hold-reference`,
 `make 1g25-port-hold-reference`) prints the clock arrival that the port
 budgets count from, as sign-off and as the flow time it. A stage is rebuilt only when the content of its
@@ -377,7 +455,37 @@ review of its plan (S-1 to S-4) is closed as its table says, and Y-1 is
 closed for the grade: its flow derives the port hold margin from the layout
 itself.
 
+Release 4.0 adds the two-lane block at reduced power: the load shares that
+chose its gates, its patch with the SRAM and register clock gates, its build
+folder and make rules, release 2.1's pins and the fixed SRAM gates in its
+floorplan, the trial with the clock gating checks and an early power
+estimate, the proof against release 2.1's RTL, the SRAM clock checker in
+sign-off's runs and the lock-step run beside release 2.1's RTL with their
+damaged copies, the power by group of releases 2.1 and 4.0, a whole sign-off
+that passes with its own checks, and its hand-off views with the abstract
+held to release 2.1's. The review of its plan (P-1 to P-5) and of release 3.0
+(F-1, F-2) are closed as their tables say. The survivor carried since release
+1.0, curve bank 0's test enable stuck at 1, fails the base's lock-step gate
+check.
+
 Open and known weaknesses:
+
+- Release 4.0: the branch share of coverage is 98.77% against release 2.1's
+  98.82%. The same five branches stay uncovered, but the gated groups lost
+  their load-enable branches, so there are 405 in place of 422; the locked
+  bench cannot be changed to reach them.
+- Release 4.0: `make lp-port-hold-reference` finds the flow's reference
+  register 0.9 ps from sign-off's at SS and 0.8 ps at FF, over release 3.0's
+  0.5 ps bound, since the flow's session holds both corners and picks one
+  register for both. The hold margin covers the difference; sign-off's hold
+  from the input ports is +7.9 ps or more at FF.
+- Release 4.0: the SRAMs' saving (15.8 to 1.4 mW) is the macro view's, which
+  charges energy on every clock edge and none without; on silicon it follows
+  the vendor's energy for a cycle without `ce_in`.
+- Release 4.0: the lock-step run and the register gates' checks run in our own
+  simulator on the RTL only, not in sign-off's runs or on the netlists, and no
+  cycle in shift mode is judged. The mean ring's 256 capture flops, which load
+  in every cycle, stay ungated (plan, Release 4.0).
 
 - Release 3.0: the trial's column for the earlier release is release 1.0's
   placement, synthesized for 889 ps; release 1.1's RTL was not synthesized
@@ -413,6 +521,7 @@ Open and known weaknesses:
   file's inputs, since the interface gives it for `OUTPUT_STALL` alone.
 - One mutant survives: the test enable of curve bank 0's clock gate stuck at
   1. The bench's gate checker catches it in the RTL (`make bench-checks-fails`),
+  and on release 4.0 so does the lock-step gate check (`make lp-bench-fails`),
   but sign-off refuses a bench that binds into the design and runs its
   mutants on a flat netlist, so sign-off counts 29 of 30.
 - The bench's checkers (clock gating, the PQ encode index below 384, local
