@@ -490,6 +490,10 @@ Open and known weaknesses:
 - Release 3.0: the trial's column for the earlier release is release 1.0's
   placement, synthesized for 889 ps; release 1.1's RTL was not synthesized
   for 889 ps and placed on its own, since release 1.1 was an ECO.
+- Release 3.0: `make 1g25-signoff` run alone on a clean clone lacks release
+  1.1's routed layout, which the grade's frozen table compares with; `make
+  signoff` builds it first. `make lp-signoff` builds release 2.1's layout
+  itself.
 - Release 3.0: the port hold margin (2.6 ps on this layout) is derived at the
   routed repair from one session's arrivals; the hold difference that it
   covers was measured on this layout alone.
