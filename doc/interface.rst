@@ -730,3 +730,75 @@ release 2.1, and ``ID`` reads 0x5344_4D13, so software cannot tell the two
 apart and needs no change. Only the scan chains differ: the sixteen ``pclk``
 chains have 616 or 617 flops and the ``cfg_clk`` chain 91, as in release 2.1,
 but chains 2, 4, 6, 9, 11, 13, 15 and 16 invert their data.
+
+The 4K block with half-depth line memories (release 5.0)
+--------------------------------------------------------
+
+Release 5.0 is a block of its own, ``sokcho_dm_4k``, for the 4K products.
+Its line memories hold 3840 pixels, half of release 1.1's, and it is otherwise
+release 1.1: every port, clock, rule and latency of this document holds as for
+release 1.1, and ``ID`` reads 0x5344_4D02. Two registers differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 20 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x005
+     - ``LINE_WORDS``
+     - RO
+     - 0x0000_0078
+     - [7:0] depth of the line memories in 32-pixel words: 120. A write is
+       ignored and acknowledged.
+   * - 0x010
+     - ``GEOMETRY``
+     - RW shadow
+     - 0x021C_0078
+     - [7:0] width in 32-pixel words, 4 to 120. [25:16] height in 8-line
+       block rows, 1 to 540. A written value outside the range is stored as
+       the nearest limit.
+
+The width limit acts on the whole written field [7:0]: writes of 121, 128,
+240 and 255 all read back as 120 (3840 pixels), and writes of 0 to 3 read
+back as 4. A frame of 3840 pixels then runs with no geometry error. The
+reset geometry is 3840 x 4320 (120 words, 540 block rows).
+
+Software tells the line depth of any release by reading ``LINE_WORDS``. It
+reads 120 on release 5.0. Every earlier release has no register at 0x005 and
+reads zero there, and zero means 240 words (7680 pixels). ``ID`` cannot
+carry the depth, because ``ID[7:4]`` is the lane count less one and
+``ID[3:0]`` the map's revision, so ``ID`` alone does not tell release 5.0
+from release 1.1 or 3.0.
+
+.. list-table:: Line depth by release
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Release
+     - ``ID``
+     - ``LINE_WORDS``
+     - Widest line
+   * - 1.0
+     - 0x5344_4D01
+     - 0 (240)
+     - 7680 pixels
+   * - 1.1, 3.0
+     - 0x5344_4D02
+     - 0 (240)
+     - 7680 pixels
+   * - 2.0
+     - 0x5344_4D12
+     - 0 (240)
+     - 7680 pixels
+   * - 2.1, 4.0
+     - 0x5344_4D13
+     - 0 (240)
+     - 7680 pixels
+   * - 5.0
+     - 0x5344_4D02
+     - 120
+     - 3840 pixels
