@@ -13,16 +13,18 @@ foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
 
 # Every flop must map to DFFHQNx1..x3, whose scan twin is SDFHx1..x3.
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
 
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
-read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+foreach macro $::env(SRAM_MACROS) {
+    read_lef $::env(PLATFORM_DIR)/lef/$macro.lef
+}
 
 set parameter_options {}
 foreach parameter $parameters {

@@ -20,7 +20,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # $(call run_synth,OUT_DIR,LOG): the netlist with its stages, then the reference for eqcheck
 # The reference leaves scan_out out, since eqcheck compares the functional mode only.
 LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
-SRAM_LIBERTY = $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
+SRAM_LIBERTY = $(addprefix $(LIBERTY_DIR)/,$(addsuffix .lib,$(SRAM_MACROS)))
 # The top is TOP, with the parameters SYNTH_PARAMETERS (NAME=VALUE words, none for a top without any).
 run_synth = $(SYNTH_CMD) tools/synth.tcl $(1) $(TOP) "$(SYNTH_PARAMETERS)" $(THREADS) $(SDC_FUNC) $(RTL_FILES) > $(2) 2>&1 \
 	&& mkdir -p $(1)/reference \
