@@ -11,7 +11,7 @@ KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_
 COMBINATIONAL_MODELS = $(addprefix -v $(KIT_MODELS), \
 	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
 CELL_MODELS = $(COMBINATIONAL_MODELS) -v $(KIT_MODELS)SEQ_RVT_TT_220101.v
-SRAM_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+SRAM_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(SRAM_MACROS)))
 # Netlist benches, which instantiate the top by name
 SCAN_TB ?= tb/scan_shift_tb.sv
 RESET_TB ?= tb/reset_known_tb.sv
