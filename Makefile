@@ -23,6 +23,10 @@ export BUILD_DIR := $(BUILD)
 export DESIGN_TOP := $(TOP)
 export SDC_FUNC SDC_SHIFT
 
+# The kit's SRAM macros that the design holds, whose views every stage reads
+SRAM_MACROS ?= fakeram_256x128 fakeram_256x64
+export SRAM_MACROS
+
 include tools/tools.mk
 include tools/sim.mk
 include ci.mk
@@ -213,6 +217,10 @@ export CLOCK_MEAN_REFERENCE
 # SRAM clock gates that the floorplan check expects at the pin channels' mouths, where a design has them
 SRAM_GATES ?=
 export SRAM_GATES
+
+# The macro check of a design whose floorplan is not release 1.0's
+MACRO_CHECK ?=
+export MACRO_CHECK
 
 # A flow that reads its SDC again on the extracted layout, and the bound that holds its
 # port reference to sign-off's, where a design has them
@@ -411,8 +419,8 @@ $(ROUTED).png: $(ROUTED).odb
 	@PICTURE_DEF=$(ROUTED).def PICTURE_PNG=$(abspath $@) $(call run_picture,scripts/layout_picture.tcl,$(LOGS)/picture.log)
 
 # Placed cells coloured by pipeline stage, with each stage's centroid and x range
-STAGE_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-	fakeram_256x128.lef fakeram_256x64.lef)
+STAGE_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(addsuffix .lef,$(SRAM_MACROS)))
 stage_picture = python3 scripts/stage_picture.py --def $(1) --netlist $(2) $(addprefix --lef ,$(STAGE_LEF))
 
 # The placed netlist comes from the equivalence script, which drops the scan outputs;

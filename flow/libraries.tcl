@@ -21,8 +21,9 @@ foreach corner $library_corners {
         read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     # The SRAMs have a typical view only, which serves both corners.
-    read_liberty {*}$corner_option $lib_dir/fakeram_256x128.lib
-    read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+    foreach macro $::env(SRAM_MACROS) {
+        read_liberty {*}$corner_option $lib_dir/$macro.lib
+    }
 }
 
 # Flops without a scan twin, latches, the platform's congested cells and SLVT.

@@ -22,9 +22,7 @@ config.lef_files = [
     os.path.join(lef_dir, "asap7_tech_1x_201209.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(lef_dir, "fakeram_256x128.lef"),
-    os.path.join(lef_dir, "fakeram_256x64.lef"),
-]
+] + [os.path.join(lef_dir, macro + ".lef") for macro in os.environ["SRAM_MACROS"].split()]
 config.read_lef_with_def = False
 config.produce_placement_blockages = False
 config.produce_regions = False

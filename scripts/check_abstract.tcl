@@ -4,8 +4,9 @@ set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro $::env(SRAM_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 read_def $::env(RELEASE_DEF)
 read_lef -library $::env(ABSTRACT_LEF)
 set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "sokcho_dm"}]

@@ -12,8 +12,9 @@ set tolerance [expr {[info exists ::env(TIMING_TOLERANCE)] ? $::env(TIMING_TOLER
 # SDC's driving cells, and the SRAM views only give its derates something to name.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib.gz]
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
 read_liberty $::env(TIMING_MODEL)
 read_verilog $::env(CHECK_DIR)/${top}_check.v
 link_design ${top}_check

@@ -1,11 +1,12 @@
 # Damaged copy of the placed database, on which the flow gate must fail (CHECK_DB, DAMAGED_DB)
 
-# Mean SRAM 1 moves onto mean SRAM 0, and one logic cell loses its VDD pin.
+# Mean SRAM 1 moves onto mean SRAM 0, and one logic cell loses its VDD pin. The mean
+# SRAMs are the last macro of SRAM_MACROS.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set rams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend rams $inst }
+    if {[[$inst getMaster] getName] eq [lindex $::env(SRAM_MACROS) end]} { lappend rams $inst }
 }
 set rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams]
 set box [[lindex $rams 0] getBBox]

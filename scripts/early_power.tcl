@@ -11,8 +11,9 @@ foreach vt {RVT LVT SLVT} {
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_*.lib]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
 
 set tree [expr {[info exists ::env(EARLY_TREE)] && $::env(EARLY_TREE) ne "" && $::env(EARLY_TREE)}]
 if {$tree} {

@@ -17,7 +17,7 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"ICG")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
-SRAM = re.compile(r"fakeram_")
+SRAM = re.compile(r"fakeram")
 # Names that the flow's steps give the cells they add
 ORIGINS = [
     ("synthesized logic", re.compile(r"_\d+_$")),

@@ -50,7 +50,7 @@ def split(folder, config):
                 watts = float(row["total_w"])
             except (TypeError, ValueError):
                 sys.exit(f"{config}: unparsed row {row}")
-            if row["cell"].startswith("fakeram_"):
+            if row["cell"].startswith("fakeram"):
                 if row["cell"] not in fixed:
                     sys.exit(f"{config}: {row['cell']} has no fixed figure in its configuration")
                 views.append(watts * 1e3)
