@@ -35,6 +35,7 @@ include x2/x2.mk
 include eco/commit_done/commit_done.mk
 include 1g25/grade.mk
 include x2lp/x2lp.mk
+include 4k/4k.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
 	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
