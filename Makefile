@@ -38,7 +38,7 @@ include x2lp/x2lp.mk
 include 4k/4k.mk
 
 .PHONY: all synth floorplan scan-swap global-place scan-stitch place clock-tree global-route route eco gds final \
-	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
+	equivalence routed-equivalence ci-flow ci-flow-fails ci-equivalence ci-early check check-fails slack routed-slack port-hold-reference port-hold-reference-fails routed-slack-fails clock-check-fails routed-check corners clock-check power-sources \
 	picture stage-picture stage-picture-fails signoff handoff handoff-check handoff-check-fails worst-paths cell-growth \
 	power-groups power-groups-fails early-power early-power-fails \
 	exception-table exception-table-fails clean FORCE
@@ -189,9 +189,10 @@ check: $(BUILD)/6_place.odb
 
 # The same check must fail on a damaged copy, with these misses among others
 CHECK_FAILS_SAYS ?= "256x128 mirrored"
+DAMAGE_FLOORPLAN ?= scripts/damage_floorplan.tcl
 check-fails: $(BUILD)/6_place.odb
 	@CHECK_DB=$(BUILD)/6_place.odb DAMAGED_DB=$(BUILD)/damaged_place.odb \
-	  $(call run_pnr,scripts/damage_floorplan.tcl,$(LOGS)/damage_floorplan.log)
+	  $(call run_pnr,$(DAMAGE_FLOORPLAN),$(LOGS)/damage_floorplan.log)
 	@if CHECK_DB=$(BUILD)/damaged_place.odb FLOORPLAN_DEF=$(BUILD)/3_scan_swap.def \
 	  $(PNR_CMD) scripts/check_floorplan.tcl > $(LOGS)/check_damaged.log 2>&1; then \
 	  echo "floorplan check passed a damaged database"; exit 1; fi
@@ -229,6 +230,13 @@ FLOW_SDC_AFTER_PARASITICS ?=
 REFERENCE_ARRIVAL_LIMIT ?=
 export FLOW_SDC_AFTER_PARASITICS REFERENCE_ARRIVAL_LIMIT
 
+# The hold margin of the routed repair (flow/eco.tcl), which it adds at every endpoint,
+# the input ports' included. Sign-off's hold slack at an input port is the flow's less
+# the amount by which sign-off's port reference arrives earlier than the flow's, so a
+# difference of up to this margin still leaves sign-off's hold met. That is the bound
+# that the port reference check holds a layout to.
+ROUTED_HOLD_MARGIN := 6
+
 # Clock arrival that the input port budgets count from, at each corner alone as in
 # sign-off and in the flow's two-corner session, with hold from the ports in both.
 # The flow's session runs first, since the others time its reference pins too.
@@ -242,6 +250,17 @@ port-hold-reference: $(ROUTED).odb
 	@REFERENCE_TABLE="SS FF TT" REFERENCE_DIR=$(REFERENCE_DIR) \
 	  $(call run_pnr,scripts/port_hold_reference.tcl,$(LOGS)/port_hold_reference.log)
 	@sed -n '/^Clock arrival/,$$p' $(LOGS)/port_hold_reference.log | tee $(BUILD)/port_hold_reference.txt
+
+# The same check must fail with no difference allowed between the two references
+port-hold-reference-fails: $(ROUTED).odb
+	@test -f $(REFERENCE_DIR)/flow.figures || $(MAKE) --no-print-directory port-hold-reference > /dev/null
+	@if REFERENCE_TABLE="SS FF TT" REFERENCE_DIR=$(REFERENCE_DIR) REFERENCE_ARRIVAL_LIMIT=0 \
+	  $(PNR_CMD) scripts/port_hold_reference.tcl > $(LOGS)/port_hold_reference_zero.log 2>&1; then \
+	  echo "port reference check passed with no difference allowed"; exit 1; fi
+	@grep -q "^MISS .*the flow's reference is" $(LOGS)/port_hold_reference_zero.log \
+	  || { tail -5 $(LOGS)/port_hold_reference_zero.log; echo "port reference check failed, but not on the reference"; exit 1; }
+	@grep -h "^MISS" $(LOGS)/port_hold_reference_zero.log
+	@echo "port reference check failed with no difference allowed, as it must"
 
 # Both checks must fail with a tighter limit than the layout meets
 clock-check-fails: $(ROUTED).odb

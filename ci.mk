@@ -30,6 +30,12 @@
 # failing cases (a moved SRAM gate among them), the early sign-off run, and
 # equivalence of the placed netlist.
 #
+# Release 5.0, the 4K block with half-depth line memories, runs in a sixth list from
+# its own build folder: its bench with the SRAM clock checker and the damaged copies
+# of its new cases and gates, sign-off's function checks on its copy, the flow through
+# placement with its gates and the floorplan check, each with its failing case, the
+# early sign-off run, and equivalence of the placed netlist.
+#
 # The derivative builds in a folder of its own, so its steps run at the same time
 # as release 1.x's, each list in order, and the logs follow one after the other.
 
@@ -42,6 +48,8 @@ CI_1G25_STEPS := 1g25-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-c
 	1g25-ci-early 1g25-ci-equivalence 1g25-sdc-check 1g25-sdc-check-fails
 CI_LP_STEPS := lp-bench lp-bench-fails lp-function lp-ci-flow lp-ci-flow-fails lp-check lp-check-fails lp-check-gate-fails \
 	lp-ci-early lp-ci-equivalence
+CI_4K_STEPS := 4k-bench 4k-bench-fails 4k-function 4k-ci-flow 4k-ci-flow-fails 4k-check 4k-check-fails \
+	4k-ci-early 4k-ci-equivalence
 
 .PHONY: ci ci-steps ci-function
 
@@ -62,11 +70,12 @@ ci:
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_CD_STEPS)" > $(BUILD)/ci_commit_done.log 2>&1 & commit_done=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_1G25_STEPS)" > $(BUILD)/ci_1g25.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_LP_STEPS)" > $(BUILD)/ci_lp.log 2>&1 & low_power=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_4K_STEPS)" > $(BUILD)/ci_4k.log 2>&1 & line_4k=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_STEPS)" > $(BUILD)/ci_release_1.log 2>&1; \
-	wait $$x2; wait $$commit_done; wait $$grade; wait $$low_power; \
-	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log; \
+	wait $$x2; wait $$commit_done; wait $$grade; wait $$low_power; wait $$line_4k; \
+	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log $(BUILD)/ci_4k.log; \
 	passed=0; failed=0; \
-	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log; do \
+	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log $(BUILD)/ci_4k.log; do \
 	  set -- $$(tail -1 $$log | awk '$$2 == "passed," && $$4 == "failed" { print $$1, $$3 }'); \
 	  if [ $$# -ne 2 ]; then echo "$$log ends without its count"; failed=$$((failed + 1)); continue; fi; \
 	  passed=$$((passed + $$1)); failed=$$((failed + $$2)); \

@@ -56,9 +56,10 @@ $(G_DESIGN_JSON): $(G_BUILD)/source.sha
 
 # Sign-off of the grade from its own build folder: the layout to GDS, its feed points
 # held to the committed ones, the sign-off command, then the project's own checks on
-# its layout
+# its layout. Release 1.1's routed layout comes first, since the frozen table of the
+# grade's configuration compares with it.
 G_STEPS = clock-check $(SIGNOFF_STEPS)
-1g25-signoff: $(G_DESIGN_JSON)
+1g25-signoff: $(G_DESIGN_JSON) eco-layout
 	@$(G_MAKE) final power-sources
 	@sed -n '/^\[power\]/,$$p' signoff/sokcho_dm_1g25.power_sources.toml | cmp -s - $(G_BUILD)/power_sources.toml \
 	  || { echo "signoff/sokcho_dm_1g25.power_sources.toml differs from the grade's feed points: make 1g25-power-sources and copy it"; exit 1; }

@@ -33,6 +33,8 @@ for path in files:
         sys.exit(f"design_json.py: {moved(path)} is missing from the patched copy")
 
 design["top"] = "sokcho_dm_4k"
+design["macros"] = ["fakeram7_128x64"]
+design["flow"]["sdc"] = ["4k/func.sdc", "4k/shift.sdc"]
 design["files"] = [moved(path) for path in files]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]

@@ -837,3 +837,94 @@ five minor ones, fixed as below.
        failing on a copy with one output bit inverted in one cycle.
      - ``make lp-reference-fails`` and the inverted-bit copies of ``make
        lp-bench-fails``.
+
+Review of release 4.0
+---------------------
+
+Release 4.0 was read again at f51e349, after its release run, and two faults
+were found in how its checks are run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - G-1
+     - ``make 1g25-signoff`` on a clean clone stops, because the grade's
+       frozen table compares with release 1.1's routed layout and nothing
+       builds it first. ``make lp-signoff`` builds its own reference.
+     - ``make 1g25-signoff`` builds release 1.1's routed layout first. The
+       4K base has no frozen table, since its outline and pins are new.
+     - ``make 1g25-signoff`` on a clean clone, in the release run.
+   * - G-2
+     - ``make lp-port-hold-reference`` finds the flow's reference 0.9 ps
+       (SS) and 0.8 ps (FF) from sign-off's, over release 3.0's 0.5 ps
+       bound, but that check is not among release 4.0's own checks, so no
+       release run shows the miss. The 0.5 ps bound itself protected
+       nothing in particular.
+     - The bound follows from the hold margin of the routed repair, which
+       it adds at every endpoint, the input ports' included (6 ps). Sign-off's
+       hold at an input port is the flow's less the amount by which
+       sign-off's reference arrives earlier, so a difference of up to 6 ps
+       still leaves sign-off's hold met. Releases 4.0 and 5.0 hold their
+       layouts to 6 ps in their own checks, with a failing case at no
+       difference allowed. Release 3.0 keeps its 0.5 ps, which it meets.
+     - ``port-hold-reference`` and ``port-hold-reference-fails`` among the
+       own checks of ``make lp-signoff`` and ``make 4k-signoff``.
+
+Review of the release 5.0 plan
+------------------------------
+
+The plan's section for release 5.0 (the 4K block with half-depth line
+memories) was read against the requirements, the interface and the rest of
+the plan before any work on it. It found two serious faults and one
+moderate one, fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - H-1
+     - The plan first set ``ID`` to 0x5344_4D82, with bit 7 marking the
+       line depth. The interface publishes ``ID[7:4]`` as the lane count
+       less one, so a driver written to that rule reads nine lanes and
+       sets up 3840 / 9 beats a line, or takes the two-lane path.
+     - ``ID`` stays 0x5344_4D02. A new read-only ``LINE_WORDS`` at 0x005
+       reads 120, and every earlier release reads that unlisted address as
+       zero, which software takes as 240 words.
+     - The bench's ``LINE_WORDS`` read in the ``geometry`` run, and its
+       damaged copy with ``LINE_WORDS`` reading zero (``make
+       4k-bench-fails``). The interface's table of line depths.
+   * - H-2
+     - With the limit applied after the width is cut to 7 bits, writes of
+       121 and 255 still read 120, but 240 (every earlier release's reset
+       and largest width) is stored as 112 and 128 as 4, so a 3840-pixel
+       line then sets ``EOL_EARLY`` and ``EOL_MISSING``. A swap of the sum
+       halves on both the write and the read side changes no function, so
+       no case can fail on it.
+     - The limit acts on the whole written 8-bit field. Writes of 121, 128,
+       240 and 255 words each read back as 120, with a 3840-pixel frame
+       after each. The damaged copies are the limit on the low 7 bits, the
+       limit left at 240, ``LINE_WORDS`` zero, the sum halves swapped on
+       the read side only, and address bit 6 tied low.
+     - The ``geometry`` and ``full_width`` runs and the five damaged copies
+       of ``make 4k-bench-fails``.
+   * - H-3
+     - A full-width frame of five block rows writes ring slots 0, 1, 2, 3
+       and 0, and slot 0's overwrite lands on the frame's last row, where
+       nothing reads it, so no overwrite of word 119 is read back.
+     - The ``full_width`` run has six block rows (184,320 beats), so slot
+       0's overwrite in the fifth row is read in the sixth. The four mean
+       macros share address, write enable and write data, so that one
+       overwrite covers the high words of all four. The run's cost in
+       sign-off's gate-level and mutant runs is recorded.
+     - The ``full_width`` run, the damaged copy with address bit 6 tied
+       low, and the case generator's own check that the last word of
+       block row 5 would differ if slot 0 still held block row 0.

@@ -4,9 +4,11 @@ the pclk period and the one-period bounds (set_max_delay -ignore_clock_latency),
 must be the grade's period wherever the base has its own.
 
     compare_sdc.py BASE.sdc GRADE.sdc [--periods BASE_PS GRADE_PS | --periods-from BASE_FUNC GRADE_FUNC]
+        [--replace OLD NEW ...]
 
 Without either option, each file's own pclk period is used. Shift mode runs pclk at
-another period, so its bounds take the periods of the functional SDCs.
+another period, so its bounds take the periods of the functional SDCs. A derivative
+with other SRAM macros names them with --replace, which must match in the base.
 """
 
 import argparse
@@ -72,6 +74,8 @@ def main():
     periods = parser.add_mutually_exclusive_group()
     periods.add_argument("--periods", nargs=2, metavar=("BASE_PS", "GRADE_PS"))
     periods.add_argument("--periods-from", nargs=2, metavar=("BASE_FUNC", "GRADE_FUNC"))
+    parser.add_argument("--replace", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                        help="text of the base that the other file has in its place")
     args = parser.parse_args()
 
     if args.periods:
@@ -87,10 +91,17 @@ def main():
     grade = read(args.grade)
     moved = 0
     wanted = []
+    replaced = {old: 0 for old, _ in args.replace}
     for _, line in base:
         text, changed = expected(line, base_period, grade_text)
+        for old, new in args.replace:
+            replaced[old] += text.count(old)
+            text = text.replace(old, new)
         wanted.append(text)
         moved += changed
+    for old, count in replaced.items():
+        if count == 0:
+            sys.exit(f"{args.base}: \"{old}\" of --replace matches nothing")
     if moved == 0:
         sys.exit(f"{args.base}: no pclk period or one-period bound at {base_text} ps, so the periods are wrong")
 

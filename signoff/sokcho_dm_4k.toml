@@ -15,11 +15,11 @@ max = 15
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["4k/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["4k/shift.sdc"]
 
 # The SRAM clock checker is bound into the model and travels with it, because the
 # bench may not reach into the design.

@@ -23,7 +23,7 @@ LP_CHECKERS := $(LP_DIR)/sram_clock_check.sv
 LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CONFIG=$(LP_CONFIG) \
 	FLOORPLAN_SCRIPT=$(LP_DIR)/floorplan.tcl FLOORPLAN_INPUTS="$(X2_DIR)/floorplan.tcl flow/pin_places.tcl $(LP_DIR)/pins.txt" \
 	SPARE_LIST=$(LP_BUILD)/spares.txt SRAM_GATES=5 CLOCK_MEAN_REFERENCE="ss 212.7 ff 124.6" \
-	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=0.5 \
+	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=$(ROUTED_HOLD_MARGIN) \
 	CHECK_FAILS_SAYS='"256x128 mirrored" "s_axis_tdata: lane 0 pins"' \
 	BENCH_FILES="$(LP_SOURCE)/tb/bench_checks.sv $(LP_CHECKERS) $$(cat $(LP_REFERENCE)/files.txt 2>/dev/null) \
 	  $(LP_DIR)/lockstep.sv $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
@@ -89,9 +89,9 @@ lp-%: $(LP_DESIGN_JSON) $(LP_REFERENCE)/files.txt FORCE
 
 # Sign-off of the base from its own build folder: the layout to GDS, its feed points
 # held to the committed ones, the sign-off command, then the project's own checks on
-# its layout. Release 2.1's routed layout comes first, since the frozen table of the
-# base's configuration compares with it.
-LP_STEPS = clock-check $(SIGNOFF_STEPS)
+# its layout, the port reference among them. Release 2.1's routed layout comes first,
+# since the frozen table of the base's configuration compares with it.
+LP_STEPS = clock-check $(SIGNOFF_STEPS) port-hold-reference port-hold-reference-fails
 lp-signoff: $(LP_DESIGN_JSON) cd-layout
 	@$(LP_MAKE) final power-sources
 	@sed -n '/^\[power\]/,$$p' signoff/sokcho_dm_x2_lp.power_sources.toml | cmp -s - $(LP_BUILD)/power_sources.toml \
