@@ -295,8 +295,8 @@ routed-check: $(ROUTED).odb
 # committed ones, the sign-off command, then the project's own checks of what it leaves out.
 SIGNOFF_STEPS := routed-slack routed-slack-fails clock-check-fails routed-check scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails
 # Release 1.0's layout comes first, then the ECO on it, then the two-lane derivative
-# and the metal-only ECO on it, then the 1.25 GHz grade and the low-power base, each
-# with its own configuration.
+# and the metal-only ECO on it, then the 1.25 GHz grade, the low-power base and the
+# 4K base, each with its own configuration.
 signoff: final power-sources eco-final
 	@sed -n '/^\[power\]/,$$p' signoff/power_sources.toml | cmp -s - $(BUILD)/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from this layout's feed points: make power-sources and copy it"; exit 1; }
@@ -313,6 +313,7 @@ signoff: final power-sources eco-final
 	$(MAKE) --no-print-directory cd-signoff || status=1; \
 	$(MAKE) --no-print-directory 1g25-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory 4k-signoff || status=1; \
 	exit $$status
 
 # Setup and hold at SS and FF on the placed layout

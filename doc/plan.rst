@@ -1403,3 +1403,134 @@ pins off the net while the tree is built, as it did with the macros' own
 pins, and then joins each gate to the input of the leaf buffer nearest to
 it. A gate so takes the place of a leaf buffer, and its macro is clocked
 about with the registers.
+
+Release 5.0: the 4K block with half-depth line memories
+-------------------------------------------------------
+
+The 4K TV SoC carries release 1.1, but its panels send lines of at most
+3840 pixels, so half of every word range of release 1.1's SRAMs is never
+used, and those SRAMs take 4,213 um2 of its 20,176 um2 core. Release 5.0,
+``sokcho_dm_4k``, is release 1.1's block with line memories for 3840-pixel
+lines: 480 blocks a row, 120 words of four means. Its ports, clocks,
+budgets, latency and function are release 1.1's, but for the two registers
+of the interface's release 5.0 section (``GEOMETRY``'s width stops at 120
+words, and ``LINE_WORDS`` reads 120). It is a new base with a new and
+smaller outline, built from source, and its sign-off configuration is
+``signoff/sokcho_dm_4k.toml``.
+
+Memories
+~~~~~~~~
+
+The kit's ``fakeram7_128x64`` (16.72 x 21.6 um, the pins and timing of
+``fakeram_256x64`` with a 7-bit address) holds a mean row in 120 of its 128
+words, so the four mean rows take four of them. The block sums of a word
+are four 18-bit sums, 72 bits, which two of these macros hold side by side:
+the low macro takes sums 0 and 1 and the high macro sums 2 and 3, each in
+its bits [35:0], with the same address, chip enable and write enable. The
+wrapper ``sram_128x72`` joins the two. The slot schedule is release 1.1's,
+so each macro still sees at most one access a cycle, and the read ahead of
+word w + 2 stays inside the 120 words that the frame writes.
+
+Each view charges 1.345 pJ on every edge of its clock pin, so six ungated
+macros would draw about 19 mW of view power against release 1.1's 15.8 mW.
+Each wrapper therefore clocks its macro through a clock gate enabled by the
+registered chip enable that drives ``ce_in``, with the test enable on
+``scan_en``, as release 4.0 does. No register group gains a gate beyond
+release 1.1's.
+
+Source
+~~~~~~
+
+The source is release 1.0's ``rtl/`` with release 1.1's patches and
+``4k/rtl.patch``, applied to a copy under ``build/4k/src``. The patch
+narrows the word counters and SRAM addresses to 7 bits, adds the two
+wrappers and ``LINE_WORDS``, changes ``GEOMETRY``'s reset to 120 words and
+renames the top. The width limit acts on the whole written 8-bit field
+before it is cut to 7 bits, so that a write of 240 or 128 is stored as 120
+and not as its low bits (112 and 0). The tone fit still takes an 8-bit
+width. The datapath, the slot schedule and the pipeline cut are release
+1.1's, so the latency stays 15.
+
+The bench, model and case generator take a patch of their own (``4k/``),
+written from the interface section apart from the RTL patch. It changes the
+cases that read ``GEOMETRY``'s reset or are wider than 3840 pixels, adds
+``LINE_WORDS`` reads and ``GEOMETRY`` writes of 121, 128, 240 and 255 words
+with a 3840-pixel frame after each, and adds the run ``full_width``: one
+frame of 3840 x 48 pixels (184,320 beats, six block rows), so that word 119
+of every macro is written and read and slot 0's overwrite in the fifth
+block row is read in the sixth. Sign-off's bench takes at most 12 runs and
+release 1.1 has 11, so the clamp cases run in ``geometry`` and the
+full-width frame in a run of its own.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are release 1.0's with the SRAM derate (10% each way, for a
+view that is typical only) on ``fakeram7_128x64``. ``make 4k-sdc-check``
+holds both SDCs to release 1.0's line by line but for that macro name.
+
+Outline
+~~~~~~~
+
+The outline follows release 1.0's rule, with every flop counted at its scan
+twin's area: (6,467.4 um2 of standard cells + 2,166.9 um2 of SRAM) / 0.53 =
+16,291.2 um2 of core. At 2:1, with a row count of 4 modulo 8 so that the
+north edge lies on the M4 track grid, that is 332 rows of 3,320 sites,
+179.28 x 89.64 um (16,070.7 um2), in a die of 181.44 x 91.80 um. The
+outline was fixed at that first floorplan and does not move.
+
+Floorplan
+~~~~~~~~~
+
+Data flows west to east in stage columns, as in release 1.1. The two block
+sums macros stand stacked in the north-west corner, mirrored so that their
+pins face east into one 10 um channel, above the pixel input pins. They
+stand 0.96 um apart (20 M4 tracks): abutted, the top pin of one and the
+bottom pin of the other shared the tracks at the seam, and the router left
+one spacing fault there. The four mean macros stand flush with the north
+edge as two facing pairs, each pair sharing one 10 um channel, 86.9 um in
+all. By release 1.0's rule the row would start at 55% of the width, but that
+leaves less than 14 um to the east edge, so the row stands flush with it,
+from x 93.5 um, above the local detail's blur window and upsampler in the
+east and the tone map's curve in the middle.
+
+Each macro puts 138 signal pins on its 21.6 um edge, twice release 1.1's
+density. The channel width was set from the first global route's
+congestion map: at 10 um, no gcell around the macros is over capacity, the
+router's first routes overflowed by 602 tracks before rip-up and none after
+it, and the tightest area (91%) lies at the west edge's pixel inputs. The
+channels stay at 10 um.
+
+Each SRAM gate is the kit's ICGx8DC, fixed inside its macro's channel on the
+first free sites of the clock pin's row, 3.4 um from the pin. The floorplan
+check knows the six macro places and orientations and the six gate places,
+and ``make 4k-check-fails`` shows it failing on a mirrored block sums macro,
+a pixel input moved beside it and a gate moved 10 um down its channel.
+
+Pins keep release 1.1's sides and order. ``4k/pin_places.py`` moves each of
+release 1.1's pins onto the derivative's edges, its place along the edge
+scaled by the ratio of the edges, put on its layer's track, and never closer
+than two tracks to its neighbour, which is the closest pitch of release
+1.1's pins. ``pclk`` stays at the centre of the south edge.
+
+Spares, scan and clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are placed as release 3.0 places them (``x2/spares.tcl``). Scan
+has 16 chains on ``pclk`` of 529 or 530 flops and one of 91 on ``cfg_clk``.
+The clock tree is built as release 1.0's, with the SRAM gates' clock pins
+joined to the tree after it is built, as release 4.0 does. The derivative
+is a new hard macro in the 4K top, so the top balances the compositor and
+the panel block to the derivative's own mean ``pclk`` arrival, which the
+integration notes give.
+
+Port hold
+~~~~~~~~~
+
+The routed repair counts the port budgets from sign-off's reference, as
+release 3.0 does, and the port reference check holds the flow's reference
+register within the routed repair's 6 ps hold margin of sign-off's. The
+margin is the bound because the repair adds it at every endpoint, the input
+ports' included, and sign-off's hold slack at an input port is the flow's
+less the amount by which sign-off's reference arrives earlier. On the 4K
+base the flow takes the same ``pclk`` register as sign-off at both corners.

@@ -37,6 +37,25 @@ sokcho_dm_1g25,synth_cells,41274
 sokcho_dm_1g25,throughput_gpixel_s,1.25
 sokcho_dm_1g25,timed_endpoints,43802
 sokcho_dm_1g25,wire_length_um,257899
+sokcho_dm_4k,bench_cycles,98798
+sokcho_dm_4k,bench_lanes,1
+sokcho_dm_4k,bench_latency_cycles,15
+sokcho_dm_4k,bench_pixels_per_cycle,1
+sokcho_dm_4k,cell_area_um2,6812.74
+sokcho_dm_4k,core_area_um2,16070.7
+sokcho_dm_4k,die_area_um2,16656.2
+sokcho_dm_4k,excepted_endpoints,26080
+sokcho_dm_4k,exceptions,15
+sokcho_dm_4k,hold_slack_ns,0.007976
+sokcho_dm_4k,max_delays_ns,0.889
+sokcho_dm_4k,period_ns,0.889
+sokcho_dm_4k,pixels_per_lane_cycle,1
+sokcho_dm_4k,power_mw,24.329
+sokcho_dm_4k,setup_slack_ns,0.044663
+sokcho_dm_4k,synth_cells,40986
+sokcho_dm_4k,throughput_gpixel_s,1.12486
+sokcho_dm_4k,timed_endpoints,43793
+sokcho_dm_4k,wire_length_um,243183
 sokcho_dm_eco1,bench_cycles,98798
 sokcho_dm_eco1,bench_lanes,1
 sokcho_dm_eco1,bench_latency_cycles,15

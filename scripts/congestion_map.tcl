@@ -20,9 +20,17 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
-global_route -allow_congestion -congestion_report_file [file rootname $::env(PICTURE_PNG)].rpt
-puts "congestion: [llength [regexp -all -inline {violation type} [read [set handle [open [file rootname $::env(PICTURE_PNG)].rpt]]]]] gcells over capacity"
-close $handle
+# The router writes its report only where some gcell ends over capacity.
+set report [file rootname $::env(PICTURE_PNG)].rpt
+file delete $report
+global_route -allow_congestion -congestion_report_file $report
+set over 0
+if {[file exists $report]} {
+    set handle [open $report]
+    set over [llength [regexp -all -inline {violation type} [read $handle]]]
+    close $handle
+}
+puts "congestion: $over gcells over capacity"
 
 # Heat map over the cells, with no wires or straps
 gui::set_display_controls "Layers/*" visible false
