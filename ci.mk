@@ -38,6 +38,8 @@
 #
 # The derivative builds in a folder of its own, so its steps run at the same time
 # as release 1.x's, each list in order, and the logs follow one after the other.
+# The 4K list follows the grade's in the same job: six lists at once left 2 GB of the
+# machine's 48 GB free while their sign-off function checks ran side by side.
 
 CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function \
 	bench-checks bench-checks-fails handoff eco-bench eco-function eco-equivalence eco-handoff
@@ -68,11 +70,11 @@ ci:
 	@$(MAKE) --no-print-directory cd-source > $(BUILD)/ci_cd_source.log 2>&1 || { cat $(BUILD)/ci_cd_source.log; exit 1; }
 	@$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_X2_STEPS)" > $(BUILD)/ci_x2.log 2>&1 & x2=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_CD_STEPS)" > $(BUILD)/ci_commit_done.log 2>&1 & commit_done=$$!; \
-	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_1G25_STEPS)" > $(BUILD)/ci_1g25.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_1G25_STEPS)" > $(BUILD)/ci_1g25.log 2>&1; \
+	  $(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_4K_STEPS)" > $(BUILD)/ci_4k.log 2>&1; } & one_lane=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_LP_STEPS)" > $(BUILD)/ci_lp.log 2>&1 & low_power=$$!; \
-	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_4K_STEPS)" > $(BUILD)/ci_4k.log 2>&1 & line_4k=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_LIST="$(CI_STEPS)" > $(BUILD)/ci_release_1.log 2>&1; \
-	wait $$x2; wait $$commit_done; wait $$grade; wait $$low_power; wait $$line_4k; \
+	wait $$x2; wait $$commit_done; wait $$one_lane; wait $$low_power; \
 	cat $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log $(BUILD)/ci_4k.log; \
 	passed=0; failed=0; \
 	for log in $(BUILD)/ci_release_1.log $(BUILD)/ci_x2.log $(BUILD)/ci_commit_done.log $(BUILD)/ci_1g25.log $(BUILD)/ci_lp.log $(BUILD)/ci_4k.log; do \

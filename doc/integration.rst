@@ -735,3 +735,67 @@ abstract to release 2.1's in size, pins and pin layers.
    * - Views
      - every view is new: GDS, LEF, netlist, SPEF, both SDCs and the four
        timing models
+
+Release 5.0: the 4K block with half-depth line memories (``sokcho_dm_4k``)
+--------------------------------------------------------------------------
+
+Release 5.0 is a block of its own for the 4K TV SoC: release 1.1's function
+and ports with line memories for lines of at most 3840 pixels. It is smaller
+than release 1.1, so its outline and pin places are new, and every view is
+its own. ``make 4k-handoff`` writes the views into ``build/4k/handoff/`` and
+checks them as release 1.0's are. The figures below come from the sign-off
+run and the own checks recorded in ``runs/release_5.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 5.0 against release 1.1
+   * - Cell and ports
+     - ``sokcho_dm_4k``, with release 1.1's ports, clocks, modes, budgets
+       and latency (15 cycles)
+   * - Outline
+     - die 181.44 x 91.80 um (core 179.28 x 89.64 um with a 1.08 um
+       margin), against 203.04 x 102.60 um. The supply pins are the M7
+       straps at a 10.8 um pitch, as before, and the SoC grid's M8 and M9
+       stay free.
+   * - Pin places
+     - release 1.1's sides and order, moved onto the new edges: pixel
+       inputs on the west edge between y 10.5 and 14.2 um, pixel outputs on
+       the east edge between y 29.4 and 37.8 um, the register port, resets,
+       scan ports and ``cfg_clk`` on the south edge, and ``pclk`` at the
+       south edge's centre (x 90.73 um). ``4k/pins.txt`` lists every pin's
+       layer and shape.
+   * - Registers
+     - ``GEOMETRY`` takes widths of 4 to 120 words (128 to 3840 pixels),
+       resets to 0x021C_0078, and stores a larger written width as 120.
+       ``LINE_WORDS`` (0x005) reads 120. ``ID`` reads 0x5344_4D02, as on
+       release 1.1, so software tells the line depth by ``LINE_WORDS``,
+       which reads zero (240 words) on every earlier release.
+   * - Mean pclk arrival at the registers
+     - 183.0 ps at SS and 108.2 ps at FF. The derivative is a new hard
+       macro, so the top balances the compositor and the panel block to
+       these figures.
+   * - Clock
+     - insertion 217.0 ps and skew 26.7 ps at SS; each SRAM's clock pin is
+       reached through its own ICGx8DC in the macro's pin channel, 208 to
+       217 ps at SS
+   * - Power
+     - 24.3 mW by sign-off's figure on the workload, against 36.9 mW. The
+       figure counts each of the six SRAMs by its Liberty view (1.3 mW for
+       all six, gated by their chip enables) and by the plan's fixed 2 mW
+       (12.0 mW), and the standard cells draw 11.0 mW. On silicon the
+       SRAMs follow the vendor's energy for a cycle without ``ce_in``,
+       which the view does not model.
+   * - Timing models
+     - for both modes at SS and FF, each within 2.8 ps of the block timed
+       flat at every port
+   * - Scan chains
+     - the sixteen ``pclk`` chains have 529 or 530 flops and the
+       ``cfg_clk`` chain 91. Chains 0, 2, 5, 8, 10, 13 and 16 invert their
+       data. The test patterns are the derivative's own.
+   * - Spares
+     - 135 cells, placed as on release 3.0: 16 ``SDFHx1`` and 64 gates
+       beside the register file, nine four-gate clusters, and their 19 tie
+       cells, listed with their places in ``sokcho_dm_4k_spares.txt``.
