@@ -767,6 +767,11 @@ The width limit acts on the whole written field [7:0]: writes of 121, 128,
 back as 4. A frame of 3840 pixels then runs with no geometry error. The
 reset geometry is 3840 x 4320 (120 words, 540 block rows).
 
+The scan ports are release 1.1's, but the chains are the derivative's own:
+the sixteen ``pclk`` chains have 529 flops (chains 0, 2, 5, 8, 10 and 13)
+or 530 (the others), the ``cfg_clk`` chain has 91, and chains 0, 2, 5, 8,
+10, 13 and 16 invert their data.
+
 Software tells the line depth of any release by reading ``LINE_WORDS``. It
 reads 120 on release 5.0. Every earlier release has no register at 0x005 and
 reads zero there, and zero means 240 words (7680 pixels). ``ID`` cannot
