@@ -349,6 +349,39 @@ reached.
      - 62,514
      - 9,108 + 4,213 SRAM
      - ``release_4.0.rst``: the base's SIGNOFF PASS with the release bars, all 11 own checks, hand-off checks, the same routed DEF
+   * - 4K base, first route
+     - bcb1b4b (sum macros abutted)
+     - detailed route
+     - +45.4
+     - 0
+     - +6.7
+     - 0
+     - 1
+     - 42,667 placed
+     - 6,626 + 2,167 SRAM
+     - ``4k.rst``: one M4 spacing fault at the seam of the two block sums macros; they now stand 0.96 um apart
+   * - 4K base, first sign-off
+     - bcb1b4b
+     - sign-off
+     - +56.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 40,986 synthesized
+     - 6,839 + 2,167 SRAM
+     - ``4k.rst``: 24.48 mW; fails ``design`` (macro list), ``sdc`` (release 1.0's derate names no 4K macro) and ``record``
+   * - 4K base
+     - bdcb5ce
+     - sign-off
+     - +44.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 44,276
+     - 6,813 + 2,167 SRAM
+     - ``4k.rst``: SIGNOFF PASS with ``--record`` (28 checks), 24.33 mW, 1.17% IR; all 14 own checks pass
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
@@ -366,4 +399,5 @@ record (``speed_grade_1g25.rst``) and release 3.0 its release record
 4.0 have their record (``x2_lp_checks.rst``). Release 2.1's power by group, from
 its sign-off run, is in ``power_groups_2.1.txt``. The early power estimate of the
 release 4.0 base, calibrated on release 2.1, has its run record
-(``x2_lp_early_power.rst``).
+(``x2_lp_early_power.rst``). The 4K base of release 5.0 has its run record
+(``4k.rst``) and release 5.0 its release record (``release_5.0.rst``).

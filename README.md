@@ -17,9 +17,12 @@ CTA-861 timing, built from source as a drop-in for release 1.1 in about
 44,900 placed cells. Release 4.0 is the two-lane block at reduced power: its
 SRAM clocks and nine register groups are gated, which brings it from 46.7 to
 31.2 mW on the workload as a drop-in for release 2.1, built from source in
-about 62,500 placed cells.
+about 62,500 placed cells. Release 5.0, `sokcho_dm_4k`, is the one-lane block
+for the 4K SoC with line memories for 3840-pixel lines: six smaller SRAMs,
+each behind its own clock gate, in a new outline of 181 x 92 um (a fifth
+smaller than release 1.1's), about 44,300 placed cells and 24.3 mW.
 
-![Routed layout of release 4.0: the SRAMs named, standard cells coloured by pipeline stage with a legend, the x range of each stage below the die, SLVT cells in black (there are none), and a ring around each of the fourteen new clock gates, five of them at the SRAM pin channels](runs/x2_lp_layout.png)
+![Routed layout of release 5.0: the six SRAMs named (the block sums low and high stacked in the north-west corner, mean rows 0 to 3 along the north edge), standard cells coloured by pipeline stage with a legend, the x range of each stage below the die, SLVT cells in black (there are none), and a ring around each of the six SRAM clock gates in the pin channels](runs/4k_layout.png)
 
 The specification is in `doc/plan.rst` (design, arithmetic, pipeline,
 memories, floorplan, clocks and power) and `doc/interface.rst` (ports,
@@ -32,6 +35,7 @@ records.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 5.0 | 9973d20 | The 4K block with half-depth line memories `sokcho_dm_4k`: release 1.1's function and ports with six `fakeram7_128x64` behind clock gates, `GEOMETRY` up to 120 words and `LINE_WORDS`, a new base with its own outline and pins | `runs/release_5.0.rst`, `runs/4k.rst` |
 | 4.0 | 8295162 | The two-lane block at reduced power: release 2.1's function, ports, `ID`, outline and pins with its SRAM clocks and nine register groups gated, a new base built from source | `runs/release_4.0.rst`, `runs/x2_lp.rst` |
 | 3.0 | 36a85cf | The 1.25 GHz grade of the one-lane block: release 1.1's function, ports, `ID`, outline and pins at a pclk of 800 ps, a new base built from source | `runs/release_3.0.rst`, `runs/speed_grade_1g25.rst` |
 | 2.1 | 9a1f7e3 | Release 2.0 with `COMMIT_DONE` (`STATUS[9]`, `IRQ_ENABLE[9]`, `ID` 0x5344_4D13), a metal-only ECO on 17 of its spare cells | `runs/release_2.1.rst`, `runs/x2_commit_done.rst` |
@@ -107,6 +111,20 @@ order and outline by a frozen table against release 2.1's routed DEF, and
 carries the SRAM clock checker with the macro models, so that sign-off's
 bench, gate-level and mutant runs hold each macro's clock to its `ce_in`.
 
+Release 5.0 is built from release 1.0's RTL, model, bench and case generator
+with release 1.1's patches and its own (`4k/`: the RTL patch, and the model,
+case and bench patches written from the interface section apart from it),
+applied to a copy under `build/4k/`, and `4k/4k.mk` runs every step of this
+Makefile on that folder with the base's constraints (`4k/func.sdc`,
+`4k/shift.sdc`), its floorplan with the outline fixed at its first
+derivation, release 1.1's pins moved onto its edges (`4k/pins.txt`), the six
+SRAM gates fixed in the pin channels, spare cells as release 3.0 places them
+and the port hold repair of release 3.0 (plan, Release 5.0). Its
+configuration is `signoff/sokcho_dm_4k.toml`, which includes the
+specification's limits for the base and its own feed points, holds the
+latency at 15 cycles, and carries the SRAM clock checker with the macro
+model. It has no frozen table, since its outline and pins are new.
+
 Release 3.0 is built from release 1.0's RTL, model, bench and case generator
 with release 1.1's patches, applied to a copy under `build/1g25/`, and
 `1g25/grade.mk` runs every step of this Makefile on that folder with the
@@ -120,6 +138,35 @@ holds the latency at 15 cycles and keeps release 1.1's ports, pins, pin order
 and outline by a frozen table against release 1.1's routed DEF.
 
 ## Targets and results
+
+### Release 5.0, the 4K block with half-depth line memories
+
+The figures below come from the release 5.0 run from a clean clone at the
+release commit 9973d20 (`runs/release_5.0.rst`) and from the checks on that
+layout (`runs/4k.rst`).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Power on the workload | at most 27.0 mW, each SRAM counted by its view and 2 mW | 24.33 mW: SRAM views 1.31, fixed 12.00, standard cells 11.02 (release 1.1: 36.9) | sign-off `power`, `make power-groups`, 9973d20 |
+| Static IR drop | at most 3% per rail | 1.17% (8.2 mV on VSS), 0.66% on VDD | sign-off, 9973d20 |
+| Function | release 1.1's bench with the base's cases on its RTL and netlists | all twelve runs and 24 gate-level items pass; latency 15 cycles, 1.125 Gpixel/s | sign-off `bench`, `gatesim`, `goals`, 9973d20 |
+| Line depth cases | `GEOMETRY` limit on the whole field, `LINE_WORDS`, word 119 and slot 0's overwrite read | pass; the five damaged copies of the plan fail | `make 4k-bench`, `make 4k-bench-fails`, 9973d20 |
+| SRAM clock gates | an edge in exactly the `func` cycles with `ce_in` high | six macros, no failure at RTL, on both netlists and in the mutant runs; a late enable and a tied test enable fail | sign-off `bench`, `gatesim`, `mutants`, `make 4k-bench-fails`, 9973d20 |
+| Setup at 0.889 ns (SS, OCV 5%) | no violation | +44.7 ps (TT +262.6, FF +301.6) | sign-off, 9973d20 |
+| Hold (SS, TT, FF) | no violation | +8.0, +12.8, +8.5 ps | sign-off, 9973d20 |
+| Placed timing before routing | within 5% of the period (-44 ps) | +56.1 ps at SS, stage 12 worst | `make 4k-trial`, 9973d20 |
+| Clock gating checks | no violation | placed +324.9 ps setup at SS; routed +182.5 ps setup at SS, +52.3 ps hold at FF | `make 4k-trial`, `make 4k-gate-checks`, 9973d20 |
+| Per-stage routed setup spread | within 120 ps of the worst | 91.4 ps (stage 14) | `make 4k-routed-slack`, 9973d20 |
+| SLVT share | at most 35% of cells, by repair only | 0% in every stage | `make 4k-picture`, 9973d20 |
+| pclk insertion and skew | 350 ps and 80 ps at SS, registers and gated SRAM pins | 217 ps and 27 ps at SS, 131 ps and 20 ps at FF | `make 4k-clock-check`, 9973d20 |
+| Mean pclk arrival at the registers | reported for the top | 183.0 ps at SS, 108.2 ps at FF | `make 4k-clock-check`, 9973d20 |
+| Outline | 2:1 at 53% of (cells with scan flops + SRAMs), fixed at the first floorplan | 181.44 x 91.80 um die, 179.28 x 89.64 um core; 53.7% at the floorplan | `make 4k-check`, 9973d20 |
+| Pins | release 1.1's sides and order on the new edges | 199 pins from `4k/pins.txt`, sides checked | `make 4k-routed-check`, `make 4k-pin-places`, 9973d20 |
+| Placed cells | at most 100,000 | 44,276, of them 135 spares | `make 4k-routed-slack`, 9973d20 |
+| Coverage, mutants | at least release 1.1's | 99.74% and 98.79%; 29 of 30, 20 of 20 (the survivor as on release 1.1, killed by the bench's gate checker) | sign-off, `make 4k-bench-fails`, 9973d20 |
+| Scan chains | 16 on pclk within one flop, 1 on cfg_clk | 529 or 530 and 91; 17 of 17 shift clean in both simulators | `make 4k-signoff`, 9973d20 |
+| Port hold reference | the flow's within the routed repair's 6 ps hold margin of sign-off's | 0.0 ps on `pclk`, 0.4 ps on `cfg_clk` | `make 4k-port-hold-reference`, 9973d20 |
+| Hand-off views | each checked against the block | models within 2.8 ps of flat timing | `make 4k-handoff`, 9973d20 |
 
 ### Release 4.0, the 8K block at reduced power
 
@@ -306,10 +353,16 @@ and the rename's failing case, sign-off's function checks on its copy, its
 flow through placement with the gates and their failing case, the floorplan
 check with its failing cases (a mirrored SRAM, a lane's pins moved, and an
 SRAM gate moved into its channel), the early sign-off run and the
-equivalence proof of its placed netlist. The derivative's steps, release
-2.1's bench, the grade's steps and the base's steps run beside release
+equivalence proof of its placed netlist. For release 5.0 it runs the base's
+bench with the SRAM clock checker, the damaged copies of its new cases and
+gates, sign-off's function checks on its copy, its flow through placement
+with the gates and their failing case, the floorplan check with its failing
+cases (a mirrored SRAM, a pixel input moved, an SRAM gate moved), the early
+sign-off run and the equivalence proof of its placed netlist, after the
+grade's steps in the same job. The derivative's steps, release 2.1's bench,
+the steps of releases 3.0 and 5.0 and of the low-power base run beside release
 1.x's, since they build in folders of their own. It ends with a line
-`N passed, N failed` over 50 steps. At the release 4.0 commit 8295162 they
+`N passed, N failed` over 59 steps. At the release 4.0 commit 8295162 they
 gave 50 passed, 0 failed in 18.1 minutes on a clean clone with an empty
 `HOME` (24.1 minutes at b02cd9a, beside a release run).
 `.ci/run` installs what it needs and runs it.
@@ -329,7 +382,10 @@ configuration and the same checks on its layout, with the clock check holding
 the mean pclk arrival to release 1.1's (`make 1g25-signoff` alone), and then
 for release 4.0: the base's flow to GDS, its configuration and the same checks
 on its layout, with the clock check holding the mean pclk arrival to release
-2.1's and tabling the gated SRAM clocks (`make lp-signoff` alone). The four
+2.1's and tabling the gated SRAM clocks (`make lp-signoff` alone), and then
+for release 5.0: the base's flow to GDS, its configuration and the same checks
+on its layout, with the floorplan check's failing case and the port reference
+check with its own (`make 4k-signoff` alone). The four
 configurations took 129 minutes in the release 2.1 run at 9a1f7e3, all five
 110 minutes in the release 3.0 run at 36a85cf, and all six 119 minutes in the
 release 4.0 run at b02cd9a, on 8 threads. Such times vary by machine: a review run of release
@@ -392,7 +448,15 @@ and `make lp-load-shares`, `make lp-load-costs`, `make lp-trial`,
 `make lp-bench`, `make lp-bench-fails`, `make lp-function`,
 `make lp-equivalence-release-2.1`, `make lp-check-gate-fails`,
 `make lp-signoff`, `make lp-handoff`, `make lp-picture` and
-`make lp-pin-places` are its own. `make power-groups POWER_SIGNOFF=build/signoff/NAME`
+`make lp-pin-places` are its own. For release 5.0, `make 4k-source`
+applies the patches and writes the cases, any target of the Makefile runs on
+the base as `make 4k-TARGET` (`4k-synth`, `4k-place`, `4k-final`,
+`4k-routed-slack`, `4k-clock-check`, `4k-worst-paths` and so on), and
+`make 4k-trial`, `make 4k-early-power`, `make 4k-gate-checks`,
+`make 4k-congestion-picture`, `make 4k-bench`, `make 4k-bench-fails`,
+`make 4k-function`, `make 4k-sdc-check`, `make 4k-sdc-check-fails`,
+`make 4k-signoff`, `make 4k-handoff`, `make 4k-picture` and
+`make 4k-pin-places` are its own. `make power-groups POWER_SIGNOFF=build/signoff/NAME`
 splits a sign-off run's power by group.
 `make port-hold-reference` (`make x2-port-hold-reference`,
 `make 1g25-port-hold-reference`) prints the clock arrival that the port
@@ -468,17 +532,43 @@ held to release 2.1's. The review of its plan (P-1 to P-5) and of release 3.0
 1.0, curve bank 0's test enable stuck at 1, fails the base's lock-step gate
 check.
 
+Release 5.0 adds the 4K block with half-depth line memories: the interface
+section with `LINE_WORDS` and how software tells the line depth of every
+release, its RTL patch, the bench, model and case patches written from the
+interface section apart from it, the new macro's model with the SRAM clock
+checker, the damaged copies of the new cases and gates, its own constraints,
+build folder and make rules, the trial synthesis and outline, its floorplan
+and pins, the congestion map that set the channel width, the trial with the
+clock gating checks and an early power estimate, a whole sign-off that passes
+with its own checks, its hand-off views, and the comparison with release 1.1.
+The review of its plan (H-1 to H-3) and of release 4.0 (G-1, G-2) are closed
+as their tables say: `make 1g25-signoff` builds release 1.1's layout first,
+and releases 4.0 and 5.0 hold the port reference to the routed repair's 6 ps
+hold margin among their own checks (release 4.0: 0.9 ps at SS, 0.8 ps at FF).
+
 Open and known weaknesses:
+
+- Release 5.0: the channel width was set from the open router's congestion
+  map of the globally routed layout and from our router's own figures
+  (overflow of its first routes and the tightest area), since our router
+  writes no map of a route that ends without overflow.
+- Release 5.0: on its layout the flow's `pclk` reference register is
+  sign-off's at both corners, so the cause that release 4.0's record gave
+  (one register for both corners) could not show there; no flow change was
+  tried.
+- Release 5.0: sign-off's bench takes at most twelve runs, so the line depth
+  cases run inside `geometry` and the full-width frame in `full_width`.
+- Release 5.0: the SRAMs' saving is the macro view's, as on release 4.0. The
+  outline is not yet among the specification's limits as a die-area goal.
 
 - Release 4.0: the branch share of coverage is 98.77% against release 2.1's
   98.82%. The same five branches stay uncovered, but the gated groups lost
   their load-enable branches, so there are 405 in place of 422; the locked
   bench cannot be changed to reach them.
 - Release 4.0: `make lp-port-hold-reference` finds the flow's reference
-  register 0.9 ps from sign-off's at SS and 0.8 ps at FF, over release 3.0's
-  0.5 ps bound, since the flow's session holds both corners and picks one
-  register for both. The hold margin covers the difference; sign-off's hold
-  from the input ports is +7.9 ps or more at FF.
+  register 0.9 ps from sign-off's at SS and 0.8 ps at FF, within the 6 ps
+  bound that now holds it, but over release 3.0's 0.5 ps, which release 3.0
+  keeps.
 - Release 4.0: the SRAMs' saving (15.8 to 1.4 mW) is the macro view's, which
   charges energy on every clock edge and none without; on silicon it follows
   the vendor's energy for a cycle without `ce_in`.
@@ -490,10 +580,6 @@ Open and known weaknesses:
 - Release 3.0: the trial's column for the earlier release is release 1.0's
   placement, synthesized for 889 ps; release 1.1's RTL was not synthesized
   for 889 ps and placed on its own, since release 1.1 was an ECO.
-- Release 3.0: `make 1g25-signoff` run alone on a clean clone lacks release
-  1.1's routed layout, which the grade's frozen table compares with; `make
-  signoff` builds it first. `make lp-signoff` builds release 2.1's layout
-  itself.
 - Release 3.0: the port hold margin (2.6 ps on this layout) is derived at the
   routed repair from one session's arrivals; the hold difference that it
   covers was measured on this layout alone.
