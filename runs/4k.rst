@@ -225,3 +225,80 @@ the workload's 98,798, and it runs in every gate-level and mutant run too.
 The whole sign-off run of the base, with these, took about 14 minutes on 8
 threads, so the case was kept at its one frame of six block rows with a
 short blanking.
+
+Release 1.1 beside release 5.0
+------------------------------
+
+Both columns come from the release 5.0 run at 9973d20 (``make signoff
+THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone): sign-off's figures of
+``sokcho_dm_eco1`` and ``sokcho_dm_4k``, the power by group from
+``scripts/power_groups.py`` on each run's report, and the clock and stage
+figures from each layout's own checks in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 5.0
+   * - Die
+     - 203.04 x 102.60 um, 20,832 um2
+     - 181.44 x 91.80 um, 16,656 um2
+   * - Core
+     - 20,176 um2
+     - 16,071 um2 (-20%)
+   * - SRAM area
+     - 4,213 um2 (1 x 256x128, 4 x 256x64)
+     - 2,167 um2 (6 x 128x64)
+   * - Standard cell area
+     - 6,802 um2
+     - 6,813 um2
+   * - Utilization (routed)
+     - 54.9%
+     - 56.2%
+   * - Placed cells
+     - 44,029
+     - 44,351
+   * - Setup at SS, TT, FF
+     - +46.3, +270.5, +307.4 ps
+     - +44.7, +262.6, +301.6 ps
+   * - Hold at SS, TT, FF
+     - +26.2, +14.3, +9.7 ps
+     - +8.0, +12.8, +8.5 ps
+   * - Per-stage spread (stage 0 aside)
+     - 83.7 ps (stage 5)
+     - 91.4 ps (stage 14)
+   * - Insertion, skew at SS
+     - 201.3 ps, 22.6 ps
+     - 217.0 ps, 26.7 ps
+   * - Mean register arrival, SS and FF
+     - 173.7 ps, 102.3 ps
+     - 183.0 ps, 108.2 ps
+   * - Power
+     - 36.92 mW
+     - 24.33 mW
+   * - SRAM views
+     - 15.79 mW (3.16 each, clock pin at the full rate)
+     - 1.31 mW (0.16 to 0.29 each, gated)
+   * - SRAM fixed figures
+     - 10.00 mW (5 x 2)
+     - 12.00 mW (6 x 2)
+   * - Registers
+     - 5.09 mW (8,572 cells)
+     - 4.97 mW (8,581 cells)
+   * - Clock tree buffers
+     - 1.88 mW (275 BUFx12f)
+     - 1.90 mW (281 BUFx12f)
+   * - Combinational logic
+     - 4.17 mW
+     - 4.15 mW
+   * - Static IR drop
+     - 1.48% (10.3 mV, VDD)
+     - 1.17% (8.2 mV, VSS)
+
+The SRAMs' saving is the macro view's, which charges energy on every clock
+edge and none without; on silicon it follows the vendor's energy for a cycle
+without ``ce_in``. The later hold at SS comes from the ports: release 5.0's
+worst is ``scan_in[10]`` into a curve bank's scan input (+8.0 ps), inside the
+repair's margin.

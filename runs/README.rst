@@ -382,6 +382,17 @@ reached.
      - 44,276
      - 6,813 + 2,167 SRAM
      - ``4k.rst``: SIGNOFF PASS with ``--record`` (28 checks), 24.33 mW, 1.17% IR; all 14 own checks pass
+   * - release 5.0, all seven configurations
+     - 9973d20
+     - sign-off
+     - +44.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 44,351
+     - 6,813 + 2,167 SRAM
+     - ``release_5.0.rst``: all seven SIGNOFF PASS with the release bars, the six earlier DEFs as recorded, every own check on all seven layouts, release 5.0's hand-off checks
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage

@@ -142,8 +142,11 @@ and outline by a frozen table against release 1.1's routed DEF.
 ### Release 5.0, the 4K block with half-depth line memories
 
 The figures below come from the release 5.0 run from a clean clone at the
-release commit 9973d20 (`runs/release_5.0.rst`) and from the checks on that
-layout (`runs/4k.rst`).
+release commit 9973d20, in which all seven configurations gave **SIGNOFF
+PASS** with the release bars, every own check passed on all seven layouts
+and the six earlier routed DEFs were the recorded ones (`runs/release_5.0.rst`),
+and from the checks on that layout (`runs/4k.rst`, with release 1.1 beside
+it).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -162,7 +165,7 @@ layout (`runs/4k.rst`).
 | Mean pclk arrival at the registers | reported for the top | 183.0 ps at SS, 108.2 ps at FF | `make 4k-clock-check`, 9973d20 |
 | Outline | 2:1 at 53% of (cells with scan flops + SRAMs), fixed at the first floorplan | 181.44 x 91.80 um die, 179.28 x 89.64 um core; 53.7% at the floorplan | `make 4k-check`, 9973d20 |
 | Pins | release 1.1's sides and order on the new edges | 199 pins from `4k/pins.txt`, sides checked | `make 4k-routed-check`, `make 4k-pin-places`, 9973d20 |
-| Placed cells | at most 100,000 | 44,276, of them 135 spares | `make 4k-routed-slack`, 9973d20 |
+| Placed cells | at most 100,000 | 44,351, of them 135 spares (release 1.1: 44,029) | sign-off, 9973d20 |
 | Coverage, mutants | at least release 1.1's | 99.74% and 98.79%; 29 of 30, 20 of 20 (the survivor as on release 1.1, killed by the bench's gate checker) | sign-off, `make 4k-bench-fails`, 9973d20 |
 | Scan chains | 16 on pclk within one flop, 1 on cfg_clk | 529 or 530 and 91; 17 of 17 shift clean in both simulators | `make 4k-signoff`, 9973d20 |
 | Port hold reference | the flow's within the routed repair's 6 ps hold margin of sign-off's | 0.0 ps on `pclk`, 0.4 ps on `cfg_clk` | `make 4k-port-hold-reference`, 9973d20 |
@@ -388,7 +391,8 @@ on its layout, with the floorplan check's failing case and the port reference
 check with its own (`make 4k-signoff` alone). The four
 configurations took 129 minutes in the release 2.1 run at 9a1f7e3, all five
 110 minutes in the release 3.0 run at 36a85cf, and all six 119 minutes in the
-release 4.0 run at b02cd9a, on 8 threads. Such times vary by machine: a review run of release
+release 4.0 run at b02cd9a, and all seven 150 minutes in the release 5.0 run
+at 9973d20, on 8 threads. Such times vary by machine: a review run of release
 1.1 took 71 minutes where the release 1.1 run had taken 41. `make handoff` writes
 the views for the top under `build/handoff/` (GDS, LEF, netlist, SPEF, the SDC
 of both modes, timing models of both modes at SS and FF, and the per-stage
