@@ -64,3 +64,12 @@ Release 5.0's figures
             mutants 29 of 30, control 20 of 20
 
 The comparison with release 1.1 from the same run is in ``4k.rst``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ef884ce (the release commit with README and
+record text only) with an empty ``HOME`` gave ``59 passed, 0 failed`` in 20.5
+minutes, after the release run. At 1271778, where the six lists still ran all
+at once, it gave 59 passed, 0 failed in 25.1 minutes, with 2 GB of the
+machine's 48 GB left free while the function checks ran together.

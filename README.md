@@ -365,9 +365,11 @@ sign-off run and the equivalence proof of its placed netlist, after the
 grade's steps in the same job. The derivative's steps, release 2.1's bench,
 the steps of releases 3.0 and 5.0 and of the low-power base run beside release
 1.x's, since they build in folders of their own. It ends with a line
-`N passed, N failed` over 59 steps. At the release 4.0 commit 8295162 they
-gave 50 passed, 0 failed in 18.1 minutes on a clean clone with an empty
-`HOME` (24.1 minutes at b02cd9a, beside a release run).
+`N passed, N failed` over 59 steps. At ef884ce, which builds as the release
+5.0 commit 9973d20 does, they gave 59 passed, 0 failed in 20.5 minutes on a
+clean clone with an empty `HOME` (25.1 minutes at 1271778, with the six lists
+all at once). At the release 4.0 commit 8295162 the 50 steps of then gave 50
+passed, 0 failed in 18.1 minutes.
 `.ci/run` installs what it needs and runs it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the whole sign-off
