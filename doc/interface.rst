@@ -109,7 +109,8 @@ this document.
    * - ``cfg_rdata``
      - out
      - 32
-     - Read data, valid while ``cfg_ack`` is high, zero otherwise.
+     - Read data, valid while ``cfg_ack`` is high, zero otherwise. For a
+       write, it carries the register's value from before the write.
    * - ``stat_irq``
      - out
      - 1
@@ -177,7 +178,8 @@ statistics or the block sums.
      - The last beat of a line in a frame has ``tlast`` low.
    * - ``SOF_EARLY``
      - A beat with ``tuser`` high arrives before frame end. The frame is
-       dropped (no statistics, no fit) and a new frame starts at that beat.
+       dropped (no statistics, no fit, and the curve in use stays) and a
+       new frame starts at that beat.
    * - ``OUTSIDE_BEAT``
      - A beat outside a frame arrives (``tuser`` low after frame end, or any
        beat after a pixel clock reset before the first ``tuser``).
@@ -199,8 +201,9 @@ host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and
 holds all four stable until it sees ``cfg_ack`` high. ``cfg_ack`` is high
 for exactly one cycle, and for a read ``cfg_rdata`` holds the data in that
 cycle. In the cycle after ``cfg_ack`` the host either drops ``cfg_req`` or
-presents the next transfer with ``cfg_req`` still high. A transfer takes
-about four ``cfg_clk`` cycles, because it crosses into the pixel clock domain
+presents the next transfer with ``cfg_req`` still high. Away from resets,
+``cfg_ack`` rises three to five ``cfg_clk`` edges after the edge that first
+samples the request, because the transfer crosses into the pixel clock domain
 and back.
 
 Addresses are word addresses. A read of an address that is not listed
@@ -208,13 +211,15 @@ returns zero, and a write to it is ignored. Both are acknowledged.
 
 No ``cfg_ack`` is given while either clock domain is in reset. A request
 that is held during a reset of either domain is acknowledged once both
-domains are out of reset (see Resets).
+domains are out of reset. A request still held when a register clock reset
+ends is a new transfer (see Resets).
 
 Register map
 ~~~~~~~~~~~~
 
 Access types: RO read only, RW read and write, W1C write 1 to clear, WC any
 write clears. Registers marked *shadow* take effect only through a commit.
+A read of a shadow register returns the shadow.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +271,8 @@ write clears. Registers marked *shadow* take effect only through a commit.
      - RW shadow
      - 0x0FFF_0000
      - [11:0] target minimum, [27:16] target maximum, as PQ codes. A
-       maximum below the minimum is taken as equal to it.
+       maximum below the minimum is stored as written, and the fit takes
+       it as equal to the minimum.
    * - 0x012
      - ``DETAIL_GAIN``
      - RW shadow
@@ -468,13 +474,13 @@ Where requests meet
 Resets
 ------
 
-Each reset is synchronized into its own domain before it acts, two to three
-cycles of its clock after the port falls, so a reset pulse shorter than two
-cycles of its clock may be missed altogether. A transfer that completes
-before the reset acts is acknowledged normally, even if ``cfg_ack`` comes
-after the port fell: up to about 5 ``cfg_clk`` cycles for ``cfg_rst_n``, and
-up to about 16 ns for ``prst_n``. A write acknowledged so around a pixel
-clock reset was carried out and then undone by the reset.
+Each reset passes a two-flop synchronizer and a two-stage reset tree in its
+own domain, and acts at the fifth edge of its clock after the port falls, so a
+reset pulse shorter than two cycles of its clock may be missed altogether. A
+transfer that completes before the reset acts is acknowledged normally, even
+if ``cfg_ack`` comes after the port fell: up to about 5 ``cfg_clk`` cycles for
+``cfg_rst_n``, and up to about 16 ns for ``prst_n``. A write acknowledged so
+around a pixel clock reset was carried out and then undone by the reset.
 
 A reset of the pixel clock domain (``prst_n``) sets every register of the
 register map to its reset value, clears ``STAT_READY`` and the statistics,
@@ -506,7 +512,9 @@ reset. No transfer is acknowledged while either domain is in reset.
 - A request in flight when the register clock domain is reset is dropped and
   not acknowledged. It is carried out at most once: if it had already
   reached the pixel clock domain it has taken effect, otherwise not. The
-  host repeats it after the reset.
+  host repeats it after the reset. A request that the host still holds when
+  the reset ends is a new transfer and is carried out again, even if it had
+  taken effect before the reset.
 - A reset pulse seen by one domain only is stretched until both halves of
   the handshake have entered reset, so the other half is reset as well.
 

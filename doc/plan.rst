@@ -472,36 +472,37 @@ falls, so each slope lies in 0 to 4095. The divider is restoring, one
 quotient bit a cycle: 12 cycles for the mean and 13 for each gain (``B - A``
 is never above ``b - a``, so a gain is at most 4096). The multiplier takes
 one product a cycle, and the 65 values of ``f`` pass a six-stage pipeline
-into the back bank. The fit takes 117 cycles from the cycle in which the
-frame-end beat is in stage 9, so the new curve is ready when the next frame's
-first beat comes at least 118 cycles after the last beat, well inside the
+into the back bank. The fit starts in the cycle in which the frame-end beat
+is in stage 9 and takes the next 117 cycles, so the new curve is ready in the
+118th cycle after that one and is used when the next frame's first beat comes
+at least 119 cycles after the last beat (118 idle cycles), well inside the
 4,200 that the interface requires. A first beat in the frame-end cycle
 itself (no blanking at all) counts as an overrun. The fit's copy of the
 target range loads when a committed frame's first beat reaches stage 9, so
 a frame is fitted with its own range.
 
-The banks swap when the first beat of the next frame enters stage 9, so its
-stage-10 logic is the first to use the new curve, if the fit has ended by
-then. A fit still running then is abandoned, the old
-curve stays and ``FIT_OVERRUN`` is set. After a reset both banks hold the
-identity curve (``base[k] = 64 k``, ``slope[k] = 64``) and no fit runs, so
-the first frame is no overrun.
+The banks swap when the first beat of the next frame enters stage 9 and finds
+a finished fit waiting, so its stage-10 logic is the first to use the new
+curve. A fit still running then is abandoned, the old curve stays and
+``FIT_OVERRUN`` is set. After a reset both banks hold the identity curve
+(``base[k] = 64 k``, ``slope[k] = 64``) and no fit runs, so the first frame is
+no overrun.
 
 Register file and commit
 ------------------------
 
-All registers of the register map live in the pixel clock domain. A host
-write goes to the shadow copy. The commit flag is sampled in the cycle in
-which a ``tuser`` beat enters stage 0 and then travels down the pipeline with
-that beat. Each active set loads from its shadow at the clock edge that
-moves the flagged beat into the registers of the stage whose logic reads it
-next, so that beat's logic is the first to see it: ``GEOMETRY`` as the beat
-enters stage 8 (the position counter works on the beat entering stage 8),
-and the fit's target range, ``SAT_GAIN`` and ``DETAIL_GAIN`` as it enters
-stage 9 (they are read by the stage-10 logic). The curve banks swap at the
-same edge for any first beat of a frame. ``COMMIT_BUSY`` covers the flag from
-the commit write until the flagged beat has entered stage 9, and shadow
-writes are refused for that time.
+All registers of the register map live in the pixel clock domain. A host write
+goes to the shadow copy. The commit flag is sampled in the cycle in which a
+``tuser`` beat enters stage 0 and then travels down the pipeline with that
+beat. Each active set loads from its shadow at the clock edge that moves the
+flagged beat into the registers of the stage whose logic reads it next, so
+that beat's logic is the first to see it: ``GEOMETRY`` as the beat enters
+stage 8 (the position counter works on the beat entering stage 8), and the
+fit's target range, ``SAT_GAIN`` and ``DETAIL_GAIN`` as it enters stage 9
+(they are read by the stage-10 logic). The curve banks swap at that edge for a
+first beat that finds a finished fit waiting. Otherwise the front bank stays.
+``COMMIT_BUSY`` covers the flag from the commit write until the flagged beat
+has entered stage 9, and shadow writes are refused for that time.
 
 Frame end latches the statistics and a copy of the active curve into the
 readback registers, only while ``STAT_READY`` is clear. The curve is copied
@@ -528,10 +529,11 @@ Reset handshake
 ~~~~~~~~~~~~~~~
 
 Each reset port passes a two-flop synchronizer in its own domain and is then
-used as a synchronous reset through a pipelined tree. Each domain also has a
-hold flag, set by its own reset. A half is in reset while its own reset, its
-own hold flag or the other domain's hold flag (synchronized) is active, so a
-reset pulse that only one domain sees still resets both halves.
+used as a synchronous reset through a two-stage tree (a root flop and its leaf
+copies). Each domain also has a hold flag, set by its own reset. A half is in
+reset while its own reset, its own hold flag or the other domain's hold flag
+(synchronized) is active, so a reset pulse that only one domain sees still
+resets both halves.
 
 A hold ends in three steps. It first lasts at least one round trip through
 both synchronizers (24 pixel clock or 4 register clock cycles), so that a
