@@ -320,11 +320,11 @@ module sokcho_dm_tb;
 
   always @(negedge pclk) begin
     if (pixel_checks) begin
-      // two synchronizer flops, up to two reset tree stages and the ready register
-      if (prst_low_edges >= 7 && s_tready) begin
+      // the reset acts at the fifth pclk edge after prst_n falls
+      if (prst_low_edges >= 5 && s_tready) begin
         fail("s_axis_tready high during a pixel clock reset");
       end
-      if (prst_low_edges >= 9 && m_tvalid) begin
+      if (prst_low_edges >= 5 && m_tvalid) begin
         fail("m_axis_tvalid high during a pixel clock reset");
       end
       if (!s_tready && ready_before) begin
@@ -528,14 +528,14 @@ module sokcho_dm_tb;
     prst_low_cfg_edges = prst_n ? 0 : prst_low_cfg_edges + 1;
     if (cfg_checks) begin
       if (cfg_ack) begin
-        // A reset acts only after its synchronizer and reset tree, and a pixel
-        // clock reset reaches this side through the hold flag synchronizer too.
-        // So a request dropped by the host at cfg_rst_n can still be
-        // acknowledged up to five edges later, even after a short pulse ends.
+        // A reset acts at the fifth edge of its clock, and a pixel clock reset
+        // reaches this side through the hold flag synchronizer too. So a request
+        // dropped by the host at cfg_rst_n can still be acknowledged up to five
+        // falls later, and one cut by prst_n up to about 16 ns later.
         if (ack_before) begin
           fail("cfg_ack high for more than one cycle");
         end
-        if (crst_low_edges > 5 || prst_low_cfg_edges > 6) begin
+        if (crst_low_edges > 5 || prst_low_cfg_edges > 4) begin
           fail("cfg_ack while a reset is active");
         end
         if (crst_long && crst_high_edges < CRST_FIRST_ACK && crst_since_fall > 5) begin
@@ -573,9 +573,9 @@ module sokcho_dm_tb;
   logic inflight_acked = 1'b0;
 
   // An acknowledge of a transfer carried out just before a pixel clock reset
-  // can still arrive through the synchronizers up to about six cfg_clk
-  // cycles after prst_n falls, so in that window both outcomes are allowed.
-  localparam real RESET_SEEN_NS = 32.0;
+  // can still arrive up to about 16 ns after prst_n falls, seen here half a
+  // cfg_clk cycle later, so in that window both outcomes are allowed.
+  localparam real RESET_SEEN_NS = 18.5;
   localparam [1:0] ACK_EARLY = 2'd0;
   localparam [1:0] ACK_EITHER = 2'd1;
   localparam [1:0] ACK_LATE = 2'd2;
