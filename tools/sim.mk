@@ -203,6 +203,13 @@ DAMAGE_read_unknown_FILE = rtl/register_file.v
 DAMAGE_read_unknown_SED = s/32'h5344_4D01/32'h5344_4Dx1/
 DAMAGE_read_unknown_SAYS = read of 000 returned 53444dx1, expected 53444d01
 
+# a reset tree one stage deeper (root_q to a new flop to leaf_q), so each reset acts
+# at the sixth edge of its clock
+DAMAGE_reset_stage_FILE = rtl/reset_sync.v
+DAMAGE_reset_stage_SED = s/^\( *\)reg  *root_q;/\1reg root_q, stage_q;/; s/leaf_q <= {COPIES{root_q}};/stage_q <= root_q; leaf_q <= {COPIES{stage_q}};/
+DAMAGE_reset_stage_SAYS = s_axis_tready high during a pixel clock reset
+DAMAGE_reset_stage_RUN = reset_pixel
+
 # $(call run_damage,NAME): the workload, or the run that DAMAGE_NAME_RUN names
 run_damage = dir=$(BENCH_DIR)/damaged_$(1); run=$(or $(DAMAGE_$(1)_RUN),workload); log=$$dir/$$run.log; \
 	$(call copy_rtl,$$dir,$(DAMAGE_$(1)_FILE),$(DAMAGE_$(1)_SED)) || exit 1; \
@@ -212,8 +219,9 @@ run_damage = dir=$(BENCH_DIR)/damaged_$(1); run=$(or $(DAMAGE_$(1)_RUN),workload
 	echo "$(1): the checker failed the damaged copy, as it must"
 
 # A clock gate whose test pin is tied high, an encode exponent of 24 or more, a
-# block sums read and a mean slot read before any write in the frame, and an
-# unknown output pixel, idle output word and ID read
+# block sums read and a mean slot read before any write in the frame, an
+# unknown output pixel, idle output word and ID read, and a reset tree one stage
+# deeper
 bench-checks-fails:
 	@$(call run_damage,gate)
 	@$(call run_damage,encode)
@@ -222,3 +230,4 @@ bench-checks-fails:
 	@$(call run_damage,pixel_unknown)
 	@$(call run_damage,idle_pixel_unknown)
 	@$(call run_damage,read_unknown)
+	@$(call run_damage,reset_stage)
