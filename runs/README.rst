@@ -393,6 +393,17 @@ reached.
      - 44,351
      - 6,813 + 2,167 SRAM
      - ``release_5.0.rst``: all seven SIGNOFF PASS with the release bars, the six earlier DEFs as recorded, every own check on all seven layouts, release 5.0's hand-off checks
+   * - bench reset checks, all seven configurations
+     - 35c1e4e
+     - lock, design, bench, gatesim
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench_reset_timing.rst``: the released netlists rebuilt (every routed DEF as recorded), all four checks pass on each, the damaged copy with a deeper reset tree fails
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
@@ -411,4 +422,5 @@ record (``speed_grade_1g25.rst``) and release 3.0 its release record
 its sign-off run, is in ``power_groups_2.1.txt``. The early power estimate of the
 release 4.0 base, calibrated on release 2.1, has its run record
 (``x2_lp_early_power.rst``). The 4K base of release 5.0 has its run record
-(``4k.rst``) and release 5.0 its release record (``release_5.0.rst``).
+(``4k.rst``) and release 5.0 its release record (``release_5.0.rst``). The bench's reset checks have their runs on all seven configurations
+(``bench_reset_timing.rst``).

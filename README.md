@@ -365,10 +365,11 @@ sign-off run and the equivalence proof of its placed netlist, after the
 grade's steps in the same job. The derivative's steps, release 2.1's bench,
 the steps of releases 3.0 and 5.0 and of the low-power base run beside release
 1.x's, since they build in folders of their own. It ends with a line
-`N passed, N failed` over 59 steps. At ef884ce, which builds as the release
-5.0 commit 9973d20 does, they gave 59 passed, 0 failed in 20.5 minutes on a
-clean clone with an empty `HOME` (25.1 minutes at 1271778, with the six lists
-all at once). At the release 4.0 commit 8295162 the 50 steps of then gave 50
+`N passed, N failed` over 59 steps. At 35c1e4e, with the bench's present
+reset checks, they gave 59 passed, 0 failed in 21.7 minutes on a clean clone
+with an empty `HOME`. At ef884ce, which builds as the release 5.0 commit
+9973d20 does, they gave 59 passed, 0 failed in 20.5 minutes (25.1 minutes at
+1271778, with the six lists all at once). At the release 4.0 commit 8295162 the 50 steps of then gave 50
 passed, 0 failed in 18.1 minutes.
 `.ci/run` installs what it needs and runs it.
 
@@ -551,6 +552,14 @@ The review of its plan (H-1 to H-3) and of release 4.0 (G-1, G-2) are closed
 as their tables say: `make 1g25-signoff` builds release 1.1's layout first,
 and releases 4.0 and 5.0 hold the port reference to the routed repair's 6 ps
 hold margin among their own checks (release 4.0: 0.9 ps at SS, 0.8 ps at FF).
+
+The bench's reset checks hold the interface's reset timing (from b12a786),
+and a copy whose reset tree is one stage deeper is among the damaged copies
+that the bench must fail. The bench passes `lock`, `design`, `bench` and
+`gatesim` on the released netlists of all seven configurations
+(`runs/bench_reset_timing.rst`). The interface and plan give the reset
+timing, the tone fit's timing and six points that were left open as the
+design has them (8f51d88).
 
 Open and known weaknesses:
 
