@@ -480,7 +480,9 @@ reset pulse shorter than two cycles of its clock may be missed altogether. A
 transfer that completes before the reset acts is acknowledged normally, even
 if ``cfg_ack`` comes after the port fell: up to about 5 ``cfg_clk`` cycles for
 ``cfg_rst_n``, and up to about 16 ns for ``prst_n``. A write acknowledged so
-around a pixel clock reset was carried out and then undone by the reset.
+around a pixel clock reset was carried out and then undone by the reset. The
+register port takes no new request from the third ``cfg_clk`` edge after
+``cfg_rst_n`` falls until that reset acts.
 
 A reset of the pixel clock domain (``prst_n``) sets every register of the
 register map to its reset value, clears ``STAT_READY`` and the statistics,
@@ -520,10 +522,10 @@ reset. No transfer is acknowledged while either domain is in reset.
 
 A request raised in the first ``cfg_clk`` cycle after either reset ends is
 held by the host until its ``cfg_ack``, which comes once both domains are
-out of reset. For ``IRQ_ENABLE`` this means that a read after a pixel clock
-reset returns 0x01 and a read after a register clock reset returns the
-value from before it, and that a write in that cycle is carried out once
-and holds.
+out of reset. This holds for a reset pulse of any length that acts. For
+``IRQ_ENABLE`` this means that a read after a pixel clock reset returns 0x01
+and a read after a register clock reset returns the value from before it,
+and that a write in that cycle is carried out once and holds.
 
 Scan
 ----

@@ -5,7 +5,10 @@
 // both halves in reset, and the toggles of the holding half are cleared only
 // after the other half has confirmed it, so no half sees a toggle move while it
 // is out of reset. A latched request survives a pclk reset and is sent again,
-// while a cfg_clk reset drops it.
+// while a cfg_clk reset drops it. No request is latched while a cfg_clk reset
+// is on its way through its synchronizer and tree (cfg_rst_coming), so a
+// request raised after a short reset pulse waits for the hold to end and is
+// carried out once.
 module register_port (
     input  wire        pclk,
     input  wire        pclk_rst,
@@ -18,6 +21,7 @@ module register_port (
 
     input  wire        cfg_clk,
     input  wire        cfg_rst,
+    input  wire        cfg_rst_coming,
     input  wire        scan_en,
     input  wire        cfg_req,
     input  wire        cfg_we,
@@ -207,7 +211,7 @@ module register_port (
     reg [31:0] cfg_rdata_q;
 
     wire toggles_equal = (ack_toggle_sync == request_toggle_q);
-    wire latch_now = ~cfg_half_rst & ~pending_q & cfg_req & ~cfg_ack_q;
+    wire latch_now = ~cfg_half_rst & ~cfg_rst_coming & ~pending_q & cfg_req & ~cfg_ack_q;
     wire send_now = ~cfg_half_rst & toggles_equal & (latch_now | (pending_q & ~sent_q));
     wire ack_now = ~cfg_half_rst & pending_q & sent_q & toggles_equal;
 

@@ -1,10 +1,14 @@
-// Reset synchronizer with a pipelined fan-out tree of COPIES leaves.
+// Reset synchronizer with a pipelined fan-out tree of COPIES leaves. The
+// leaves act at the fifth edge after the port falls; coming is high from the
+// third edge on, while the reset is on its way through the tree, and stays high
+// with the leaves while the port is low.
 module reset_sync #(
     parameter COPIES = 4
 ) (
     input  wire              clk,
     input  wire              rst_n,
-    output wire [COPIES-1:0] rst
+    output wire [COPIES-1:0] rst,
+    output wire              coming
 );
 
     wire rst_n_sync;
@@ -25,5 +29,6 @@ module reset_sync #(
     end
 
     assign rst = leaf_q;
+    assign coming = ~rst_n_sync | root_q;
 
 endmodule

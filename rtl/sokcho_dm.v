@@ -37,21 +37,24 @@ module sokcho_dm #(
     // resets
     wire [5:0] pclk_rst;
     wire [0:0] cfg_rst;
+    wire       cfg_rst_coming;
 
     reset_sync #(
         .COPIES (6)
     ) u_pclk_reset (
-        .clk   (pclk),
-        .rst_n (prst_n),
-        .rst   (pclk_rst)
+        .clk    (pclk),
+        .rst_n  (prst_n),
+        .rst    (pclk_rst),
+        .coming ()
     );
 
     reset_sync #(
         .COPIES (1)
     ) u_cfg_reset (
-        .clk   (cfg_clk),
-        .rst_n (cfg_rst_n),
-        .rst   (cfg_rst)
+        .clk    (cfg_clk),
+        .rst_n  (cfg_rst_n),
+        .rst    (cfg_rst),
+        .coming (cfg_rst_coming)
     );
 
     // input port registers
@@ -287,6 +290,7 @@ module sokcho_dm #(
         .stat_ready   (stat_ready),
         .cfg_clk      (cfg_clk),
         .cfg_rst      (cfg_rst[0]),
+        .cfg_rst_coming (cfg_rst_coming),
         .scan_en      (scan_en),
         .cfg_req      (cfg_req),
         .cfg_we       (cfg_we),

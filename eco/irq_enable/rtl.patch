@@ -83,7 +83,7 @@ diff -ru a/rtl/register_file.v b/rtl/register_file.v
 diff -ru a/rtl/register_port.v b/rtl/register_port.v
 --- a/rtl/register_port.v
 +++ b/rtl/register_port.v
-@@ -14,7 +14,7 @@
+@@ -17,7 +17,7 @@
      output wire [11:0] access_addr,
      output wire [31:0] access_wdata,
      input  wire [31:0] read_data,
@@ -92,7 +92,7 @@ diff -ru a/rtl/register_port.v b/rtl/register_port.v
  
      input  wire        cfg_clk,
      input  wire        cfg_rst,
-@@ -153,7 +153,7 @@
+@@ -157,7 +157,7 @@
      wire ack_toggle_sync;
      wire pclk_hold_sync;
      wire pclk_confirm_sync;
@@ -101,7 +101,7 @@ diff -ru a/rtl/register_port.v b/rtl/register_port.v
  
      sync_2ff u_sync_ack (
          .clk (cfg_clk),
-@@ -173,10 +173,11 @@
+@@ -177,10 +177,11 @@
          .q   (pclk_confirm_sync)
      );
  
@@ -115,7 +115,7 @@ diff -ru a/rtl/register_port.v b/rtl/register_port.v
      );
  
      reg [2:0] cfg_count_q;
-@@ -269,7 +270,7 @@
+@@ -273,7 +274,7 @@
          if (cfg_rst)
              stat_irq_q <= 1'b0;
          else
@@ -127,7 +127,7 @@ diff -ru a/rtl/register_port.v b/rtl/register_port.v
 diff -ru a/rtl/sokcho_dm.v b/rtl/sokcho_dm.v
 --- a/rtl/sokcho_dm.v
 +++ b/rtl/sokcho_dm.v
-@@ -240,7 +240,7 @@
+@@ -243,7 +243,7 @@
      wire [11:0] access_addr;
      wire [31:0] access_wdata;
      wire [31:0] read_data;
@@ -136,7 +136,7 @@ diff -ru a/rtl/sokcho_dm.v b/rtl/sokcho_dm.v
  
      register_file u_registers (
          .clk              (pclk),
-@@ -273,7 +273,7 @@
+@@ -276,7 +276,7 @@
          .stat_min         (stat_min),
          .stat_max         (stat_max),
          .stat_sum         (stat_sum),
@@ -145,7 +145,7 @@ diff -ru a/rtl/sokcho_dm.v b/rtl/sokcho_dm.v
      );
  
      register_port u_port (
-@@ -284,7 +284,7 @@
+@@ -287,7 +287,7 @@
          .access_addr  (access_addr),
          .access_wdata (access_wdata),
          .read_data    (read_data),
@@ -153,4 +153,4 @@ diff -ru a/rtl/sokcho_dm.v b/rtl/sokcho_dm.v
 +        .irq_request  (irq_request),
          .cfg_clk      (cfg_clk),
          .cfg_rst      (cfg_rst[0]),
-         .scan_en      (scan_en),
+         .cfg_rst_coming (cfg_rst_coming),
