@@ -1,4 +1,5 @@
-# Simulations with poppy and Verilator: scan shift and reset on a netlist, the pixel bench with its checkers on the RTL
+# Simulations with poppy and Verilator: scan shift and reset on a netlist, the pixel bench with its checkers and the
+# register port's reset bench on the RTL
 
 SIM_THREADS ?= 4
 SIM_CMD = poppy sim -nospecify --threads $(SIM_THREADS)
@@ -17,7 +18,8 @@ SCAN_TB ?= tb/scan_shift_tb.sv
 RESET_TB ?= tb/reset_known_tb.sv
 
 .PHONY: scan-sim scan-sim-fails scan-sim-verilator scan-sim-verilator-fails reset-sim reset-sim-fails \
-	sim-netlist scan-chains bench-checks bench-gates bench-load-shares bench-checks-fails
+	sim-netlist scan-chains bench-checks bench-gates bench-load-shares bench-checks-fails \
+	port-reset-bench port-reset-bench-fails
 
 # Netlist with the kit's model names
 # The kit has models of the RVT cells only. Every flavour has the same function, so
@@ -231,3 +233,44 @@ bench-checks-fails:
 	@$(call run_damage,idle_pixel_unknown)
 	@$(call run_damage,read_unknown)
 	@$(call run_damage,reset_stage)
+
+# Register transfers raised in the first register clock cycle after a reset pulse, on a
+# copy of the RTL. The bench takes the top and its lane count by macro, and the register
+# map's revision (ID[3:0]) by plusarg, which tells it whether IRQ_ENABLE and COMMIT_DONE
+# exist. Each configuration's settings name its own revision.
+PORT_RESET_DIR = $(BUILD)/port_reset
+PORT_RESET_TB ?= tb/port_reset_tb.sv
+PORT_RESET_MAP ?= 1
+design_top = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+design_period = $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "$(1)"))')
+
+# $(call run_port_reset,DIR,LOG): passes on exit 0, no error and PORT RESET PASS as the bench's verdict
+run_port_reset = /usr/bin/time -f "port reset: %e s" -o $(2:.log=.time) \
+	$(SIM_CMD) --timescale $(BENCH_TIMESCALE) --top port_reset_tb +define+DUT=$(design_top) +define+LANES=$(LANES) \
+	$(BENCH_CELL_MODELS) $(SRAM_MODELS) $(addprefix $(1)/,$(RTL_FILES)) $(PORT_RESET_TB) \
+	+pclk_ns=$(call design_period,pclk) +cfg_clk_ns=$(call design_period,cfg_clk) +map_revision=$(PORT_RESET_MAP) \
+	< /dev/null > $(2) 2>&1 \
+	&& ! grep -q "^ERROR" $(2) && grep "^PORT RESET " $(2) | tail -1 | grep -q "^PORT RESET PASS"
+
+port-reset-bench:
+	@$(call copy_rtl,$(PORT_RESET_DIR)/rtl_copy)
+	@status=0; $(call run_port_reset,$(PORT_RESET_DIR)/rtl_copy,$(PORT_RESET_DIR)/port_reset.log) || status=1; \
+	  grep -h -m 5 "^ERROR" $(PORT_RESET_DIR)/port_reset.log; \
+	  grep -h "^port reset:\|^PORT RESET " $(PORT_RESET_DIR)/port_reset.log; cat $(PORT_RESET_DIR)/port_reset.time; exit $$status
+
+# A register port that latches a request while a register clock reset is on its way,
+# which carries out twice a write raised in the first cycle after a short pulse
+PORT_RESET_DAMAGE_FILE = $(filter %rtl/register_port.v,$(RTL_FILES))
+PORT_RESET_DAMAGE_SED = s/ & ~cfg_rst_coming//
+PORT_RESET_DAMAGE_SAYS = carried out twice
+
+port-reset-bench-fails:
+	@test -n "$(PORT_RESET_DAMAGE_FILE)" || { echo "no register_port.v in $(DESIGN_JSON)"; exit 1; }
+	@$(call copy_rtl,$(PORT_RESET_DIR)/damaged,$(PORT_RESET_DAMAGE_FILE),$(PORT_RESET_DAMAGE_SED))
+	@log=$(PORT_RESET_DIR)/damaged.log; \
+	if $(call run_port_reset,$(PORT_RESET_DIR)/damaged,$(PORT_RESET_DIR)/damaged.log); then \
+	  echo "port reset: the bench passed a damaged copy"; exit 1; fi; \
+	grep -h -m 3 "$(PORT_RESET_DAMAGE_SAYS)" $$log \
+	  || { grep -h "^ERROR\|^PORT RESET " $$log | head -5; echo "port reset: the bench failed without its double write message"; exit 1; }; \
+	grep -h "^PORT RESET " $$log; cat $(PORT_RESET_DIR)/damaged.time; \
+	echo "port reset: the bench failed the damaged copy, as it must"
