@@ -36,21 +36,25 @@
 # placement with its gates and the floorplan check, each with its failing case, the
 # early sign-off run, and equivalence of the placed netlist.
 #
+# Each list also runs the register port's reset bench on its own copy, and the lists
+# of release 1 and the derivative run it on a damaged register port as well.
+#
 # The derivative builds in a folder of its own, so its steps run at the same time
 # as release 1.x's, each list in order, and the logs follow one after the other.
 # The 4K list follows the grade's in the same job: six lists at once left 2 GB of the
 # machine's 48 GB free while their sign-off function checks ran side by side.
 
 CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-function \
-	bench-checks bench-checks-fails handoff eco-bench eco-function eco-equivalence eco-handoff
-CI_X2_STEPS := x2-bench x2-bench-fails x2-function x2-ci-flow x2-ci-flow-fails x2-check x2-check-fails \
-	x2-ci-early x2-ci-equivalence cd-spares cd-spares-fails cd-equivalence
-CI_CD_STEPS := cd-bench cd-bench-fails cd-function
-CI_1G25_STEPS := 1g25-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails 1g25-check-utilization-fails \
+	bench-checks bench-checks-fails port-reset-bench port-reset-bench-fails handoff eco-bench eco-function \
+	eco-port-reset-bench eco-equivalence eco-handoff
+CI_X2_STEPS := x2-bench x2-bench-fails x2-port-reset-bench x2-port-reset-bench-fails x2-function x2-ci-flow \
+	x2-ci-flow-fails x2-check x2-check-fails x2-ci-early x2-ci-equivalence cd-spares cd-spares-fails cd-equivalence
+CI_CD_STEPS := cd-bench cd-bench-fails cd-port-reset-bench cd-function
+CI_1G25_STEPS := 1g25-bench 1g25-port-reset-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails 1g25-check-utilization-fails \
 	1g25-ci-early 1g25-ci-equivalence 1g25-sdc-check 1g25-sdc-check-fails
-CI_LP_STEPS := lp-bench lp-bench-fails lp-function lp-ci-flow lp-ci-flow-fails lp-check lp-check-fails lp-check-gate-fails \
+CI_LP_STEPS := lp-bench lp-bench-fails lp-port-reset-bench lp-function lp-ci-flow lp-ci-flow-fails lp-check lp-check-fails lp-check-gate-fails \
 	lp-ci-early lp-ci-equivalence
-CI_4K_STEPS := 4k-bench 4k-bench-fails 4k-function 4k-ci-flow 4k-ci-flow-fails 4k-check 4k-check-fails \
+CI_4K_STEPS := 4k-bench 4k-bench-fails 4k-port-reset-bench 4k-function 4k-ci-flow 4k-ci-flow-fails 4k-check 4k-check-fails \
 	4k-ci-early 4k-ci-equivalence
 
 .PHONY: ci ci-steps ci-function

@@ -22,7 +22,7 @@ G_MAKE = $(MAKE) --no-print-directory BUILD=$(G_BUILD) TOP=sokcho_dm LANES=1 \
 	CLOCK_MEAN_REFERENCE="ss 173.7 ff 102.3" \
 	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=0.5 \
 	BENCH_FILES="$(G_SOURCE)/tb/bench_checks.sv $(G_SOURCE)/tb/sokcho_dm_tb.sv" \
-	SCAN_TB=$(G_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(G_SOURCE)/tb/reset_known_tb.sv
+	SCAN_TB=$(G_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(G_SOURCE)/tb/reset_known_tb.sv PORT_RESET_MAP=2
 
 .PHONY: 1g25-source 1g25-bench 1g25-function 1g25-signoff 1g25-trial 1g25-handoff 1g25-pin-places 1g25-check-utilization-fails 1g25-picture 1g25-port-hold-reference-fails \
 	1g25-sdc-check 1g25-sdc-check-fails

@@ -28,7 +28,7 @@ K_MAKE = $(MAKE) --no-print-directory BUILD=$(K_BUILD) TOP=sokcho_dm_4k LANES=1 
 	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=$(ROUTED_HOLD_MARGIN) \
 	BENCH_FILES="$(K_SOURCE)/tb/bench_checks.sv $(K_DIR)/sram_clock_check.sv $(K_SOURCE)/tb/sokcho_dm_tb.sv" \
 	SCAN_TB=$(K_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(K_SOURCE)/tb/reset_known_tb.sv \
-	VERILATOR_EXTRA_MODELS=$(LP_DIR)/verilator_cells.v
+	VERILATOR_EXTRA_MODELS=$(LP_DIR)/verilator_cells.v PORT_RESET_MAP=2
 
 .PHONY: 4k-source
 

@@ -21,7 +21,7 @@ X2_MAKE = $(MAKE) --no-print-directory BUILD=$(X2_BUILD) TOP=sokcho_dm_x2 LANES=
 	SPARE_CELLS=$(X2_DIR)/spares.tcl SPARE_LIST=$(X2_BUILD)/spares.txt STAGE_BY_LANE=1 FLOW_MARGINS=$(X2_DIR)/port_hold_margin.tcl \
 	CHECK_FAILS_SAYS='"256x128 mirrored" "s_axis_tdata: lane 0 pins"' \
 	BENCH_FILES="$(X2_SOURCE)/tb/bench_checks.sv $(X2_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
-	SCAN_TB=$(X2_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(X2_SOURCE)/tb/reset_known_tb.sv
+	SCAN_TB=$(X2_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(X2_SOURCE)/tb/reset_known_tb.sv PORT_RESET_MAP=2
 
 .PHONY: x2-source x2-bench x2-bench-fails bench-lane-fails x2-function x2-lane-pictures x2-signoff x2-congestion-picture
 

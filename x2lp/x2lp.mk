@@ -28,7 +28,7 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 	BENCH_FILES="$(LP_SOURCE)/tb/bench_checks.sv $(LP_CHECKERS) $$(cat $(LP_REFERENCE)/files.txt 2>/dev/null) \
 	  $(LP_DIR)/lockstep.sv $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
 	SCAN_TB=$(LP_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(LP_SOURCE)/tb/reset_known_tb.sv \
-	VERILATOR_EXTRA_MODELS=$(LP_DIR)/verilator_cells.v
+	VERILATOR_EXTRA_MODELS=$(LP_DIR)/verilator_cells.v PORT_RESET_MAP=3
 
 .PHONY: lp-source lp-reference lp-reference-fails lp-bench lp-bench-fails bench-gate-fails lp-function lp-signoff \
 	lp-trial lp-handoff lp-pin-places lp-load-shares lp-load-costs lp-load-costs-fails lp-early-power lp-early-power-fails

@@ -16,9 +16,9 @@ CD_CONFIG := signoff/sokcho_dm_x2_eco1.toml
 # The derivative's settings, on the ECO's build folder and its patched copy
 CD_MAKE = $(X2_MAKE) BUILD=$(CD_BUILD) DESIGN_JSON=$(CD_DESIGN_JSON) SIGNOFF_CONFIG=$(CD_CONFIG) \
 	BENCH_FILES="$(CD_SOURCE)/tb/bench_checks.sv $(CD_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
-	SCAN_TB=$(CD_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(CD_SOURCE)/tb/reset_known_tb.sv
+	SCAN_TB=$(CD_SOURCE)/tb/scan_shift_tb.sv RESET_TB=$(CD_SOURCE)/tb/reset_known_tb.sv PORT_RESET_MAP=3
 
-.PHONY: cd-source cd-bench cd-function cd-synth
+.PHONY: cd-source cd-bench cd-function cd-port-reset-bench cd-synth
 
 # Patched copy, with its cases and its design description
 $(CD_BUILD)/source.sha: FORCE
@@ -41,6 +41,10 @@ cd-bench: $(CD_DESIGN_JSON)
 	@$(CD_MAKE) bench-checks BENCH_DIR=$(CD_BUILD)/bench
 cd-function: $(CD_DESIGN_JSON)
 	signoff run $(CD_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/x2_eco1_function -j $(THREADS)
+
+# The register port's reset bench on the patched copy, which has no cd-% rule
+cd-port-reset-bench: $(CD_DESIGN_JSON)
+	@$(CD_MAKE) port-reset-bench
 
 # Synthesis of the patched RTL, to compare against and to size the change
 cd-synth: $(CD_DESIGN_JSON)

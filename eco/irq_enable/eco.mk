@@ -17,7 +17,7 @@ ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 export ECO_HOOKS := tools/eco_hooks.tcl
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-equivalence eco-bench eco-function eco-signoff eco-steps
+.PHONY: eco-source eco-synth eco-layout eco-final eco-equivalence eco-bench eco-function eco-port-reset-bench eco-signoff eco-steps
 
 # Patched copy, with its cases and its design description
 $(ECO_BUILD)/source.sha: FORCE
@@ -111,6 +111,11 @@ eco-bench: $(ECO_DESIGN_JSON)
 	  BENCH_FILES="$(ECO_SOURCE)/tb/bench_checks.sv $(ECO_SOURCE)/tb/sokcho_dm_tb.sv"
 eco-function: $(ECO_DESIGN_JSON)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function -j $(THREADS)
+
+# The register port's reset bench on the patched copy, whose map has IRQ_ENABLE
+eco-port-reset-bench: $(ECO_DESIGN_JSON)
+	@$(MAKE) --no-print-directory port-reset-bench DESIGN_JSON=$(ECO_DESIGN_JSON) PORT_RESET_DIR=$(ECO_BUILD)/port_reset \
+	  PORT_RESET_MAP=2
 
 # Hand-off views of the ECO's database, checked as release 1.0's are, and its abstract
 # held to release 1.0's in size and pins; that check must fail on a copy with the
