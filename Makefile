@@ -61,11 +61,15 @@ export SPARE_CELLS SPARE_LIST
 FLOW_MARGINS ?=
 export FLOW_MARGINS
 
+# Global routing capacity adjustments of a design's own, where it needs them
+ROUTE_ADJUSTMENTS ?=
+export ROUTE_ADJUSTMENTS
+
 # Stage tables split by lane, for the two-lane derivative
 STAGE_BY_LANE ?=
 export STAGE_BY_LANE
 
-SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS) $(SPARE_CELLS) $(FLOW_MARGINS)
+SHARED_SCRIPTS := flow/libraries.tcl flow/corner_slack.tcl flow/pin_channels.tcl $(FLOW_HOOKS) $(SPARE_CELLS) $(FLOW_MARGINS) $(ROUTE_ADJUSTMENTS)
 
 # Synthesis
 $(BUILD)/1_synth.sha: FORCE

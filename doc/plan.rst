@@ -547,7 +547,13 @@ confirmation. Neither half sees a toggle move while it is out of reset.
 
 A request that the ``cfg_clk`` side holds during a pixel clock reset keeps
 its latch and is sent with a fresh toggle after the release. A register
-clock reset clears the latch. A transfer that the pixel clock side carried
+clock reset clears the latch. While a register clock reset is on its way
+through its synchronizer and tree, from the third ``cfg_clk`` edge after the
+port falls until the reset acts at the fifth, the request latch takes no new
+request. Without that, a request raised just after a pulse of two or three
+cycles would be latched and carried out before the reset acts, dropped by the
+reset, and latched again when the hold ends, so it would be carried out
+twice. A transfer that the pixel clock side carried
 out before its own reset acted can still be acknowledged after ``prst_n``
 fell (by up to about 16 ns in simulation), because the acknowledge toggle and
 the hold flag cross in separate synchronizers. The reset then returns the
@@ -863,16 +869,16 @@ The bounds are taken from the synthesized netlists before any layout run
 (``make eco-difference``). The registers that the patch changes or adds are
 the eight enable flops, ``irq_q``, bits 7 to 0 of the first read stage (the
 new address and the new ``ID`` value) and the synchronizer's first stage.
-Their fan-in cones hold 219 cells and 449 nets in the patched netlist, and
-the cones of the changed ones hold 181 cells and 391 nets in release 1.0's.
+Their fan-in cones hold 211 cells and 441 nets in the patched netlist, and
+the cones of the changed ones hold 177 cells and 387 nets in release 1.0's.
 Stitching adds to each new flop a clock pin, a scan enable pin and a scan
 link, which lie outside the cones.
 
-* Cells added: the patched cones (219), one hold buffer for each of the 18
-  register inputs and one for each of the 9 new scan links, 246 in all.
-* Cells removed: the release cones, 181.
-* Nets rerouted: the nets of both cones (840), and for each new flop its
-  clock leaf, scan enable net and scan link (27), 867 in all.
+* Cells added: the patched cones (211), one hold buffer for each of the 18
+  register inputs and one for each of the 9 new scan links, 238 in all.
+* Cells removed: the release cones, 177.
+* Nets rerouted: the nets of both cones (828), and for each new flop its
+  clock leaf, scan enable net and scan link (27), 855 in all.
 
 Neighbours that the router moves are not in this count, and filler is not
 counted at all. The sign-off configuration of release 1.1 holds these bounds
@@ -1130,12 +1136,12 @@ The bounds are taken from the synthesized netlists before the layout, as
 release 1.1 did (``make cd-difference``). The registers that the patch changes
 or adds are the two new flops, ``irq_q`` and bits 0 and 9 of the first read
 stage. Their fan-in cones hold 136 cells and 217 nets in the patched netlist;
-the cones of the three changed ones hold 119 cells and 194 nets in release
+the cones of the three changed ones hold 117 cells and 192 nets in release
 2.0's. Each new flop adds a clock pin, a scan enable pin and a scan link.
 
 * Cells added, removed, resized and moved: zero, a metal-only change.
-* Nets rerouted: the nets of both cones (411) and three for each new flop
-  (6), 417 in all.
+* Nets rerouted: the nets of both cones (409) and three for each new flop
+  (6), 415 in all.
 * Spares used: at most three flops and 30 gates, with at least half of the
   register file's group left free (``make cd-spares``).
 
@@ -1143,7 +1149,7 @@ Equivalence with spare names
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A spare keeps its instance name, so the two new registers are called
-``spare_group_1_07`` and ``spare_group_1_06`` in the layout, while the RTL
+``spare_group_1_05`` and ``spare_group_1_01`` in the layout, while the RTL
 and its netlist call them ``u_registers.commit_done_q`` and
 ``u_registers.irq_enable_done_q``. Both equivalence tools pair registers by
 name: unpaired, they cannot prove ``irq_q`` and the read stage. So the
@@ -1405,6 +1411,20 @@ pins off the net while the tree is built, as it did with the macros' own
 pins, and then joins each gate to the input of the leaf buffer nearest to
 it. A gate so takes the place of a leaf buffer, and its macro is clocked
 about with the registers.
+
+Routing over the west mean SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read words of the three eastern mean SRAMs run west to the capture
+registers, and write logic of the curve banks sits beside the west SRAM of
+the 256x64 row. Their wires cross that SRAM on M5 and M6, since M1 to M4 are
+blocked over it, and the corner south-west of it is the most crowded place
+of the base: global routing puts up to 136% of what detailed routing can fill
+there. With the layer adjustments alone, detailed routing once ended with 21
+shorts and spacing faults on M6 along that SRAM's west edge. Global routing
+therefore holds back half the M5 and M6 tracks over the SRAM, from 6 um west
+and south of it to the north edge (``x2lp/route_adjustments.tcl``), and sends
+part of that traffic round it. The detailed route then closes.
 
 Release 5.0: the 4K block with half-depth line memories
 -------------------------------------------------------

@@ -36,6 +36,9 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+if {[info exists ::env(ROUTE_ADJUSTMENTS)] && $::env(ROUTE_ADJUSTMENTS) ne ""} {
+    source $::env(ROUTE_ADJUSTMENTS)
+}
 
 global_route -congestion_report_file $build/8_global_route.congestion.rpt -verbose
 

@@ -12,9 +12,8 @@ gds = "build/eco_irq_enable/final/sokcho_dm.gds"
 start = "build/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # inverter pair that carried STAT_READY to the synchronizer, which now takes the interrupt flop
-    "rebuffer2211",
-    "rebuffer2212",
+    # inverter that release 1.0's timing repair left without a load
+    "rebuffer364",
     # IRQ_ENABLE and the interrupt request flop, new sinks on the leaf of the register file
     "u_registers.irq_enable_q[0]$_SDFFE_PP1P_",
     "u_registers.irq_enable_q[1]$_SDFFE_PP0P_",
@@ -26,7 +25,7 @@ except = [
     "u_registers.irq_enable_q[7]$_SDFFE_PP0P_",
     "u_registers.irq_q$_SDFF_PP0_",
 ]
-reason = "the ECO removes the two inverters that drove nothing once the synchronizer took the interrupt flop, and adds nine flops (IRQ_ENABLE and the interrupt request) to an existing pixel clock leaf; no other start cell moves or goes"
+reason = "the ECO removes the one start cell that drives nothing, and adds nine flops (IRQ_ENABLE and the interrupt request) to an existing pixel clock leaf; no other start cell moves or goes"
 
 # Latency as in release 1.0, and the size of the change, bounded from the
 # synthesized difference before the layout was run (make eco-difference)
@@ -37,15 +36,15 @@ max = 15
 
 [[goal]]
 figure = "cells_added"
-max = 246
+max = 238
 
 [[goal]]
 figure = "cells_removed"
-max = 181
+max = 177
 
 [[goal]]
 figure = "nets_rerouted"
-max = 867
+max = 855
 
 [[mode]]
 name = "func"

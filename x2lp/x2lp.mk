@@ -24,6 +24,7 @@ LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CON
 	FLOORPLAN_SCRIPT=$(LP_DIR)/floorplan.tcl FLOORPLAN_INPUTS="$(X2_DIR)/floorplan.tcl flow/pin_places.tcl $(LP_DIR)/pins.txt" \
 	SPARE_LIST=$(LP_BUILD)/spares.txt SRAM_GATES=5 CLOCK_MEAN_REFERENCE="ss 212.7 ff 124.6" \
 	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=$(ROUTED_HOLD_MARGIN) \
+	ROUTE_ADJUSTMENTS=$(LP_DIR)/route_adjustments.tcl \
 	CHECK_FAILS_SAYS='"256x128 mirrored" "s_axis_tdata: lane 0 pins"' \
 	BENCH_FILES="$(LP_SOURCE)/tb/bench_checks.sv $(LP_CHECKERS) $$(cat $(LP_REFERENCE)/files.txt 2>/dev/null) \
 	  $(LP_DIR)/lockstep.sv $(LP_SOURCE)/tb/sokcho_dm_x2_tb.sv" \
