@@ -6,6 +6,9 @@ LANES ?= 1
 SYNTH_PARAMETERS ?= LANES=$(LANES)
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?=
+# Released pin places, which the floorplan moves every pin onto
+PIN_PLACES ?= flow/pins.txt
+export PIN_PLACES
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/sokcho_dm.toml
@@ -91,7 +94,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
 	@/usr/bin/time -f "$(basename $(notdir $(2))): %e s" -o $(LOGS)/$(1).time $$(call run_pnr,$(2),$(LOGS)/$(1).log)
 	@cat $(LOGS)/$(1).time
 endef
-$(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT),$(BUILD)/1_synth/$(TOP).v $(FLOORPLAN_INPUTS)))
+$(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT),$(BUILD)/1_synth/$(TOP).v $(FLOORPLAN_INPUTS) $(if $(PIN_PLACES),flow/pin_places.tcl $(PIN_PLACES))))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(BUILD)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))

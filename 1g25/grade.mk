@@ -18,7 +18,7 @@ G_PERIOD_NS := 0.800
 # The grade's settings for a run of this Makefile on its build folder
 G_MAKE = $(MAKE) --no-print-directory BUILD=$(G_BUILD) TOP=sokcho_dm LANES=1 \
 	DESIGN_JSON=$(G_DESIGN_JSON) SIGNOFF_CONFIG=$(G_CONFIG) SDC_FUNC=$(G_DIR)/func.sdc SDC_SHIFT=$(G_DIR)/shift.sdc \
-	FLOORPLAN_SCRIPT=$(G_DIR)/floorplan.tcl FLOORPLAN_INPUTS="flow/floorplan.tcl $(G_DIR)/pins.txt" SPARE_CELLS=$(X2_DIR)/spares.tcl SPARE_LIST=$(G_BUILD)/spares.txt \
+	FLOORPLAN_SCRIPT=$(G_DIR)/floorplan.tcl FLOORPLAN_INPUTS="flow/floorplan.tcl $(G_DIR)/pins.txt" PIN_PLACES= SPARE_CELLS=$(X2_DIR)/spares.tcl SPARE_LIST=$(G_BUILD)/spares.txt \
 	CLOCK_MEAN_REFERENCE="ss 173.7 ff 102.3" \
 	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=0.5 \
 	BENCH_FILES="$(G_SOURCE)/tb/bench_checks.sv $(G_SOURCE)/tb/sokcho_dm_tb.sv" \

@@ -22,7 +22,7 @@ K_ENV = SRAM_MACROS=fakeram7_128x64 SDC_FUNC=$(K_DIR)/func.sdc SDC_SHIFT=$(K_DIR
 K_MAKE = $(MAKE) --no-print-directory BUILD=$(K_BUILD) TOP=sokcho_dm_4k LANES=1 \
 	DESIGN_JSON=$(K_DESIGN_JSON) SIGNOFF_CONFIG=$(K_CONFIG) SRAM_MACROS=fakeram7_128x64 \
 	SDC_FUNC=$(K_DIR)/func.sdc SDC_SHIFT=$(K_DIR)/shift.sdc \
-	FLOORPLAN_SCRIPT=$(K_DIR)/floorplan.tcl FLOORPLAN_INPUTS="flow/pin_places.tcl $(K_DIR)/pins.txt" \
+	FLOORPLAN_SCRIPT=$(K_DIR)/floorplan.tcl FLOORPLAN_INPUTS="flow/pin_places.tcl $(K_DIR)/pins.txt" PIN_PLACES= \
 	SPARE_CELLS=$(X2_DIR)/spares.tcl SPARE_LIST=$(K_BUILD)/spares.txt SRAM_GATES=6 MACRO_CHECK=$(K_DIR)/check_macros.tcl \
 	DAMAGE_FLOORPLAN=$(K_DIR)/damage_floorplan.tcl CHECK_FAILS_SAYS='"block sums mirrored" "pixel inputs west" "clock gate .*u_mean_ram_0"' \
 	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=$(ROUTED_HOLD_MARGIN) \

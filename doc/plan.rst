@@ -787,6 +787,13 @@ Pixel inputs are on the west edge below the block sums SRAM, outputs on the
 east edge, and the register port, interrupt, resets, scan and ``cfg_clk`` on
 the south edge, with ``pclk`` at its centre.
 
+The pin placer orders the pins on each edge by the netlist, so a later
+netlist would move them, and the abstract with them. Once released, the pins
+stay where they were first placed: the floorplan moves every signal pin onto
+its shape in the list ``flow/pins.txt``, written from release 1.0's first
+layout, and stops if a pin is off its shape. Release 2.0 does the same with
+``x2/pins.txt``.
+
 The placer is given no regions. Pixels enter near the south-west corner, and
 PQ decode, RGB to LMS and PQ encode (stages 1 to 7) climb north through the
 west third of the core, each colour channel in a cluster of its own. LMS to
@@ -1149,7 +1156,7 @@ Equivalence with spare names
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A spare keeps its instance name, so the two new registers are called
-``spare_group_1_05`` and ``spare_group_1_01`` in the layout, while the RTL
+``spare_group_1_01`` and ``spare_group_1_07`` in the layout, while the RTL
 and its netlist call them ``u_registers.commit_done_q`` and
 ``u_registers.irq_enable_done_q``. Both equivalence tools pair registers by
 name: unpaired, they cannot prove ``irq_q`` and the read stage. So the

@@ -193,6 +193,15 @@ place_pins -hor_layers M4 -ver_layers M5 \
     -exclude top:* \
     -exclude bottom:[expr {$center - 2.0}]-[expr {$center + 2.0}]
 
+# Pins as released
+# The pin placer follows the netlist, so a later netlist would move the pins and the
+# abstract with them. A release's pins stay where they were first placed: each is
+# moved onto its shape in the design's pin list.
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+    source [file dirname [info script]]/pin_places.tcl
+    puts "pins: [place_pins_from_list $::env(PIN_PLACES)] pins on their released places"
+}
+
 # Power grid
 # M1 and M2 rails, M5 and M6 straps, M7 straps as the block's supply pins; M8 and M9 stay free for the SoC grid.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -12,9 +12,7 @@ gds = "build/eco_irq_enable/final/sokcho_dm.gds"
 start = "build/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # inverter that release 1.0's timing repair left without a load
-    "rebuffer364",
-    # IRQ_ENABLE and the interrupt request flop, new sinks on the leaf of the register file
+    # IRQ_ENABLE and the interrupt request flop, new sinks on existing pixel clock leaves
     "u_registers.irq_enable_q[0]$_SDFFE_PP1P_",
     "u_registers.irq_enable_q[1]$_SDFFE_PP0P_",
     "u_registers.irq_enable_q[2]$_SDFFE_PP0P_",
@@ -25,7 +23,7 @@ except = [
     "u_registers.irq_enable_q[7]$_SDFFE_PP0P_",
     "u_registers.irq_q$_SDFF_PP0_",
 ]
-reason = "the ECO removes the one start cell that drives nothing, and adds nine flops (IRQ_ENABLE and the interrupt request) to an existing pixel clock leaf; no other start cell moves or goes"
+reason = "the ECO adds nine flops (IRQ_ENABLE and the interrupt request) to existing pixel clock leaves, the register file's and a lane's; no start cell moves or goes"
 
 # Latency as in release 1.0, and the size of the change, bounded from the
 # synthesized difference before the layout was run (make eco-difference)

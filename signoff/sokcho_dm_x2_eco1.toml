@@ -15,7 +15,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 except = [
     # spare flops that take COMMIT_DONE and IRQ_ENABLE[9], new sinks of the STATUS flops' leaf
     "spare_group_1_01",
-    "spare_group_1_05",
+    "spare_group_1_07",
 ]
 reason = "the two spare flops that the change uses become sinks of the pixel clock leaf of the STATUS flops; no clock cell is added, moved or resized"
 

@@ -17,7 +17,7 @@ X2_CONFIG := signoff/sokcho_dm_x2.toml
 
 # The derivative's settings for a run of this Makefile on its build folder
 X2_MAKE = $(MAKE) --no-print-directory BUILD=$(X2_BUILD) TOP=sokcho_dm_x2 LANES=2 SYNTH_PARAMETERS= \
-	DESIGN_JSON=$(X2_DESIGN_JSON) SIGNOFF_CONFIG=$(X2_CONFIG) FLOORPLAN_SCRIPT=$(X2_DIR)/floorplan.tcl \
+	DESIGN_JSON=$(X2_DESIGN_JSON) SIGNOFF_CONFIG=$(X2_CONFIG) FLOORPLAN_SCRIPT=$(X2_DIR)/floorplan.tcl PIN_PLACES=$(X2_DIR)/pins.txt \
 	SPARE_CELLS=$(X2_DIR)/spares.tcl SPARE_LIST=$(X2_BUILD)/spares.txt STAGE_BY_LANE=1 FLOW_MARGINS=$(X2_DIR)/port_hold_margin.tcl \
 	CHECK_FAILS_SAYS='"256x128 mirrored" "s_axis_tdata: lane 0 pins"' \
 	BENCH_FILES="$(X2_SOURCE)/tb/bench_checks.sv $(X2_SOURCE)/tb/sokcho_dm_x2_tb.sv" \

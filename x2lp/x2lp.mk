@@ -21,7 +21,7 @@ LP_CHECKERS := $(LP_DIR)/sram_clock_check.sv
 
 # The base's settings for a run of this Makefile on its build folder
 LP_MAKE = $(X2_MAKE) BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN_JSON) SIGNOFF_CONFIG=$(LP_CONFIG) \
-	FLOORPLAN_SCRIPT=$(LP_DIR)/floorplan.tcl FLOORPLAN_INPUTS="$(X2_DIR)/floorplan.tcl flow/pin_places.tcl $(LP_DIR)/pins.txt" \
+	FLOORPLAN_SCRIPT=$(LP_DIR)/floorplan.tcl FLOORPLAN_INPUTS="$(X2_DIR)/floorplan.tcl flow/pin_places.tcl $(LP_DIR)/pins.txt" PIN_PLACES= \
 	SPARE_LIST=$(LP_BUILD)/spares.txt SRAM_GATES=5 CLOCK_MEAN_REFERENCE="ss 212.7 ff 124.6" \
 	FLOW_MARGINS=$(G_DIR)/port_reference.tcl FLOW_SDC_AFTER_PARASITICS=1 REFERENCE_ARRIVAL_LIMIT=$(ROUTED_HOLD_MARGIN) \
 	ROUTE_ADJUSTMENTS=$(LP_DIR)/route_adjustments.tcl \
