@@ -533,8 +533,10 @@ Scan
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. There are 16
 chains on ``pclk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) of 529 or 530
 flops, and one on ``cfg_clk`` (``scan_in[16]`` to ``scan_out[16]``) of 91.
-Chain 4 has 538 flops from release 1.1 on, since the interrupt enable ECO put
-its nine new flops into it; in release 1.0 it has 529.
+In release 1.1 chain 11 has 538 flops and chain 10 has 530, since the
+interrupt enable ECO put the eight enable flops into chain 11 and the
+interrupt flop into chain 10; in release 1.0 they have 530 and 529. Both
+chains of release 1.1 pass their data uninverted.
 The scan flops have an inverting output, so a chain may invert its data.
 Clock gates are transparent while ``scan_en`` is high.
 
@@ -570,8 +572,8 @@ the SoC can see:
      - 0x5344_4D01 (release 1.0), 0x5344_4D02 (release 1.1)
      - 0x5344_4D12
    * - Scan chains
-     - 16 on ``pclk`` of 529 or 530 flops (chain 4: 538 from release 1.1
-       on), one on ``cfg_clk`` of 91
+     - 16 on ``pclk`` of 529 or 530 flops (in release 1.1 chain 11 has
+       538), one on ``cfg_clk`` of 91
      - 16 on ``pclk`` of 616 or 617 flops, one on ``cfg_clk`` of 91
 
 The low byte of ``ID`` tells the releases apart: bits [3:0] are the register

@@ -1156,7 +1156,7 @@ Equivalence with spare names
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A spare keeps its instance name, so the two new registers are called
-``spare_group_1_01`` and ``spare_group_1_07`` in the layout, while the RTL
+``spare_group_1_06`` and ``spare_group_0_06`` in the layout, while the RTL
 and its netlist call them ``u_registers.commit_done_q`` and
 ``u_registers.irq_enable_done_q``. Both equivalence tools pair registers by
 name: unpaired, they cannot prove ``irq_q`` and the read stage. So the

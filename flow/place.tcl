@@ -71,6 +71,17 @@ detailed_placement_outside_channels
 check_placement
 estimate_parasitics -placement
 
+# Port buffers are fixed from here on. Dont-touch keeps repair off them, but in the
+# clock tree stage the legalizer moved some of them 10 to 60 um inward, and the
+# timing models then missed flat timing on scan_en.
+set fixed_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr fixed_buffers
+}
+puts "port buffers fixed: $fixed_buffers"
+
 report_worst_slack -max
 report_tns
 report_design_area

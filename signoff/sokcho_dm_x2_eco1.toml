@@ -14,8 +14,8 @@ start = "build/x2/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 except = [
     # spare flops that take COMMIT_DONE and IRQ_ENABLE[9], new sinks of the STATUS flops' leaf
-    "spare_group_1_01",
-    "spare_group_1_07",
+    "spare_group_0_06",
+    "spare_group_1_06",
 ]
 reason = "the two spare flops that the change uses become sinks of the pixel clock leaf of the STATUS flops; no clock cell is added, moved or resized"
 
