@@ -10,12 +10,10 @@
 # placement with its gates and the floorplan check, the early sign-off run, and
 # equivalence.
 #
-# Release 2.1 follows in two lists: its bench with its checkers and damaged copies
-# and sign-off's function checks on its patched copy, which need no layout, and,
-# after the derivative's steps in the same list since they share its build folder,
-# the derivative's flow to its routed database, the metal-only ECO on it, the spare
-# check with its failing case and the proof of the ECO's netlist against the
-# patched RTL.
+# Release 2.1 runs in a list of its own from its own build folder: its bench with its
+# checkers and damaged copies, sign-off's function checks on its patched copy, the
+# flow through placement with its gates, the floorplan check and equivalence of the
+# placed netlist.
 #
 # Release 3.0, the 1.25 GHz grade, runs in a fourth list from its own build folder:
 # its bench with its checkers and sign-off's function checks on its copy, the flow
@@ -48,8 +46,8 @@ CI_STEPS := ci-flow ci-flow-fails check check-fails ci-equivalence ci-early ci-f
 	bench-checks bench-checks-fails port-reset-bench port-reset-bench-fails handoff eco-bench eco-function \
 	eco-port-reset-bench eco-equivalence eco-handoff
 CI_X2_STEPS := x2-bench x2-bench-fails x2-port-reset-bench x2-port-reset-bench-fails x2-function x2-ci-flow \
-	x2-ci-flow-fails x2-check x2-check-fails x2-ci-early x2-ci-equivalence cd-spares cd-spares-fails cd-equivalence
-CI_CD_STEPS := cd-bench cd-bench-fails cd-port-reset-bench cd-function
+	x2-ci-flow-fails x2-check x2-check-fails x2-ci-early x2-ci-equivalence
+CI_CD_STEPS := cd-bench cd-bench-fails cd-port-reset-bench cd-function cd-ci-flow cd-check cd-ci-equivalence
 CI_1G25_STEPS := 1g25-bench 1g25-port-reset-bench 1g25-function 1g25-ci-flow 1g25-ci-flow-fails 1g25-check 1g25-check-fails 1g25-check-utilization-fails \
 	1g25-ci-early 1g25-ci-equivalence 1g25-sdc-check 1g25-sdc-check-fails
 CI_LP_STEPS := lp-bench lp-bench-fails lp-port-reset-bench lp-function lp-ci-flow lp-ci-flow-fails lp-check lp-check-fails lp-check-gate-fails \

@@ -1,51 +1,24 @@
-# Sokcho-DM release 2.1: the commit-done interrupt as a metal-only ECO on release 2.0.
+# Sokcho-DM release 2.1: release 2.0 with the commit-done interrupt, laid out from its source.
 include = ["signoff/sokcho_dm_x2.limits.toml", "signoff/sokcho_dm_x2.power_sources.toml"]
 design = "build/x2_commit_done/design.json"
 
 [files]
-synth = "build/x2_commit_done/1_synth/sokcho_dm_x2.spare_names.v"
+synth = "build/x2_commit_done/1_synth/sokcho_dm_x2.v"
 def = "build/x2_commit_done/final/sokcho_dm_x2.def"
 gds = "build/x2_commit_done/final/sokcho_dm_x2.gds"
 
-# Ports, pins, outline, every cell and its place, and the base layers stay as
-# release 2.0 left them: the change connects spare cells by metal and vias alone.
+# Release 2.1 takes release 2.0's place in the SoC: its ports, pins, pin order and
+# outline stay as release 2.0's routed layout has them.
 [frozen]
 start = "build/x2/10_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = [
-    # spare flops that take COMMIT_DONE and IRQ_ENABLE[9], new sinks of the STATUS flops' leaf
-    "spare_group_0_06",
-    "spare_group_1_06",
-]
-reason = "the two spare flops that the change uses become sinks of the pixel clock leaf of the STATUS flops; no clock cell is added, moved or resized"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 is a drop-in for release 2.0: same abstract, same pin order"
 
-# Latency as in release 2.0, and the size of the change: no cell added, removed,
-# resized or moved, and nets rerouted within the bound derived from the synthesized
-# cones of the patch (make cd-difference)
+# Latency as in release 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 min = 15
 max = 15
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 415
 
 [[mode]]
 name = "func"

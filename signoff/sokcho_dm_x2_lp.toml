@@ -10,7 +10,7 @@ gds = "build/x2_lp/final/sokcho_dm_x2.gds"
 # The base drops into release 2.1's place in the SoC: its ports, pins, pin order and
 # outline stay as release 2.1's routed layout has them.
 [frozen]
-start = "build/x2_commit_done/layout.def"
+start = "build/x2_commit_done/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the low-power base is a drop-in for release 2.1: same ports, pin places and layers, and outline"
 
