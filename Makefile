@@ -269,19 +269,21 @@ port-hold-reference-fails: $(ROUTED).odb
 	@grep -h "^MISS" $(LOGS)/port_hold_reference_zero.log
 	@echo "port reference check failed with no difference allowed, as it must"
 
-# Both checks must fail with a tighter limit than the layout meets
+# Both checks must fail: skew at a tighter limit than the layout meets, and the mean
+# arrival against a reference moved by twice the window
 clock-check-fails: $(ROUTED).odb
 	@if CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef CLOCK_SKEW_LIMIT=10 \
 	  $(PNR_CMD) scripts/clock_check.tcl > $(LOGS)/clock_check_tight.log 2>&1; then \
 	  echo "clock check passed a 10 ps skew limit"; exit 1; fi
 	@grep -h "^MISS" $(LOGS)/clock_check_tight.log; echo "clock check failed at a 10 ps skew limit, as it must"
 	@if [ -n "$(CLOCK_MEAN_REFERENCE)" ]; then \
-	  if CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef CLOCK_MEAN_WINDOW=1 \
+	  shifted=$$(echo "$(CLOCK_MEAN_REFERENCE)" | awk '{ for (i = 2; i <= NF; i += 2) $$i += 20; print }'); \
+	  if CLOCK_DB=$(ROUTED).odb CLOCK_SPEF=$(ROUTED).spef CLOCK_MEAN_REFERENCE="$$shifted" \
 	    $(PNR_CMD) scripts/clock_check.tcl > $(LOGS)/clock_check_mean.log 2>&1; then \
-	    echo "clock check passed a 1 ps window on the mean arrival"; exit 1; fi; \
+	    echo "clock check passed a mean arrival reference 20 ps later"; exit 1; fi; \
 	  grep -q "^MISS SS mean register arrival" $(LOGS)/clock_check_mean.log \
 	    || { echo "clock check failed, but not on the mean arrival"; exit 1; }; \
-	  grep -h "^MISS" $(LOGS)/clock_check_mean.log; echo "clock check failed at a 1 ps window on the mean arrival, as it must"; \
+	  grep -h "^MISS" $(LOGS)/clock_check_mean.log; echo "clock check failed with a mean arrival reference 20 ps later, as it must"; \
 	fi
 routed-slack-fails: $(ROUTED).odb
 	@if STAGE_DB=$(ROUTED).odb STAGE_TREE=1 STAGE_SPEF=$(ROUTED).spef STAGE_LIMITS=1 STAGE_SPREAD_LIMIT=50 \
