@@ -19,6 +19,7 @@ RELEASES = [
     ("2.1", "sokcho_dm_x2_eco1"),
     ("3.0", "sokcho_dm_1g25"),
     ("4.0", "sokcho_dm_x2_lp"),
+    ("5.0", "sokcho_dm_4k"),
 ]
 TOLERANCE_MW = 0.01
 ROOT = Path(__file__).resolve().parent.parent
