@@ -341,9 +341,10 @@ without the RTL, bench or runs. The layout did not change for any finding.
        end of that flop's incoming link. If that link came from another
        leaf, it now ends on a new scan input, which the plan said could not
        happen.
-     - The plan says what happens: ``irq_enable_q[5]`` took the end of the
-       crossing link from ``width_q[4]``, the count of crossing links stays
-       as in release 1.0, and no other new link crosses a leaf.
+     - The plan says what happens: a link that crossed leaves still does,
+       the count of crossing links stays as in release 1.0, and no other new
+       link crosses a leaf. In release 1.1 every link that a new flop took
+       came from its own leaf.
      - Sign-off's shift-mode hold passes at every corner on release 1.1's
        layout; scan shift passes in both simulators (``make eco-steps``).
    * - E-5
@@ -352,18 +353,19 @@ without the RTL, bench or runs. The layout did not change for any finding.
        changed registers, while stitching also changes each new flop's
        clock leaf, scan enable net and scan link, and a new scan link may
        need a hold buffer.
-     - The bounds add one hold buffer for each new link (246 cells) and the
-       27 nets that stitching touches (867 nets). Nets that the router moves
+     - The bounds add one hold buffer for each new link (238 cells) and the
+       27 nets that stitching touches (855 nets). Nets that the router moves
        as neighbours are not in the count.
      - ``make eco-difference``; sign-off's goals on release 1.1.
    * - E-6
      - note
-     - Chain 4 grows to 538 flops, so the plan's 529 or 530 no longer holds
-       and the chain's inversion changes. The longest shift grows by 8
+     - Chain 11 grows to 538 flops, so the plan's 529 or 530 no longer
+       holds, and chain 10's inversion changes. The longest shift grows by 8
        cycles (5.30 to 5.38 us at 10 ns).
-     - The plan's Scan section and the integration notes give chain 4's
-       length and inversion in release 1.1.
-     - ``make scan-sim`` on the ECO layout prints 538 flops, no inversion.
+     - The plan's Scan section and the integration notes give the lengths
+       and inversions of chains 10 and 11 in release 1.1.
+     - ``make scan-sim`` on the ECO layout prints 538 flops for chain 11 and
+       530 for chain 10, neither inverted.
 
 Review of release 1.1
 ---------------------
@@ -387,7 +389,7 @@ named run.
      - minor
      - The README's ECO size row and the run record's frozen check section
        quoted the bounds of an earlier run (237 cells, 840 nets), while
-       release 1.1's configuration holds 246 and 867.
+       release 1.1's configuration holds 238 and 855.
      - Both quote the release run's goal lines.
      - The release 1.1 record.
    * - V-2
@@ -551,7 +553,9 @@ found one serious fault and four moderate ones, fixed as below.
        nets rerouted within the derived bound (417). The spares used, by
        kind, are held by the project's own check.
      - Sign-off ``frozen`` and ``goals`` on the ECO; ``make cd-spares`` and
-       ``make cd-spares-fails``.
+       ``make cd-spares-fails``, which ran up to commit 05125e1. Release
+       2.1 is now laid out from its source (plan, Release 2.1), so its
+       configuration has neither goal.
 
 Two faults came up while the change was made. A net that is the register
 file's reset ORed with the decode of address 0x02B matched the reset on
@@ -581,9 +585,10 @@ Release 2.0 was rebuilt from a clean clone of 9a4e1a6 and signed off with
      - ``make port-hold-reference`` prints, per corner and input group, the
        clock arrival that sign-off's budget counts from and the one the
        flow uses, and the hold from the ports in both. On release 2.0 they
-       differ by at most 1.4 ps, so 15 ps covers the reference by at least
-       13.2 ps; it does not explain the first run's 13.4 ps gap, and stays an
-       allowance (runs/port_hold_reference.rst).
+       differ by at most 4.0 ps, and the flow reads hold at the ``pclk``
+       input ports at most 0.1 ps better than sign-off, so 15 ps covers the
+       reference by at least 14.9 ps; it does not explain the first run's
+       13.4 ps gap, and stays an allowance (runs/port_hold_reference.rst).
      - The report and its failing cases (no clock tree, no SPEF).
    * - Y-2
      - Release 1.x's bench compared outputs with ``==``, so an unknown
@@ -694,7 +699,7 @@ found one serious fault and three moderate ones, fixed as below.
      - The floorplan check on the grade (``make 1g25-check``) and
        ``make 1g25-check-utilization-fails``, which fails it on a
        floorplan whose scan flops grew by 250 um2; the trial's synthesis
-       record (6,513 um2, 53.2%).
+       record (6,512 um2, 53.2%).
    * - S-3
      - moderate
      - The one-period bound on ``scan_en`` to its 8,570 scan-enable pins cost
@@ -703,19 +708,20 @@ found one serious fault and three moderate ones, fixed as below.
        sized stage 8's change by the phase decode alone.
      - The ``scan_en`` bound is read with the SRAM paths at the first
        placement, and any stage 8 change is sized for both.
-     - ``make 1g25-trial``: stage 8 at +53.2 ps, the ``scan_en`` bound at
-       +221 ps (+309 ps at stage 8), so no change was needed.
+     - ``make 1g25-trial``: stage 8 at +45.5 ps, the ``scan_en`` bound at
+       +237 ps (+342 ps at stage 8), so no change was needed.
    * - S-4
      - moderate
      - "Drop-in" did not hold for test or clock balance. Release 1.1's
        chains have 529 to 538 flops and the grade's would have about 530,
        so a shift program built for release 1.1 fails on ``scan_out[4]``.
-       The top balances its neighbours to a mean pclk arrival of 173 ps at
-       SS, which a new tree bounded only by 350 ps could move by tens of ps.
+       The top balances its neighbours to release 1.1's mean pclk arrival
+       (173 ps at SS at the review), which a new tree bounded only by 350 ps
+       could move by tens of ps.
      - The function stays cycle for cycle in ``func``; the chain lengths and
        test patterns are the grade's own and are listed for the top. The
        tree aims at release 1.1's mean arrival within 10 ps at SS, and the
-       clock check reports it beside release 1.1's.
+       clock check reports it beside release 1.1's as first released.
      - The clock check on the grade, with its failing case at a 1 ps window
        (``make 1g25-clock-check-fails``); the integration notes' section
        for the grade.
@@ -813,7 +819,7 @@ five minor ones, fixed as below.
        macro's clock arrival are read at SS.
      - ``make lp-check`` with ``make lp-check-gate-fails`` (a gate moved
        20 um up its channel); the clock check's table of gated SRAM clocks
-       (236 to 272 ps, edges of 37 to 66 ps).
+       (224 to 273 ps, edges of 37 to 66 ps).
    * - P-4
      - A checker that watches a gate's own enable passes a copy whose
        enable is a cycle late before the gate. An enable or test enable

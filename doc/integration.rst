@@ -113,19 +113,21 @@ routed around release 1.0 takes release 1.1 without a change.
    * - ``sokcho_dm_func.sdc``, ``sokcho_dm_shift.sdc``
      - The same files.
    * - ``sokcho_dm.gds``, ``sokcho_dm.v``, ``sokcho_dm.spef``
-     - Changed: 68 cells added and 2 removed next to the register file, 61
-       nets rerouted and 68 new.
+     - Changed: 66 cells added next to the register file and none removed,
+       51 nets rerouted and 66 new.
    * - Timing models
-     - Changed by the layout. ``s_axis_tready`` leaves 4.0 ps later at SS
-       and 2.0 ps later at FF, because its flop shares the clock leaf that
-       took the nine new flops. Every other port moves by less than 1 ps.
+     - Changed by the layout. ``s_axis_tready`` leaves 4.6 ps later at SS
+       and 2.6 ps later at FF, because its flop shares the clock leaf that
+       took the eight enable flops. Every other port moves by 2.5 ps or
+       less.
    * - ``sokcho_dm_stage_slack.txt``
-     - Within 0.6 ps of release 1.0's in every row.
+     - Within 2.4 ps of release 1.0's in every row.
 
 For the top, release 1.1 changes the register map (``IRQ_ENABLE``, ``ID``),
-the meaning of ``stat_irq`` and the length of scan chain 4 (538 flops), as
-the interface says. The clock latency and skew stay within 0.1 ps of release
-1.0's, so the top's balancing of ``pclk`` stays as it is.
+the meaning of ``stat_irq`` and the lengths of scan chains 10 and 11 (530
+and 538 flops), as the interface says. The clock latency and skew stay
+within 0.4 ps of release 1.0's, so the top's balancing of ``pclk`` stays as
+it is.
 
 Timing models against the block
 -------------------------------
@@ -152,15 +154,14 @@ output load. The block's 5% derates are inside the setup and hold tables
 as the model writer found them. With ideal edges at the ports, where the
 models are written, the wrappers agree with the flat block within 0.4 ps
 at both corners and in both modes. With the SDC's drivers the difference
-grows to 2.5 ps at SS, on the register port that a BUFx2 drives (2.3 ps on
-the release of the closure work). Every port buffer is held beside its pin
-in the flow, so no port net runs far into the block; where setup repair had
-moved two input buffers 10 um inside, the model missed by 9.8 ps. We allow
-5 ps, which is twice that boundary effect and still below the 8 ps hold
-uncertainty, so that a model error stays inside the margin that every
-hold check at the top already carries. Edges slower than 40 ps at the
-ports fall where the table points lie far apart, and the check does not
-cover them.
+grows to 2.3 ps at SS, on the register port that a BUFx2 drives. Every port
+buffer is held beside its pin in the flow, so no port net runs far into the
+block; where setup repair had moved two input buffers 10 um inside, the
+model missed by 9.8 ps. We allow 5 ps, which is about twice that boundary
+effect and still below the 8 ps hold uncertainty, so that a model error
+stays inside the margin that every hold check at the top already carries.
+Edges slower than 40 ps at the ports fall where the table points lie far
+apart, and the check does not cover them.
 
 Two exceptions of the block's constraints cannot be carried by a Liberty
 model, so the top adds them in its own constraints, with ``INST`` the
@@ -222,10 +223,10 @@ The supply pins are the block's M7 straps, 19 for ``VDD`` and 19 for
 and repeat every 10.8 um for each net, with each ``VSS`` strap 1.056 um west
 of its ``VDD`` strap. The top connects them from its M8 straps with V7 vias.
 
-The static IR drop of 1.48% at 36.9 mW on the workload (whole sign-off
-run at commit 9bd5ec6) was found with the SoC's M8 straps
-assumed to run east to west at a pitch of 24 um for each net, ``VDD`` from
-6 um and ``VSS`` from 18 um above the core's bottom edge (y 1.08 um). Each
+The static IR drop of 1.47% at 37.1 mW on the workload (whole sign-off
+run at commit 6d247d3) was found with the SoC's M8 straps assumed to run
+east to west at a pitch of 24 um for each net, ``VDD`` from 6 um and
+``VSS`` from 18 um above the core's bottom edge (y 1.08 um). Each
 crossing of those straps with our M7 straps was taken as a feed point, and
 nothing else feeds the block. A sparser M8 grid, or one that does not reach
 every strap, gives a higher drop, and the block's drop must then be judged
@@ -236,14 +237,13 @@ figure for its configuration on the workload. It counts each SRAM by both
 its own Liberty view and the fixed 2 mW for each SRAM of the plan (Power).
 The view charges 1.345 pJ on every edge of the SRAM's clock pin, enabled or
 not, so almost all of its 3.2 mW (3.5 mW at 1.25 GHz) is clock power.
-Release 4.0 clocks each SRAM only in the cycles that read or write it, so its
-views draw 0.19 to 0.42 mW. The table below splits each release's figure, in
-mW. It was printed by ``scripts/power_split.py`` from sign-off's power report
-by instance and ``report.json`` of each configuration in the release 4.0 run
-(``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone at
-b02cd9a), and the script checks that the three parts add up to each
-``power_mw`` within 0.01 mW. The five earlier releases gave the same split in
-the release 3.0 run.
+Releases 4.0 and 5.0 clock each SRAM only in the cycles that read or write
+it, so their views draw 0.16 to 0.42 mW. The table below splits each
+release's figure, in mW. It was printed by ``scripts/power_split.py`` from
+sign-off's power report by instance and ``report.json`` of each configuration
+in the release runs of the present layouts (releases 1.0, 1.1 and 2.0 at
+6d247d3, the others at 5523239), and the script checks that the three parts
+add up to each ``power_mw`` within 0.01 mW.
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +256,23 @@ the release 3.0 run.
      - Fixed SRAM figures
      - Standard cells
    * - 1.0
-     - 36.9
+     - 37.1
      - 15.8
      - 3.16
      - 5 x 2 = 10.0
-     - 11.1
+     - 11.4
    * - 1.1
-     - 36.9
+     - 37.2
      - 15.8
      - 3.16
      - 5 x 2 = 10.0
-     - 11.1
+     - 11.4
    * - 2.0
-     - 46.7
+     - 46.4
      - 15.8
-     - 3.16 to 3.17
+     - 3.16
      - 5 x 2 = 10.0
-     - 20.9
+     - 20.6
    * - 2.1
      - 46.7
      - 15.8
@@ -280,17 +280,23 @@ the release 3.0 run.
      - 5 x 2 = 10.0
      - 20.9
    * - 3.0
-     - 40.4
+     - 40.2
      - 17.5
      - 3.49 to 3.50
      - 5 x 2 = 10.0
-     - 12.9
+     - 12.8
    * - 4.0
-     - 31.2
+     - 30.9
      - 1.4
      - 0.19 to 0.42
      - 5 x 2 = 10.0
-     - 19.8
+     - 19.6
+   * - 5.0
+     - 24.5
+     - 1.3
+     - 0.16 to 0.29
+     - 6 x 2 = 12.0
+     - 11.2
 
 Clocks and port budgets
 -----------------------
@@ -362,19 +368,19 @@ Latency and insertion delay
 An input beat sampled in the input port register leaves the output port
 register 15 ``pclk`` cycles later, at every beat.
 
-The mean pclk latency at the block's registers is 173 ps at SS in the whole
-sign-off run at commit 9bd5ec6 (128 ps at TT, 102 ps at FF), with 17 ps of
+The mean pclk latency at the block's registers is 183 ps at SS in the whole
+sign-off run at commit 6d247d3 (135 ps at TT, 109 ps at FF), with 15 ps of
 skew between them. Counted over every sink, SRAM clock pins included, the
-latest arrival is 201 ps at SS and 123 ps at FF, with 23 ps and 18 ps of
+latest arrival is 217 ps at SS and 130 ps at FF, with 26 ps and 18 ps of
 skew (``make clock-check``, same run). These figures include a BUFx4 driving
 the ``pclk`` port. The timing models give the tree without a driver, as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins: 144
-to 177 ps for ``pclk`` and 56 to 73 ps for ``cfg_clk`` at SS, 88 to 110 ps
-and 35 to 42 ps at FF, each at an ideal input slew.
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins: 152
+to 189 ps for ``pclk`` and 67 to 77 ps for ``cfg_clk`` at SS, 94 to 117 ps
+and 40 to 46 ps at FF, each at an ideal input slew.
 
 To balance the compositor and the panel block to the block, the top's tree
 should reach their registers at the block's mean register latency, that is
-about 173 ps at SS and 102 ps at FF after the top's own branch point for
+about 183 ps at SS and 109 ps at FF after the top's own branch point for
 ``pclk``, with the block's pin driven as in the models.
 
 Resets
@@ -397,9 +403,9 @@ There are 17 chains. Sixteen run on ``pclk`` from ``scan_in[15:0]`` to
 from ``scan_in[16]`` to ``scan_out[16]`` with 91 flops. The scan flops have
 an inverting output, so a chain may invert its data: chains 0, 2, 4 and so
 on to 14, and 16, invert (``make scan-sim`` prints the table). In release
-1.1 chain 4 has 538 flops and does not invert. Within each
-chain the flops follow the clock tree's leaves. ``scan_en`` is high in shift
-mode, which also opens every clock gate. The SoC must hold it low in
+1.1 chain 11 has 538 flops and chain 10 has 530, and neither inverts.
+Within each chain the flops follow the clock tree's leaves. ``scan_en`` is
+high in shift mode, which also opens every clock gate. The SoC must hold it low in
 functional operation. In shift mode both clocks run at 10 ns, and the chain
 ports have 3000 ps budgets on their own clock.
 
@@ -477,7 +483,10 @@ The GDS against the abstract, port edges slower than 40 ps, and the models
 inside a real top, since there is no top yet. Flat timing of the block inside
 a top was not run: the ASAP7 notes of the sign-off command report hold inside
 a block 4 to 6 ps worse there than alone, which is why the block keeps a hold
-margin of 6 ps on top of its 8 ps uncertainty (hold +9.7 ps at FF in sign-off).
+margin of 6 ps on top of its 8 ps uncertainty in its own repair. Sign-off
+reads less on release 1.0 (+4.6 ps at FF, from ``cfg_wdata[23]`` into the
+register port's request latch), since its clock reference lies about 1.7 ps
+from the flow's there, so the top should time that port flat.
 The IR drop rests on the assumed M8 feed points above, not on the SoC's
 grid.
 
@@ -532,10 +541,11 @@ What differs from release 1.x at the top:
      - register port, interrupt, resets, scan, ``cfg_clk``, ``pclk`` at the centre
      - the same pins, spread over the longer edge
    * - ``pclk`` insertion, skew (clock check)
-     - 201.3 / 22.6 ps at SS, 122.8 / 17.5 ps at FF
-     - 245.9 / 28.2 ps at SS, 150.6 / 24.1 ps at FF
+     - 216.7 / 26.3 ps at SS (skew 25.9 ps in release 1.1), 130.3 / 17.5 ps
+       at FF
+     - 246.6 / 30.1 ps at SS, 148.8 / 22.1 ps at FF
    * - Scan chains
-     - 529 or 530 flops (chain 4: 538 in release 1.1), 91 on ``cfg_clk``
+     - 529 or 530 flops (chain 11: 538 in release 1.1), 91 on ``cfg_clk``
      - 616 or 617 flops, 91 on ``cfg_clk``
    * - ``ID``
      - 0x5344_4D01, 0x5344_4D02
@@ -544,7 +554,7 @@ What differs from release 1.x at the top:
 Port budgets, clocks, modes, resets, the exceptions that a model cannot
 carry and the M8 and M9 rule are release 1.0's, as above. The top balances
 the compositor and the panel block to the derivative's own insertion delay,
-about 45 ps later at SS than release 1.x's, since the tree spans a larger
+about 30 ps later at SS than release 1.x's, since the tree spans a larger
 die.
 
 Spare cells
@@ -566,36 +576,36 @@ layers as they are.
      - Place (um)
    * - ``spare_group_0``, ``_1``
      - 8 ``SDFHx1`` each
-     - x 65 to 73, y 22 to 29
+     - x 66 to 74, y 26 to 34
    * - ``spare_group_2``, ``_3``
      - 8 ``INVx2`` each
-     - x 66 to 71, y 23 to 28
+     - x 67 to 73, y 27 to 33
    * - ``spare_group_4`` to ``_6``
      - 8 ``BUFx2``, 8 ``NAND2x1``, 8 ``NOR2x1``
-     - x 66 to 72, y 23 to 29
+     - x 66 to 73, y 27 to 33
    * - ``spare_group_7`` to ``_9``
      - 4 each of ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1``,
        ``AO22x1``, ``OA22x2``
-     - x 66 to 72, y 22 to 29
+     - x 67 to 73, y 27 to 33
    * - ``spare_scatter_0`` to ``_12``
      - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``BUFx2`` each
      - every 36 um from (19, 19), skipping the SRAMs
 
 The group stands beside the register file's control registers, which the
-placer put at about (69, 25) um. ``sokcho_dm_x2_spares.txt`` gives each
+placer put at about (70, 30) um. ``sokcho_dm_x2_spares.txt`` gives each
 cell's name, master and place. The spares are 155 cells with their tie
-cells: sign-off's count of 61,596 placed cells holds them, so the design's
-own cells are 61,441.
+cells: sign-off's count of 61,955 placed cells holds them, so the design's
+own cells are 61,800.
 
 Release 2.1: commit done on the 8K block
 ----------------------------------------
 
 Release 2.1 is release 2.0's block with ``COMMIT_DONE`` (``STATUS[9]``),
-``IRQ_ENABLE[9]`` and ``ID`` 0x5344_4D13, made as a change of the metal and
-via layers alone. The cell name, ports, pins, outline, power grid, timing
-budgets and modes are release 2.0's, so the block drops into the same place of
-the 8K top. ``make cd-handoff`` writes its views into
-``build/x2_commit_done/handoff/`` from the ECO's database and checks them as
+``IRQ_ENABLE[9]`` and ``ID`` 0x5344_4D13. It is laid out from its own source
+with release 2.0's floorplan, pins and spares, so the cell name, ports, pins,
+pin order, outline, power grid, timing budgets and modes are release 2.0's,
+and the block drops into the same place of the 8K top. ``make cd-handoff``
+writes its views into ``build/x2_commit_done/handoff/`` and checks them as
 release 2.0's are; the abstract is also held to release 2.0's in size and
 pins (``scripts/compare_abstracts.py``).
 
@@ -612,23 +622,16 @@ pins (``scripts/compare_abstracts.py``).
      - 0x5344_4D13 (register map revision 3); software tests
        ``ID[3:0]`` >= 3
    * - Scan chains
-     - chains 4 and 5 have 617 flops (616 in release 2.0), so the sixteen
-       ``pclk`` chains have 616 or 617 flops; ``cfg_clk``'s has 91. Chains
-       4 and 5 now invert their data, and chains 3, 6, 9, 12 and 15 still do.
-   * - Masks
-     - M1 to M7 and V1 to V6 differ; every base layer (well, fin, gate,
-       gate cut, active, implants, LIG, LISD, V0, threshold layers) is equal
-       to release 2.0's, by a layer-by-layer comparison of the two GDS
-       files (``sokcho_dm_x2_masks.txt``)
+     - 616 or 617 flops on each ``pclk`` chain (chains 2, 4, 6, 9, 11, 13
+       and 15 have 617 and invert their data), 91 on ``cfg_clk``
+   * - ``pclk`` at the registers
+     - mean arrival 197.9 ps at SS and 117.5 ps at FF, 15.0 ps and 8.0 ps
+       earlier than release 2.0's; a top balanced to release 2.0 sees
+       release 2.1's registers that much earlier
    * - Spares
-     - 17 of 155 used, all from the register file's group: 2 ``SDFHx1``, 2
-       ``BUFx2``, 2 ``INVx2``, 2 ``NAND2x1``, 3 ``NOR2x1``, and one or two
-       each of ``AND2x2``, ``OR2x2``, ``AO22x1``, ``OA22x2``.
-       ``sokcho_dm_x2_spares.txt`` marks each spare ``used`` with its role, or
-       ``free``
+     - 155, placed as on release 2.0, none used
    * - Views that change
-     - GDS, netlist, SPEF and the timing models; the LEF and both SDCs are
-       release 2.0's
+     - every view but the LEF and both SDCs, which are release 2.0's
 
 Release 3.0: the 1.25 GHz grade (``sokcho_dm``)
 -----------------------------------------------
@@ -659,14 +662,14 @@ abstract to release 1.1's in size, pins and pin layers.
      - equal to release 1.1's in size, pins and pin layers
        (``scripts/compare_abstracts.py``); obstructions as before
    * - Mean pclk arrival at the registers
-     - 177.8 ps at SS and 106.5 ps at FF, against release 1.1's 173.7 and
-       102.3 ps (``make 1g25-clock-check``). The top balances the
-       compositor and the panel block to the new figure, 4.1 ps later at SS
-       and 4.2 ps later at FF than release 1.1's.
+     - 174.6 ps at SS and 102.6 ps at FF (``make 1g25-clock-check``),
+       against release 1.1's 184.1 and 108.8 ps. The top balances the
+       compositor and the panel block to the new figure, 9.5 ps earlier at
+       SS and 6.2 ps earlier at FF than release 1.1's.
    * - Timing models
      - new, at 800 ps, for both modes at SS and FF. The clock tree in them is
-       154 to 185 ps for ``pclk`` and 74 to 89 ps for ``cfg_clk`` at SS, and
-       92 to 117 ps and 46 to 52 ps at FF, at an ideal input slew.
+       147 to 180 ps for ``pclk`` and 58 to 73 ps for ``cfg_clk`` at SS, and
+       89 to 113 ps and 36 to 42 ps at FF, at an ideal input slew.
    * - Scan chains
      - the sixteen ``pclk`` chains have 530 flops, chain 15 has 531, and the
        ``cfg_clk`` chain has 91. Only chains 15 and 16 invert their data.
@@ -699,11 +702,11 @@ abstract to release 2.1's in size, pins and pin layers.
    * - Item
      - Release 4.0 against release 2.1
    * - Power
-     - 31.2 mW by sign-off's figure on the workload, against 46.7 mW. As
+     - 30.9 mW by sign-off's figure on the workload, against 46.7 mW. As
        for every release, the figure counts each SRAM by its Liberty view
        and by the plan's fixed 2 mW. The views now charge only the cycles
        that read or write a macro, 1.4 mW for all five against 15.8 mW;
-       the standard cells draw 19.8 mW against 20.9 mW. On silicon the
+       the standard cells draw 19.6 mW against 20.9 mW. On silicon the
        SRAMs' saving follows the vendor's energy for a cycle without
        ``ce_in``, which the view does not model.
    * - Clock gates
@@ -712,22 +715,23 @@ abstract to release 2.1's in size, pins and pin layers.
        macro's pin channel; nine ICGx1 on register groups of the local
        detail and the statistics. Every gate's test enable is ``scan_en``.
    * - Mean pclk arrival at the registers
-     - 215.7 ps at SS and 126.6 ps at FF, against release 2.1's 212.7 and
-       124.6 ps (``make lp-clock-check``). The top balances the compositor
-       and the panel block to the new figure, 3.0 ps later at SS and 2.0 ps
-       later at FF than release 2.1's.
+     - 214.4 ps at SS and 128.0 ps at FF (``make lp-clock-check``). The
+       clock check holds it within 10 ps of the first release 2.1's 212.7
+       ps, which release 2.0 keeps (212.9 ps). Release 2.1 as now laid out
+       is at 197.9 ps, so a top that moves from release 2.1 to the base
+       sees its registers 16.5 ps later at SS and rebalances.
    * - SRAM clock arrival at SS
-     - 236.5 ps at the block sums' macro and 262 to 272 ps at the mean
+     - 223.8 ps at the block sums' macro and 247 to 273 ps at the mean
        rows', behind their gates; the mean rows' gated nets run the 42 um
-       of their channels (edges of 63 to 66 ps)
+       of their channels (edges of 58 to 66 ps)
    * - Timing models
      - new, for both modes at SS and FF, each within 3 ps of the block
        timed flat at every port
    * - Scan chains
      - the sixteen ``pclk`` chains have 616 or 617 flops and the
-       ``cfg_clk`` chain 91, as in release 2.1, but chains 2, 4, 6, 9, 11,
-       13, 15 and 16 invert their data (3, 4, 5, 6, 9, 12, 15 and 16 in
-       release 2.1). The test patterns are the base's own.
+       ``cfg_clk`` chain 91, and chains 2, 4, 6, 9, 11, 13, 15 and 16
+       invert their data, as in release 2.1. The test patterns are the
+       base's own, since the chains hold other flops.
    * - Spares
      - 155 cells, placed as on release 2.0: 16 ``SDFHx1`` and 64 gates
        beside the register file and thirteen four-gate clusters, listed with
@@ -743,8 +747,8 @@ Release 5.0 is a block of its own for the 4K TV SoC: release 1.1's function
 and ports with line memories for lines of at most 3840 pixels. It is smaller
 than release 1.1, so its outline and pin places are new, and every view is
 its own. ``make 4k-handoff`` writes the views into ``build/4k/handoff/`` and
-checks them as release 1.0's are. The figures below come from the sign-off
-run and the own checks recorded in ``runs/release_5.0.rst``.
+checks them as release 1.0's are. The figures below come from sign-off and
+the own checks on the layout at 6d247d3.
 
 .. list-table::
    :header-rows: 1
@@ -774,22 +778,22 @@ run and the own checks recorded in ``runs/release_5.0.rst``.
        release 1.1, so software tells the line depth by ``LINE_WORDS``,
        which reads zero (240 words) on every earlier release.
    * - Mean pclk arrival at the registers
-     - 183.0 ps at SS and 108.2 ps at FF. The derivative is a new hard
+     - 180.4 ps at SS and 107.7 ps at FF. The derivative is a new hard
        macro, so the top balances the compositor and the panel block to
        these figures.
    * - Clock
-     - insertion 217.0 ps and skew 26.7 ps at SS; each SRAM's clock pin is
-       reached through its own ICGx8DC in the macro's pin channel, 208 to
+     - insertion 216.5 ps and skew 25.9 ps at SS; each SRAM's clock pin is
+       reached through its own ICGx8DC in the macro's pin channel, 213 to
        217 ps at SS
    * - Power
-     - 24.3 mW by sign-off's figure on the workload, against 36.9 mW. The
+     - 24.5 mW by sign-off's figure on the workload, against 37.2 mW. The
        figure counts each of the six SRAMs by its Liberty view (1.3 mW for
        all six, gated by their chip enables) and by the plan's fixed 2 mW
-       (12.0 mW), and the standard cells draw 11.0 mW. On silicon the
+       (12.0 mW), and the standard cells draw 11.2 mW. On silicon the
        SRAMs follow the vendor's energy for a cycle without ``ce_in``,
        which the view does not model.
    * - Timing models
-     - for both modes at SS and FF, each within 2.8 ps of the block timed
+     - for both modes at SS and FF, each within 2.3 ps of the block timed
        flat at every port
    * - Scan chains
      - the sixteen ``pclk`` chains have 529 or 530 flops and the

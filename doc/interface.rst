@@ -708,11 +708,9 @@ if ``COMMIT_BUSY`` reads set, it will be, and ``COMMIT_DONE`` follows.
 Scan chains
 ~~~~~~~~~~~
 
-The two new flops are in pixel clock chains 4 and 5, one each, which grow
-from 616 to 617 flops. The sixteen ``pclk`` chains thus have 616 flops
-(chains 0, 1, 2, 7, 8, 10, 11, 13 and 14) or 617 (chains 3, 4, 5, 6, 9, 12
-and 15), and the ``cfg_clk`` chain has 91. Chains 4 and 5 now invert their
-data, as chains 3, 6, 9, 12 and 15 do.
+The sixteen ``pclk`` chains have 616 flops (chains 0, 1, 3, 5, 7, 8, 10, 12
+and 14) or 617 (chains 2, 4, 6, 9, 11, 13 and 15), and the ``cfg_clk`` chain
+has 91. The chains of 617 flops and the ``cfg_clk`` chain invert their data.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -739,9 +737,8 @@ The 8K block at reduced power (release 4.0)
 Release 4.0 is release 2.1 with the SRAM clocks and nine register groups
 gated. Every port, register, rule and latency of this document holds as for
 release 2.1, and ``ID`` reads 0x5344_4D13, so software cannot tell the two
-apart and needs no change. Only the scan chains differ: the sixteen ``pclk``
-chains have 616 or 617 flops and the ``cfg_clk`` chain 91, as in release 2.1,
-but chains 2, 4, 6, 9, 11, 13, 15 and 16 invert their data.
+apart and needs no change. Its scan chains have the lengths and inversions
+of release 2.1's.
 
 The 4K block with half-depth line memories (release 5.0)
 --------------------------------------------------------

@@ -579,13 +579,13 @@ Scan
 Mux-D scan flops, 16 chains on ``pclk`` of 529 or 530 flops and 1 on
 ``cfg_clk`` of 91, stitched by location after the first global placement.
 The pixel clock chains are balanced among themselves, and the register clock
-chain holds all 91 flops of its domain. Release 1.1 adds nine flops to chain
-4, which then has 538 and no longer inverts (see Release 1.1); its longest
-shift grows by 8 cycles.
+chain holds all 91 flops of its domain. Release 1.1 adds eight flops to
+chain 11, which then has 538, and one to chain 10, which then has 530 and no
+longer inverts (see Release 1.1); its longest shift grows by 8 cycles.
 No chain mixes the clocks, and none ends on a synchronizer's first stage.
 Once the clock tree stands, each chain is put in leaf order: its flops are
 visited leaf net by leaf net, so that almost every link joins two flops of
-one leaf and needs no hold cell (434 of 8,546 links cross leaves in release 1.0).
+one leaf and needs no hold cell (455 of 8,546 links cross leaves in release 1.0).
 ``scan_en`` reaches the flops through a buffer tree and every clock gate's
 test enable.
 
@@ -621,7 +621,7 @@ the 8,570 scan enable pins, counted once for each of three exceptions, and
 no pixel-path endpoint is covered by any exception but the scan input bound.
 
 The table below gives every exception with the endpoints that it covers on
-the release 1.0 layout (routed DEF sha256 ``893a7c7cdb35...``), as
+release 1.0's first layout (routed DEF sha256 ``893a7c7cdb35...``), as
 ``make exception-table`` printed them on that layout in a clone of commit
 28a54a1 to which the script had been added. An endpoint is a pin with a
 setup or hold check (register D, SI and SE pins, clock gate enables, SRAM
@@ -844,19 +844,20 @@ release 1.0's routed database and works in these steps:
    each chain's end) and writes them into a copy of the patched netlist, so
    that the two differ only in function.
 #. The database takes on that netlist. Registers pair by name, nets are
-   proved equal, and only gates whose signals change come in: 59 gates and
-   the nine new flops. The inverter pair that carried ``STAT_READY`` to the
-   synchronizer now drives nothing and is removed.
-#. The new flops become scan flops on the clock leaf that the netlist update
-   chose (``clknet_leaf_20_pclk``, the register file's), and each is stitched
-   into its chain ahead of the nearest flop on the same leaf. The link into
-   that flop then ends on the new flop instead, so a link that already
-   crossed leaves still does and no other link does: one of the nine,
-   ``irq_enable_q[5]``, took the end of the crossing link from
-   ``width_q[4]`` on a gated leaf, and the count of crossing links stays as
-   in release 1.0. Shift-mode hold on it is met at every corner. All nine
-   join chain 4, which grows from 529 to 538 and, with an even count of
-   inverting links, no longer inverts.
+   proved equal, and only gates whose signals change come in: 57 gates and
+   the nine new flops. No gate of release 1.0 is left without a load, so
+   none is removed.
+#. The new flops become scan flops on the clock leaves that the netlist
+   update chose: the eight enable flops on ``clknet_leaf_19_pclk``, the
+   register file's, and ``irq_q`` on ``clknet_leaf_16_pclk``, a leaf of the
+   lane. Each is stitched into its chain ahead of the nearest flop on the
+   same leaf. The link into that flop then ends on the new flop instead, so
+   a link that already crossed leaves still does and no other link does.
+   Every link that a new flop took came from its own leaf, so no new link
+   crosses a leaf and the count of crossing links stays as in release 1.0.
+   The enable flops join chain 11, which grows from 530 to 538 and still
+   does not invert, and ``irq_q`` joins chain 10, which grows from 529 to
+   530 and, with an even count of inverting links, no longer inverts.
 #. The new cells are legalized with every cell of release 1.0 locked, filler
    making room where needed, and only the changed nets are routed.
 #. Repair on extracted wires runs with release 1.0's 6 ps hold margin, then
@@ -1021,15 +1022,15 @@ are made from its routed grid into a file of its own
 (``signoff/sokcho_dm_x2.power_sources.toml``), which only its configuration
 includes.
 
-Release 2.1: commit done as a metal-only ECO
---------------------------------------------
+Release 2.1: commit done
+------------------------
 
 Release 2.1 adds ``COMMIT_DONE`` (``STATUS[9]``) and its enable
-``IRQ_ENABLE[9]`` to the derivative (see the interface), as a change of the
-metal and via layers of release 2.0 alone. Release 2.0's source, scripts and
-routed database stay as they are; the change is one more stage on its last
-database, and it connects spare cells that release 2.0 carries. No cell is
-added, removed, moved or resized.
+``IRQ_ENABLE[9]`` to the derivative (see the interface). It was first made as
+a change of the metal and via layers of release 2.0 alone, on spare cells
+that release 2.0 carries. It is now laid out from its own source with
+release 2.0's flow, floorplan, pins and spares, and takes release 2.0's place
+in the SoC with the same ports, pins, pin order and outline.
 
 RTL change
 ~~~~~~~~~~
@@ -1041,11 +1042,42 @@ a W1C write of bit 9 unless the flag is set in the same cycle.
 by the pixel clock reset. ``irq_q`` takes their AND into its OR, the read mux
 shows them at bit 9 of ``STATUS`` and ``IRQ_ENABLE``, and ``ID`` becomes
 0x5344_4D13. The patches in ``eco/commit_done`` go onto the derivative's copy
-(``build/x2_commit_done/src``). The patched RTL is synthesized only to compare
-against and to size the change.
+(``build/x2_commit_done/src``).
+
+Layout from source
+~~~~~~~~~~~~~~~~~~
+
+``eco/commit_done/commit_done.mk`` runs the derivative's flow on the patched
+copy in a build folder of its own, with release 2.0's floorplan script, pin
+list (``x2/pins.txt``) and spare cells, which release 2.1 leaves unused. The
+sign-off configuration keeps release 2.0's ports, pins, pin order and outline
+by a frozen table against release 2.0's routed DEF. Scan is stitched as on
+release 2.0: 16 pixel clock chains of 616 or 617 flops and 91 on ``cfg_clk``.
+Its ``pclk`` tree has one level less than release 2.0's, so its registers see
+the clock earlier (197.9 ps at SS on the mean, against 212.9 ps).
+
+A metal-only change on the re-laid release 2.0 went in, but sign-off's
+``equiv`` failed on it. The check compares the layout, which carries release
+2.0's synthesis, with the patched RTL's own synthesis, register by register.
+The PQ encode segment table has 512 rows of which only 384 can be read,
+since the exponent stays below 24, and the two syntheses fill the unread
+rows of lane 1's ``u_encode_s`` unalike. With the exponent registers taken as
+free, 17 table output registers differ. The first release 2.1 passed only
+because both syntheses happened to fill the rows alike. Laid out from its
+source, the layout and the compared netlist come from one synthesis.
+
+The first metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage that made the first release 2.1 is kept in
+``eco/commit_done/metal_eco.mk`` and ``eco/commit_done/layout.tcl``, outside
+the build; it runs at commit 05125e1. Release 2.0's source, scripts and
+routed database stayed as they were, the change was one more stage on its
+last database, and no cell was added, removed, moved or resized. The rest of
+this section describes that stage, with the figures of its first run.
 
 Logic on spares
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 A metal-only change can use only nets that exist, so the new logic is written
 by hand in the kinds of the spare list, with its inputs taken from nets that
@@ -1114,7 +1146,7 @@ flops and about 30 gates, and leaves 14 of its 16 flops and 49 of its 64
 gates free.
 
 Clock, scan and routing
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The new flops must load in every cycle, so they join the ungated leaf of the
 ``STATUS`` flops. In release 2.0's tree, ``u_registers.irq_q`` is on
@@ -1137,26 +1169,26 @@ left. The stage's change list must read zero cells added, removed, resized
 and moved, or it stops.
 
 Size of the change
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 The bounds are taken from the synthesized netlists before the layout, as
 release 1.1 did (``make cd-difference``). The registers that the patch changes
 or adds are the two new flops, ``irq_q`` and bits 0 and 9 of the first read
 stage. Their fan-in cones hold 136 cells and 217 nets in the patched netlist;
-the cones of the three changed ones hold 117 cells and 192 nets in release
+the cones of the three changed ones hold 119 cells and 194 nets in release
 2.0's. Each new flop adds a clock pin, a scan enable pin and a scan link.
 
 * Cells added, removed, resized and moved: zero, a metal-only change.
-* Nets rerouted: the nets of both cones (409) and three for each new flop
-  (6), 415 in all.
+* Nets rerouted: the nets of both cones (411) and three for each new flop
+  (6), 417 in all.
 * Spares used: at most three flops and 30 gates, with at least half of the
   register file's group left free (``make cd-spares``).
 
 Equivalence with spare names
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A spare keeps its instance name, so the two new registers are called
-``spare_group_1_06`` and ``spare_group_0_06`` in the layout, while the RTL
+``spare_group_1_07`` and ``spare_group_1_06`` in the layout, while the RTL
 and its netlist call them ``u_registers.commit_done_q`` and
 ``u_registers.irq_enable_done_q``. Both equivalence tools pair registers by
 name: unpaired, they cannot prove ``irq_q`` and the read stage. So the
@@ -1200,18 +1232,18 @@ Trial at 800 ps
 ~~~~~~~~~~~~~~~
 
 Synthesis maps to LVT from the 800 ps constraints. With its flops counted as
-scan flops it gives 6,513 um2 of standard cells, within the 6,682 um2 that
+scan flops it gives 6,512 um2 of standard cells, within the 6,682 um2 that
 keeps utilization at the floorplan in the 53 +/- 1% band on the fixed
 outline (0.54 x 20,176 um2 of core less 4,213 um2 of SRAM). Release 1.0's
-netlist gives 6,473 um2 by the same count, so the shorter period cost about
-40 um2 and 434 cells over release 1.1's synthesis.
+netlist gives 6,478 um2 by the same count, so the shorter period cost about
+34 um2 and 458 cells over release 1.1's synthesis.
 
 Placed at SS with scan flops, clock gates, OCV and uncertainty in, the
-worst setup slack is +53.2 ps, and every stage but stage 0 (which the input
+worst setup slack is +45.5 ps, and every stage but stage 0 (which the input
 budget holds) lies within 70 ps of it (``make 1g25-trial``). The SRAM reads
-keep about 490 ps, the mean SRAM writes at least 75 ps, and the ``scan_en``
-bound 221 ps (309 ps at stage 8). Stage 8 is the worst stage, at +53.2 ps,
-with stages 2 and 7 within 1.2 ps of it. Since the layout closes in LVT with
+keep about 490 ps, the mean SRAM writes at least 70 ps, and the ``scan_en``
+bound 237 ps (342 ps at stage 8). Stage 8 is the worst stage, at +45.5 ps,
+with stage 2 within 2.6 ps of it. Since the layout closes in LVT with
 repair alone, the grade takes no RTL change. The stage 8 candidate of
 the review (a one-hot tap phase loaded a cycle earlier) is not built, and
 the grade's RTL is release 1.1's.
@@ -1237,9 +1269,10 @@ Clock tree and port hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top balances the compositor and the panel block to release 1.1's mean
-pclk arrival at the registers, 173.7 ps at SS. The grade's tree is built as
+pclk arrival at the registers, 184.1 ps at SS. The grade's tree is built as
 release 1.0's, and the clock check reports the mean at SS and FF beside
-release 1.1's and holds it within 10 ps at SS.
+release 1.1's as first released (173.7 ps and 102.3 ps) and holds it within
+10 ps of that at SS.
 
 The port budgets count from the register whose clock arrival is nearest the
 mean. Sign-off picks that register with one corner loaded and the routed
@@ -1408,10 +1441,11 @@ stuck at 1, for an SRAM gate, a new register gate and curve bank 0's gate.
 Clock tree
 ~~~~~~~~~~
 
-The top balances the compositor and the panel block to release 2.1's mean
-pclk arrival at the registers, 212.7 ps at SS, and the clock check holds
-the base within 10 ps of it. As tree sinks at the north edge, the five SRAM
-gates drew the tree's root 21 um north of where the registers put it. The
+The top balances the compositor and the panel block to the first release
+2.1's mean pclk arrival at the registers, 212.7 ps at SS (release 2.0 now has
+212.9 ps), and the clock check holds the base within 10 ps of it. As
+tree sinks at the north edge, the five SRAM gates drew the tree's root
+21 um north of where the registers put it. The
 pclk port then drove a longer wire into the root, and every register came
 15 ps later (+14.6 ps on the mean). The flow now takes the SRAM gates' clock
 pins off the net while the tree is built, as it did with the macros' own
