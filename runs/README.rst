@@ -404,6 +404,105 @@ reached.
      - -
      - -
      - ``bench_reset_timing.rst``: the released netlists rebuilt (every routed DEF as recorded), all four checks pass on each, the damaged copy with a deeper reset tree fails
+   * - release 4.0 laid out from the mended source, first route
+     - a4f27cd
+     - detailed route
+     - -
+     - -
+     - -
+     - 0 (136% at the tightest area)
+     - 21
+     - -
+     - -
+     - ``register_port_reset.rst``: M6 shorts along the west mean SRAM's edge; global routing now holds back tracks over it
+   * - release 2.1 as a metal-only ECO on the new release 2.0
+     - 6d247d3
+     - sign-off equiv
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``register_port_reset.rst``: 17 table registers of lane 1 differ from the patched RTL's synthesis; release 2.1 laid out from source instead
+   * - release run of the mended register port, release 1.0
+     - 6d247d3
+     - sign-off
+     - +86.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 44,063
+     - 6,810 + 4,213 SRAM
+     - ``register_port_reset.rst``: SIGNOFF PASS with the release bars, own checks pass
+   * - release run of the mended register port, release 1.1
+     - 6d247d3
+     - sign-off
+     - +86.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 44,129
+     - 6,818 + 4,213 SRAM
+     - ``register_port_reset.rst``: SIGNOFF PASS with the release bars, own checks pass
+   * - release run of the mended register port, release 2.0
+     - 6d247d3
+     - sign-off
+     - +52.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 61,955
+     - 9,101 + 4,213 SRAM
+     - ``register_port_reset.rst``: SIGNOFF PASS with the release bars, own checks pass
+   * - release run of the mended register port, release 2.1
+     - 5523239
+     - sign-off
+     - +60.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 61,729
+     - 9,097 + 4,213 SRAM
+     - ``register_port_reset.rst``: SIGNOFF PASS with the release bars, own checks pass
+   * - release run of the mended register port, release 3.0
+     - 5523239
+     - sign-off
+     - +34.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 44,864
+     - 6,889 + 4,213 SRAM
+     - ``register_port_reset.rst``: SIGNOFF PASS with the release bars, own checks pass
+   * - release run of the mended register port, release 4.0
+     - 5523239
+     - sign-off
+     - +47.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 62,064
+     - 9,086 + 4,213 SRAM
+     - ``register_port_reset.rst``: SIGNOFF PASS with the release bars, own checks pass
+   * - release run of the mended register port, release 5.0
+     - 5523239
+     - sign-off
+     - +51.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 44,351
+     - 6,840 + 2,167 SRAM
+     - ``register_port_reset.rst``: SIGNOFF PASS with the release bars, own checks pass
 
 The closure work has five more records: the cell growth by class with the
 flow runs that judged each hold fix, the worst paths by stage, the stage
@@ -423,4 +522,6 @@ its sign-off run, is in ``power_groups_2.1.txt``. The early power estimate of th
 release 4.0 base, calibrated on release 2.1, has its run record
 (``x2_lp_early_power.rst``). The 4K base of release 5.0 has its run record
 (``4k.rst``) and release 5.0 its release record (``release_5.0.rst``). The bench's reset checks have their runs on all seven configurations
-(``bench_reset_timing.rst``).
+(``bench_reset_timing.rst``). The mend of the register port for short
+register clock resets, the new layouts of every release and their release
+runs have their record (``register_port_reset.rst``).
